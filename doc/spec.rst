@@ -1,0 +1,456 @@
+=======================================
+Mixing Engine Specification
+=======================================
+
+1. Function
+===========
+
+The mixing engine takes 512 audio inputs, each arriving at its own unlocked
+rate between 44.1 and 192 kHz, resamples every input to the 192 kHz engine
+rate and mixes the results into 32 output buses. It runs from one 1.0 GHz
+engine clock ``clk``. One engine frame is one output sample period. The frame
+timer makes frames of 5,208, 5,208 and 5,209 cycles in turn, which averages
+5,208 1/3 cycles and gives exactly 192 kHz.
+
+The engine ``mix_engine`` has two levels. Eight identical slices
+(``mix_slice``, instances ``u_slice_0`` to ``u_slice_7``) are hardened once
+and placed eight times. Slice *k* owns inputs 64\ *k* to 64\ *k* + 63. The
+spine ``mix_spine`` broadcasts arriving samples to the slices, bridges the
+register port, times the frames, adds the eight partial sums of each bus,
+shifts, saturates and meters the bus, and drives the output stream.
+
+The ports and registers are given in the Mixing Engine Interface
+Specification. This document gives the behaviour behind them, exactly enough
+for the bit-exact reference model in ``model/``.
+
+2. Time Base and Frames
+=======================
+
+2.1 Time base
+-------------
+
+The engine time base *T* is a 31-bit count of ``clk`` cycles, modulo 2\
+:sup:`31`. It is zero in the first cycle after the synchronized engine reset
+is released and increments by one every cycle. The output ``in_epoch`` is
+high in exactly that cycle. Arrival timestamps carried on ``in_data`` must be
+values of *T*, so the receiver restarts its own count at ``in_epoch``.
+
+2.2 Frames
+----------
+
+Frame 0 starts at *T*\ :sub:`0` = 1,024, which leaves time for the 256-cycle
+memory clear after reset. Frame *k* + 1 starts at
+*T*\ :sub:`k+1` = *T*\ :sub:`k` + *F*\ :sub:`k`, where *F*\ :sub:`k` is
+5,208 when *k* mod 3 is 0 or 1, and 5,209 when *k* mod 3 is 2.
+
+The cutoff of frame *k* is *C*\ :sub:`k` = *T*\ :sub:`k` − 1,024 (modulo
+2\ :sup:`31`). Frame *k* is computed from exactly the arrivals whose stamps
+lie before its cutoff. The lag of 1,024 cycles is the time allowed between a
+sample's stamp and its arrival at the slice's servo.
+
+The table gives the fixed pipeline depths, which are set in the package
+``mix_pkg``.
+
+.. table:: Pipeline depths
+
+   ===========================  =====  ==========================================
+   Constant                     Value  Meaning
+   ===========================  =====  ==========================================
+   ``RESET_PIPE_STAGES``        3      Synchronized reset to every slice's ``rst_n``
+   ``FRAME_PIPE_STAGES``        3      Frame start to every slice's ``frame_start``
+   ``OUT_STAGES``               7      Slice partial-sum register to ``out_data`` register
+   ``FIRST_FRAME``              1,024  *T*\ :sub:`0`
+   ``CUTOFF_LAG``               1,024  *T*\ :sub:`k` − *C*\ :sub:`k`
+   ===========================  =====  ==========================================
+
+A slice keeps its own copy of *T*. Its count is reset to
+``RESET_PIPE_STAGES``, so it equals the spine's count in every cycle. When
+``frame_start`` is high at a slice, its count equals
+*T*\ :sub:`k` + ``FRAME_PIPE_STAGES``.
+
+2.3 Frame schedule
+------------------
+
+Each slice works on three frames at once.
+
+1. During frame *k*, arriving samples are written into the history banks, and
+   the ratio servo records each arrival.
+2. From the start of frame *k*, the resampler takes inputs 0 to 63 in turn,
+   takes each input's read position, phase and fraction from the servo,
+   computes the input's output sample and writes it to ping-pong RAM *k* mod 2.
+3. During frame *k* + 1, from cycle 32 on, the crosspoint reads frame *k*'s
+   64 samples and the gains, and accumulates 32 partial bus sums.
+4. In cycles 1 to 32 after ``frame_start`` of frame *k* + 2, every slice
+   drives its 32 partial sums on ``psum_data``, bus 0 first, with
+   ``psum_valid`` high. The spine adds the eight slices' sums of each bus,
+   and the bus leaves on ``out_data`` ``OUT_STAGES`` cycles later.
+
+Bus *b* of frame *k*'s samples therefore leaves on ``out_data`` in the cycle
+in which *T* = *T*\ :sub:`k+2` + ``FRAME_PIPE_STAGES`` + 1 + ``OUT_STAGES`` + *b*,
+with ``out_bus`` equal to *b*. Every frame produces its 32 buses, from frame 0
+on, and buses of frames that have no data carry zero.
+
+3. Slice Units
+==============
+
+.. table:: Slice units
+
+   ==================  ==========================================================
+   Unit                Function
+   ==================  ==========================================================
+   ``slice_intake``    Write queue for broadcast beats, ``smp_full``, history read-modify-write
+   ``bank_scheduler``  Per-cycle grant of every macro port, memory clear after reset
+   ``ratio_servo``     Per-input timing state, arrival records and the per-frame pass
+   ``resampler``       Tap addresses, word alignment, ``NUM_MULTS`` multipliers, interpolation
+   ``crosspoint``      One multiplier and a 32-entry rotating register of partial sums
+   ``slice_regs``      Register decode, status and counters
+   ==================  ==========================================================
+
+Every memory is reached through a wrapper (``mem_256x128``, ``mem_64x256``,
+``mem_64x28``). Clock gates are reached through ``clock_gate`` and
+synchronizers through ``sync_2ff``.
+
+3.1 Memories
+------------
+
+Each slice holds ten single-port macros, 80 in the engine. Every macro reads
+in the cycle after its address, returns the old word when it is written, and
+has no write mask.
+
+.. table:: Slice memories
+
+   ========================  =====  ==================  =======================  ==================================
+   Macro                     Count  Use                 Address                  Word
+   ========================  =====  ==================  =======================  ==================================
+   ``fakeram_256x128``       4      History bank        input[5:2], slot[5:2]    Samples in bits 24s+23 to 24s
+   ``fakeram_256x128``       2      Coefficients        phase[5:1], tap[4:2]     Coefficient in bits 32l+23 to 32l
+   ``fakeram_256x128``       1      Gains               input[5:0], bus[4:3]     Gain in bits 16m+15 to 16m
+   ``fakeram7_64x256``       1      Servo state         input[5:0]               Section 4
+   ``fakeram7_64x28``        2      Resampled samples   input[5:0]               One 28-bit sample
+   ========================  =====  ==================  =======================  ==================================
+
+Sample *n* of input *i* is held in history bank *i*\ [1:0], at slot
+*m* = *n* mod 64, in word {*i*\ [5:2], *m*\ [5:2]} and position *s* = *m*\ [1:0].
+Bits 127 to 96 of a history word are zero. Coefficient *j* of phase *p* lies in
+the even RAM when *p* is even and in the odd RAM when *p* is odd, in word
+{*p*\ [5:1], *j*\ [4:2]} and lane *l* = *j*\ [1:0]. Bits 32\ *l* + 31 to
+32\ *l* + 24 of a lane are stored and read back but not used. The gain of
+input *i* on bus *b* lies in word {*i*, *b*\ [4:3]}, at position
+*m* = *b*\ [2:0].
+
+3.2 Port grants
+---------------
+
+In every cycle ``bank_scheduler`` grants each macro's port to at most one
+requester, in this order: the datapath (resampler taps, crosspoint reads,
+ping-pong writes, servo accesses), then sample read-modify-writes, then
+register accesses. A register access waits for a free cycle.
+
+A sample write reads its history word, replaces one 24-bit position and writes
+the word back. A word whose read-modify-write is in flight is not read again
+by another read-modify-write until its write is done, so two samples of one
+input never overwrite each other. A tap read of a word whose read-modify-write
+is in flight is allowed, because the sample being written is never in the
+window of that pass (section 4.4).
+
+A 32-bit register write to a coefficient or gain reads its word, replaces the
+lane and writes the word back. The same in-flight rule holds for it.
+
+3.3 Clear after reset
+---------------------
+
+After ``rst_n`` the slice clears the four history banks, the servo RAM, both
+ping-pong RAMs and the gain RAM, which takes 256 cycles. Gains therefore start
+at zero, and no random contents reach a bus. Coefficients are not cleared by
+reset. They are cleared by the CLEAR_COEF command or loaded in full before
+inputs are enabled. The slice raises its ready bit and lowers ``smp_full`` when
+the clear is done. No
+sample is taken and no register access is performed before it.
+
+4. Ratio Servo
+==============
+
+4.1 State
+---------
+
+The servo keeps one 256-bit word per input in its RAM. ``ratio_servo`` is the
+RAM's only user. Arrival records and the per-frame pass go through one
+pipeline, and an access to an input whose write is in flight waits for it.
+
+.. table:: Servo word
+
+   =============  =====  ===========================================================
+   Field          Bits   Meaning
+   =============  =====  ===========================================================
+   ``mode``       2      0 idle, 1 first arrival seen, 2 tracking
+   ``n_ref``      6      Slot of the newest committed sample
+   ``t_ref``      39     Smoothed time of that sample, cycles with 8 fraction bits
+   ``period``     24     Smoothed arrival period, cycles with 8 fraction bits
+   ``pend[0:2]``  3x38   Pending arrivals, oldest first: valid, stamp (31), slot (6)
+   =============  =====  ===========================================================
+
+The bit positions are free. A word of zeros is an idle input with nothing
+pending. ``t_ref`` is kept modulo 2\ :sup:`39`, so its integer part wraps with
+*T*. In this section, *a* − *b* on times is taken modulo the field's width and
+read as a signed number, and ``>>>`` is an arithmetic right shift, which
+rounds toward minus infinity.
+
+4.2 Arrivals
+------------
+
+Each beat accepted by the slice for an enabled input is given the next slot of
+that input (slots count from 0 after reset, modulo 64), written into the history, and then recorded by the servo as a
+pending arrival with its stamp and slot. If three arrivals are already
+pending, the oldest is committed first (section 4.3) and the slice's late
+count is incremented. A beat for a disabled input is discarded.
+
+An arrival is late when its stamp lies before the cutoff of a frame whose pass
+has already processed its input. It is committed at the next pass and counted
+as late.
+
+4.3 Commit
+----------
+
+A pending arrival with stamp *s* and slot *w* is committed as follows, with
+*P*\ :sub:`min` = 4,864, *P*\ :sub:`max` = 24,576 and *E*\ :sub:`max` = 2,048
+cycles.
+
+1. In mode 0: ``t_ref`` = *s*·256, mode 1.
+2. In mode 1: let *d* = *s* − ``t_ref``/256, unsigned. If
+   *P*\ :sub:`min` ≤ *d* ≤ *P*\ :sub:`max`, then ``period`` = *d*·256 and mode
+   2. In either case ``t_ref`` = *s*·256.
+3. In mode 2: the prediction is *q* = ``t_ref`` + ``period`` and the error is
+   *e* = *s*·256 − *q*. If \|\ *e*\ \| > *E*\ :sub:`max`·256, the input has
+   lost lock: mode 1 and ``t_ref`` = *s*·256. Otherwise
+   ``t_ref`` = *q* + (*e* >>> 3) and
+   ``period`` = ``period`` + (*e* >>> 7), limited to
+   [*P*\ :sub:`min`·256, *P*\ :sub:`max`·256].
+
+In every case ``n_ref`` = *w*, and the entry leaves the pending list. The
+gains of 1/8 on time and 1/128 on period make a second-order loop that is
+slightly under-damped. The limits cover 44.1 kHz (22,676 cycles) and 192 kHz
+(5,208 cycles) with about 5% to spare.
+
+4.4 Per-frame pass
+------------------
+
+At the start of frame *k* the resampler takes the inputs in order, and the
+servo's pass for input *i* does the following.
+
+1. If input *i* is disabled, its word is set to zeros and it is silent.
+2. Each pending arrival whose stamp *s* satisfies *s* − *C*\ :sub:`k` < 0 is
+   committed, oldest first. The rest stay pending.
+3. If mode is not 2, the input is silent.
+4. *N* = *C*\ :sub:`k`·256 − ``t_ref`` (signed, 39 bits). If *N* < 0, *N* = 0.
+   If *N* ≥ 2·``period``, the input has stalled and is silent.
+5. *Q* = floor(*N*·2\ :sup:`16` / ``period``), a 17-bit number.
+6. The base slot is *b* = (``n_ref`` − 2 + *Q*\ [16]) mod 64, the phase is
+   *p* = *Q*\ [15:10] and the fraction is *f* = *Q*\ [9:0].
+
+The read position is *b* + (*p* + *f*/1,024)/64 samples. It lags the newest
+committed sample by one to two samples, so every sample that a pass uses was
+written before its arrival was committed, and the window's newest sample,
+*b* + 1, is never later than ``n_ref``. An input that stops arriving stalls
+once *N* reaches two periods, about two input samples later, and is silent
+from then on instead of replaying old history. When it restarts, its first
+arrival's error exceeds *E*\ :sub:`max` and it reacquires through mode 1.
+
+An input's lock bit is 1 when its last pass found mode 2 and no stall.
+
+5. Resampler
+============
+
+5.1 Filter
+----------
+
+The coefficients are a 32-tap polyphase filter with 64 phases, 24-bit two's
+complement with 22 fraction bits (1.0 is 0x400000). For a base slot *b* and
+phase *p* the two neighbouring phases are computed from the history
+*x*\ [*n*] of the input:
+
+* *A*\ :sub:`p` = Σ\ :sub:`j=0..31` *c*\ [*p*][*j*] · *x*\ [*b* − *j*]
+* for *p* < 63, *A*\ :sub:`q` = Σ\ :sub:`j` *c*\ [*p* + 1][*j*] · *x*\ [*b* − *j*]
+* for *p* = 63, *A*\ :sub:`q` = Σ\ :sub:`j` *c*\ [0][*j*] · *x*\ [*b* + 1 − *j*]
+
+Phase 63 has no stored upper neighbour, because its neighbour is phase 0 one
+sample later. The even RAM is then read at phase 0, and the window moves on by
+one sample. The 33 samples *x*\ [*b* − 31] to *x*\ [*b* + 1] lie in at most
+nine history words.
+
+5.2 Interpolation and format
+----------------------------
+
+The sums are exact (53 bits). The output sample *r* is then computed as:
+
+* *Y*\ :sub:`p` = *A*\ :sub:`p` >>> 18 and *Y*\ :sub:`q` = *A*\ :sub:`q` >>> 18
+* *D* = *Y*\ :sub:`q` − *Y*\ :sub:`p`
+* *Y* = *Y*\ :sub:`p` + ((*D* · *f*) >>> 10)
+* *r* = saturate to 28 bits of ((*Y* + 8) >>> 4)
+
+*r* is 28-bit two's complement, with four guard bits above the sample's 24.
+A silent input gives *r* = 0. With a unit-impulse filter (*c*\ [*p*][0] =
+0x400000 and all else 0) and *p* < 63, *r* equals the sample *x*\ [*b*]
+exactly.
+
+5.3 Cycle budget
+----------------
+
+Each input needs 64 products. One read of the history, even and odd RAMs
+feeds eight of them, and ``NUM_MULTS`` multipliers share them. With
+``NUM_MULTS`` = 2 an input takes 32 cycles of products and a few of
+turn-around, and 64 inputs take about 2,300 of the 5,208 cycles. A history
+bank is busy for 9 of every 32 cycles while its input is resampled, which
+leaves room for sample read-modify-writes. ``NUM_MULTS`` takes every value
+from 1 to 4.
+
+The busy time of a frame is counted from ``frame_start`` to the last
+ping-pong write of the pass. Each slice reports the last frame's busy time
+and its largest since reset. The specification's limit for the largest is
+4,688 cycles, which leaves 10% of the frame. A pass that has not finished
+when the next frame starts is an overrun. It is counted, the pass finishes,
+the next frame's pass is skipped, and the outputs of the two frames concerned
+are not specified.
+
+6. Crosspoint
+=============
+
+During frame *k* + 1 the crosspoint reads each input's *r* from ping-pong RAM
+*k* mod 2 and its 32 gains, and accumulates
+
+  *S*\ :sub:`b` = Σ\ :sub:`i=0..63` ((*r*\ :sub:`i` · *g*\ :sub:`i,b` + 2) >>> 2)
+
+into a 48-bit partial sum for each bus *b*. Gains are 16-bit two's complement
+with 14 fraction bits (unity is 0x4000). A product is at most 2\ :sup:`40` in
+magnitude after rounding, so 64 of them cannot overflow 48 bits. One
+multiplier performs the 2,048 products in cycles 32 onwards of the frame. The
+sums rotate through a 32-entry register. In the 32 transfer cycles of the
+next frame, each entry is driven on ``psum_data`` and replaced by zero.
+
+7. Spine
+========
+
+.. table:: Spine units
+
+   ===============  ==============================================================
+   Unit             Function
+   ===============  ==============================================================
+   ``input_port``   Skid buffer on the ``in_`` stream, broadcast pipeline north
+   ``reg_bridge``   Request and acknowledge crossing, decode, broadcast region
+   ``frame_timer``  Time base, ``in_epoch``, frame starts to all slices
+   ``bus_adder``    Retiming, 8-to-2 carry-save sum, carry-propagate sum, shift, saturation
+   ``peak_meter``   Peak code and saturation flag of every bus
+   ``reset_sync``   Reset synchronizers and the reset pipeline to each slice
+   ===============  ==============================================================
+
+7.1 Bus sum, shift and saturation
+---------------------------------
+
+The spine adds the eight partial sums of bus *b* into a 51-bit sum *S*. With
+the bus's shift *h* (0 to 7) the output is
+
+  ``out_data`` = saturate to 24 bits of ((*S* + 2\ :sup:`11+h`) >>> (12 + *h*))
+
+A unity gain on one input with shift 0 reproduces the input sample exactly.
+
+The table gives the registers from a slice's partial-sum register to the bus
+output register.
+
+.. table:: Partial-sum path
+
+   =====  ======================================  ==========================
+   Cycle  Register                                Place
+   =====  ======================================  ==========================
+   0      Partial sum driving ``psum_data``       Slice, at its pins
+   1      Retiming                                Spine, beside the slice's row
+   2      Retiming                                Spine, mid-height
+   3      Carry-save sum, two 51-bit vectors      Spine, mid-height
+   4      Carry-propagate sum                     Spine, mid-height
+   5      Shifted and saturated bus               Spine, north of mid-height
+   6      Retiming                                Spine, at the north edge
+   7      Bus output register driving ``out_*``   Spine, at the north edge
+   =====  ======================================  ==========================
+
+Cycle 7 is the specification's limit of seven cycles. The register at cycle 6
+takes the bus from the spine's clock tree, and the register at cycle 7 is
+clocked from an early branch, so that the output budget of 400 ps does not
+carry the spine's insertion delay.
+
+7.2 Peak meter
+--------------
+
+For every output sample *y* of bus *b*, the magnitude *m* is *y* for
+*y* ≥ 0 and *~y* (the one's complement) for *y* < 0, a 23-bit number. The
+code is the number of leading zeros of *m* in 23 bits, limited to 15. A full
+scale sample gives 0 and a sample below 2\ :sup:`8` in magnitude gives 15.
+Each bus keeps the code of its latest sample, the smallest code since it was
+last cleared (the persistent peak), and a saturation flag that is set when
+saturation changed the bus's output. Reset sets both codes to 15 and clears
+the flag.
+
+8. Resets
+=========
+
+Every flip-flop has a synchronous reset or none. Each reset port passes a
+two-stage synchronizer in its own domain. In ``scan_mode`` the synchronized
+reset is taken from the reset port directly.
+
+.. table:: Reset of one domain
+
+   ==============  ===========================================================================
+   Reset           Behaviour
+   ==============  ===========================================================================
+   ``rst_n``       Engine state, time base, slices and memory clears restart. ``in_ready``
+                   stays low and engine register requests are held until all eight slices are
+                   ready. A request in flight is completed after the clear.
+   ``reg_rst_n``   The engine keeps mixing. A request in flight is completed by the engine,
+                   its acknowledge is discarded, and both sides return to idle before the
+                   next request is taken.
+   ==============  ===========================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+9. Scan and Clock Gating
+========================
+
+Scan is full. Every slice has 20 chains, and the spine has 12. Chains hold at
+most 300 flip-flops and are stitched by location after the first placement.
+Each slice chain reaches its own pair of top-level ports. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on the test
+enable. In the mode ``shift`` both clocks run at 100 MHz.
+
+10. Floorplan and Clocking
+==========================
+
+10.1 Top
+--------
+
+The outline is about 394 um wide and 812 um tall. Two columns of four slices
+face each other across a 40 um spine strip, with 10 um channels between
+slices. Slices 0 to 3 form the west column from south to north (R0), and
+slices 4 to 7 the east column (MY). A 72 um band along the south edge holds
+the PLL keep-out (60 x 60 um at the south-east corner, a blockage on all
+signal layers), the input port, the register bridge and the reset
+synchronizers. Samples and the register port enter on the south edge, and
+buses leave on the north edge.
+
+10.2 Slice
+----------
+
+A slice is about 177 x 175 um, and its pins lie only on its spine-facing (east)
+edge. The ten macros take 11,563 um\ :sup:`2`. At the specification's 52%
+utilization, counting cells, taps and macros over the core, the slice holds
+about 4,500 um\ :sup:`2` of routed cells. Macros sit in two rows along the
+edge away from the spine, and the logic between them and the pins. The four
+history banks form a 2 x 2 group around a 14 um channel, turned R180, MX, MY
+and R0 so that their pins meet near the channel's middle, where the bank
+select and its first register sit.
+
+10.3 Power and clock
+--------------------
+
+The slice's grid uses M1 to M6, with its supply pins on M6. The top's grid
+runs on M8 and M9 with via stacks down to the slices' M6 straps. The
+specification's static IR drop of 3% is shared as 0.5% inside a slice and
+2.5% at the top. ``clk`` enters at the south edge and climbs the spine to
+mid-height, where it branches to the four slice rows and to the spine's
+registers. ``reg_clk`` serves only the south band.
