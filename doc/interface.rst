@@ -42,8 +42,9 @@ The ports of ``mix_engine`` are listed below by interface. All ``in_`` and
 
 ``in_valid`` and ``in_ready`` form a valid/ready stream. A beat transfers in
 a cycle in which both are high. Once ``in_valid`` is high, the beat must be
-held unchanged until it transfers. ``in_ready`` is low during ``rst_n`` and
-until every slice has finished its clear. Stamps must be values of the
+held unchanged until it transfers. ``in_ready`` is low from the fourth rising
+edge of ``clk`` after ``rst_n`` is asserted until every slice has finished its
+clear. A beat accepted in the three cycles before is lost with the reset. Stamps must be values of the
 engine time base (Engine Specification, section 2.1), so the receiver
 restarts its count at ``in_epoch`` and discards any beat that it stamped
 before. Beats of one input must arrive in stamp order, and each must reach
@@ -76,7 +77,8 @@ An access takes about six ``reg_clk`` cycles from ``reg_req`` to
 2. Register Map
 ===============
 
-``reg_addr`` is a word address. Bits 31 to 16 must be zero, bits 15 to 12
+Every request, region 0 included, waits until all slices are ready, so
+STATUS reads 0x1FF whenever it can be read. ``reg_addr`` is a word address. Bits 31 to 16 must be zero, bits 15 to 12
 select a region and bits 11 to 0 are the offset within it. An unmapped
 address reads as zero and ignores writes, and is acknowledged like any
 other.
@@ -173,6 +175,8 @@ two requests can meet on one address or resource.
                                                               next request is taken once both sides are idle.
    Access in the first cycle after ``rst_n`` ends             Held until all slices are ready, then performed.
    Access in the first cycle after ``reg_rst_n`` ends         Taken once the engine side has returned to idle.
+   Both resets overlapping a request                          A request cut by ``reg_rst_n`` while the engine restarts may
+                                                              be dropped instead of completed.
    Beat in the first cycle after ``rst_n`` ends               Not accepted: ``in_ready`` is low until all slices are ready.
    =========================================================  ==================================================================
 

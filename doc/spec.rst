@@ -87,8 +87,9 @@ Each slice works on three frames at once.
 
 Bus *b* of frame *k*'s samples therefore leaves on ``out_data`` in the cycle
 in which *T* = *T*\ :sub:`k+2` + ``FRAME_PIPE_STAGES`` + 1 + ``OUT_STAGES`` + *b*,
-with ``out_bus`` equal to *b*. Every frame produces its 32 buses, from frame 0
-on, and buses of frames that have no data carry zero.
+with ``out_bus`` equal to *b*. The transfer runs after every frame start,
+frame 0 included, so ``out_valid`` is high for 32 cycles in every frame. The
+buses that leave in frames 0 and 1 carry no samples and are zero.
 
 3. Slice Units
 ==============

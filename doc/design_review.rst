@@ -1,0 +1,63 @@
+==========================
+Mixing Engine Design Review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who took part in
+neither the plan nor the design and worked from the requirements and the plan
+alone. Each finding below was shown with a failing case and the plan now
+carries its fix. A second set of cases (R-11 to R-14) was found later by
+reading the plan and the requirements. The column "Covered by" names the
+bench run (``+test=NAME``) or the sign-off check that shows the fix.
+
+2. Findings
+===========
+
+The table lists every finding with its severity and outcome.
+
+.. table:: Review findings
+
+   =====  ========  ============================================================  ============================================================  =============================
+   Item   Severity  Failing case                                                  Fix or reason for none                                        Covered by
+   =====  ========  ============================================================  ============================================================  =============================
+   DR-1   High      Phase 63 took phase 0 of the same window as its upper         The even RAM is read at phase 0 and the window moves on by    ``phase63``
+                    neighbour, so a 44.1 kHz tone was interpolated half a         one sample. The 33 samples fit in nine history words.
+                    sample early.
+   DR-2   High      The per-frame pass and an arrival read and wrote one          ``ratio_servo`` owns the RAM and orders both in one           ``servo_race``
+                    servo word in overlapping cycles, and the frame's step        pipeline. An access waits for a write in flight.
+                    was lost.
+   DR-3   Medium    Two queued beats of one input read one history word           A word with a read-modify-write in flight is not read         ``backpressure``
+                    before either wrote it, and one sample was lost.              again by another until its write is done.
+   DR-4   Medium    A register commit met a resampler read on a single-port       Every macro port is granted per cycle: datapath, then         ``regs_live``
+                    coefficient RAM in about one commit of nine.                  sample writes, then register accesses.
+   DR-5   Medium    A lone lane write never reached the RAM or took the other     Every 32-bit register write is a read-modify-write of its     ``regs_live``
+                    lanes from another word.                                      own word.
+   DR-6   High      Random SRAM contents reached the buses after reset, and        The history, servo, ping-pong and gain RAMs are cleared in    ``reset_engine``,
+                    the ports reopened while slices were still clearing.          256 cycles. ``in_ready`` and register requests wait for all   ``reset_regport``, gate
+                                                                                  slices to be ready. Requests in flight at either reset have   simulation from random and
+                                                                                  a specified outcome.                                          all-ones starts
+   DR-7   High      The top's IR-drop share of 2.0% was below the expected        The 3% is shared as 0.5% in a slice and 2.5% at the top,      ``ir`` at both levels
+                    2.7%.                                                         and each bump is modelled as several points under its pad.
+   DR-8   Medium    Macros and synthesized cells filled the first slice           The slice is planned at 177 x 175 um and its outline is set   Floorplan check on the
+                    outline before scan, clock tree, repair and hold buffers.     at RTL freeze from measured area and growth.                  routed slice
+   DR-9   Medium    Loading every coefficient and gain word of eight slices       A broadcast region writes all slices at once, gains start     Bench run times
+                    took over a million cycles per bench run.                     at zero, and CLEAR_COEF zeroes the coefficients, so runs
+                                                                                  write only the words they use.
+   DR-10  Medium    Choosing the multiplier count for a cell count reads as       No change. One to four multipliers are allowed, each takes    First synthesis, figure
+                    logic added to reach a size.                                  its share of the products, and the count is chosen among      ``bench_busy_cycles``
+                                                                                  values that meet timing.
+   R-11   High      Port budgets ignored clock insertion delay. With about        The bus output register is a separate stage (cycle 7)         Flat timing, ``clocks`` and
+                    500 ps of spine and slice latency, ``in_ready`` and           clocked from an early branch. Port registers get a latency    ``slack`` at the top
+                    ``out_data`` could not meet their budgets.                    budget in the clock tree plan.
+   R-12   High      A reset of the engine alone restarted the time base, but      The output ``in_epoch`` marks time zero. The receiver         ``reset_engine``
+                    no port told the receiver, so held beats carried stamps       restarts its count on it and discards beats stamped
+                    of the old base.                                              before it.
+   R-13   High      An input that stopped arriving replayed its 64-sample         The pass goes silent once the position is two periods past    ``servo_limits``
+                    history onto the buses every 64 frames.                       the newest committed sample, and a restart reacquires
+                                                                                  through mode 1.
+   R-14   Medium    Whether an arrival counted for a frame depended on the        Arrivals are recorded as pending and committed at the pass    ``servo_race``
+                    cycle in which it met the servo pass, so no model could       only when stamped before the frame's cutoff, 1,024 cycles
+                    predict the output.                                           before the frame starts.
+   =====  ========  ============================================================  ============================================================  =============================
