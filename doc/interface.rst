@@ -48,8 +48,9 @@ clear. A beat accepted in the three cycles before is lost with the reset. Stamps
 engine time base (Engine Specification, section 2.1), so the receiver
 restarts its count at ``in_epoch`` and discards any beat that it stamped
 before. Beats of one input must arrive in stamp order, and each must reach
-the engine within 1,024 cycles of its stamp, less the 30 cycles of the
-engine's own intake.
+the engine within 1,024 cycles of its stamp, less 100 cycles for the
+engine's own intake. A slice takes at most one beat every two cycles and
+queues up to 32, so a burst for one slice is held back at ``in_ready``.
 
 1.2 Bus output
 --------------

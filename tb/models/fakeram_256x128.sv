@@ -1,0 +1,33 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv : simulation model of the 256x128 single-port kit memory
+// ----------------------------------------------------------------------------
+module fakeram_256x128 (
+  output logic [127:0]  rd_out,
+  input  logic [7:0]    addr_in,
+  input  logic          we_in,
+  input  logic [127:0]  wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [127:0] mem [256];
+
+  // An unknown address or write enable spoils the whole array, as in the
+  // kit's model, so that a stray access shows up in simulation
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if ($isunknown({we_in, addr_in})) begin
+        for (int i = 0; i < 256; i++)
+          mem[i] <= 'x;
+        rd_out <= 'x;
+      end else begin
+        if (we_in)
+          mem[addr_in] <= wd_in;
+        rd_out <= mem[addr_in];
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
