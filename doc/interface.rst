@@ -33,8 +33,8 @@ The ports of ``mix_engine`` are listed below by interface. All ``in_`` and
    ``reg_rdata``          out    32         Read data, valid while ``reg_ack`` is high
    ``scan_en``            in     1          Scan shift enable
    ``scan_mode``          in     1          Test mode: resets and clock gates under test control
-   ``scan_in``            in     172        Chain inputs: slice *k* chain *c* on bit 20\ *k* + *c*, spine on 160 to 171
-   ``scan_out``           out    172        Chain outputs, numbered as ``scan_in``
+   ``scan_in``            in     272        Chain inputs: slice *k* chain *c* on bit 32\ *k* + *c*, spine on 256 to 271
+   ``scan_out``           out    272        Chain outputs, numbered as ``scan_in``
    =====================  =====  =========  ======================================================
 
 1.1 Sample input
@@ -211,6 +211,6 @@ register, so each crossing has a whole cycle less the port budgets.
    ``psum_data``         out    48     Partial sum of bus 0 to 31 in turn
    ``scan_en``           in     1      Scan shift enable
    ``scan_mode``         in     1      Test mode
-   ``scan_in``           in     20     Chain inputs
-   ``scan_out``          out    20     Chain outputs
+   ``scan_in``           in     32     Chain inputs
+   ``scan_out``          out    32     Chain outputs
    ====================  =====  =====  ==================================================================

@@ -413,7 +413,8 @@ No port accepts a transfer while the logic behind it is in reset.
 9. Scan and Clock Gating
 ========================
 
-Scan is full. Every slice has 20 chains, and the spine has 12. Chains hold at
+Scan is full. Every slice has 32 chains and the spine has 16, because the
+first synthesis gave 8,532 flip-flops in a slice and 3,410 in the spine. Chains hold at
 most 300 flip-flops and are stitched by location after the first placement.
 Each slice chain reaches its own pair of top-level ports. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on the test

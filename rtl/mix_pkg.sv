@@ -19,8 +19,8 @@ package mix_pkg;
   localparam int ERROR_MAX  = 2048;
 
   // Scan chains
-  localparam int SLICE_CHAINS = 20;
-  localparam int SPINE_CHAINS = 12;
+  localparam int SLICE_CHAINS = 32;
+  localparam int SPINE_CHAINS = 16;
   localparam int ENGINE_CHAINS = 8 * SLICE_CHAINS + SPINE_CHAINS;
 
   // Slice sizing
