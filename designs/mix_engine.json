@@ -67,7 +67,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase",
+      "+test=timing",
+      "+test=registers",
+      "+test=resets",
+      "+test=servo",
+      "+test=output"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,7 +56,13 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase",
+      "+test=timing",
+      "+test=registers",
+      "+test=resets",
+      "+test=servo",
+      "+test=output"
     ]
   },
   "spec": "doc/spec.rst",

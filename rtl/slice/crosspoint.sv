@@ -221,7 +221,7 @@ module crosspoint (
   // Checks
   // --------------------------------------------------------------------------
   no_product_during_transfer : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(transfer && add_product)
   );
 

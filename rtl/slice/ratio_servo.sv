@@ -473,7 +473,7 @@ module ratio_servo
   // Checks
   // --------------------------------------------------------------------------
   divider_slot_free_at_push : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     div_valid |-> job_slot_free
   );
 

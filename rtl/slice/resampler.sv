@@ -456,7 +456,7 @@ module resampler #(
   // Checks
   // --------------------------------------------------------------------------
   context_in_bounds : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(context_push && !context_pop && context_count == 2'd2)
   );
 

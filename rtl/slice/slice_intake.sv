@@ -373,17 +373,17 @@ module slice_intake
   // Checks
   // --------------------------------------------------------------------------
   no_word_read_in_flight : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     fetch_go |-> !word_busy
   );
 
   buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     flight_valid |-> !(buffer_valid == 2'b11 && !buffer_pop)
   );
 
   queue_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> (write_ptr - record_ptr) < (PTR_WIDTH+1)'(DEPTH)
   );
 
