@@ -134,7 +134,9 @@ other.
    ===============================  ===========  ======  ==============================================
 
 The spine takes a slice as ready once its ``smp_full`` has been low after
-reset. Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
+reset. CONTROL reads as zero, and unused bits of every register read as zero. An
+ENABLE write applies to beats taken after its acknowledge. SHIFT and METER
+are reset by ``rst_n`` alone. Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
 acknowledged after all 512 coefficient words are zero.
 
 3. Requests That Meet

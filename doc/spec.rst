@@ -299,7 +299,7 @@ exactly.
 Each input needs 64 products. One read of the history, even and odd RAMs
 feeds eight of them, and ``NUM_MULTS`` multipliers share them. With
 ``NUM_MULTS`` = 2 an input takes 32 cycles of products and a few of
-turn-around, and 64 inputs take about 2,300 of the 5,208 cycles. A history
+turn-around, and 64 inputs take about 2,100 of the 5,208 cycles. A history
 bank is busy for 9 of every 32 cycles while its input is resampled, which
 leaves room for sample read-modify-writes. ``NUM_MULTS`` takes every value
 from 1 to 4.
@@ -307,7 +307,10 @@ from 1 to 4.
 The busy time of a frame is counted from ``frame_start`` to the last
 ping-pong write of the pass. Each slice reports the last frame's busy time
 and its largest since reset. The specification's limit for the largest is
-4,688 cycles, which leaves 10% of the frame. A pass that has not finished
+4,688 cycles, which leaves 10% of the frame. The first synthesis set
+``NUM_MULTS`` to 2, whose 24,848 cells lie nearest the planned 24,000 (1 gave
+22,858 and 3 gave 28,774), and the bench measures 2,102 busy cycles with it.
+No pass reaches an input later than 4,700 cycles after the frame start. A pass that has not finished
 when the next frame starts is an overrun. It is counted, the pass finishes,
 the next frame's pass is skipped, and the outputs of the two frames concerned
 are not specified.
@@ -323,9 +326,11 @@ During frame *k* + 1 the crosspoint reads each input's *r* from ping-pong RAM
 into a 48-bit partial sum for each bus *b*. Gains are 16-bit two's complement
 with 14 fraction bits (unity is 0x4000). A product is at most 2\ :sup:`40` in
 magnitude after rounding, so 64 of them cannot overflow 48 bits. One
-multiplier performs the 2,048 products in cycles 32 onwards of the frame. The
-sums rotate through a 32-entry register. In the 32 transfer cycles of the
-next frame, each entry is driven on ``psum_data`` and replaced by zero.
+multiplier performs the 2,048 products from cycle 32 of the frame on, and the
+crosspoint reads no gain after cycle 2,400. The sums rotate through a
+32-entry register, which holds still between passes. In the 32 transfer
+cycles of the next frame, each entry is driven on ``psum_data`` and replaced
+by zero.
 
 7. Spine
 ========
