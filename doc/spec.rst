@@ -431,9 +431,9 @@ enable. In the mode ``shift`` both clocks run at 100 MHz.
 10.1 Top
 --------
 
-The outline is about 394 um wide and 812 um tall. Two columns of four slices
-face each other across a 40 um spine strip, with 10 um channels between
-slices. Slices 0 to 3 form the west column from south to north (R0), and
+The outline is 438.3 um wide and 811.9 um tall, a ratio of 1.85. Two columns
+of four slices face each other across a 40 um spine strip, with 10 um
+channels between slices. Slices 0 to 3 form the west column from south to north (R0), and
 slices 4 to 7 the east column (MY). A 72 um band along the south edge holds
 the PLL keep-out (60 x 60 um at the south-east corner, a blockage on all
 signal layers), the input port, the register bridge and the reset
@@ -443,10 +443,13 @@ buses leave on the north edge.
 10.2 Slice
 ----------
 
-A slice is about 177 x 175 um, and its pins lie only on its spine-facing (east)
-edge. The ten macros take 11,563 um\ :sup:`2`. At the specification's 52%
-utilization, counting cells, taps and macros over the core, the slice holds
-about 4,500 um\ :sup:`2` of routed cells. Macros sit in two rows along the
+A slice is 198.7 x 175.0 um, and its pins lie only on its spine-facing (east)
+edge. The height is set by two rows of 84 um macros. The ten macros take
+11,563 um\ :sup:`2`. The first synthesis gave 4,315 um\ :sup:`2` of cells and
+the scan swap adds 622 um\ :sup:`2`, so the width is derived from the netlist
+for a routed utilization of 52%, counting cells, taps and macros over the
+core, with about 5,900 um\ :sup:`2` of routed cells. The plan's 177 um width
+would have put the unrepaired scan netlist at 55%. Macros sit in two rows along the
 edge away from the spine, and the logic between them and the pins. The four
 history banks form a 2 x 2 group around a 14 um channel, turned R180, MX, MY
 and R0 so that their pins meet near the channel's middle, where the bank
@@ -455,7 +458,10 @@ select and its first register sit.
 10.3 Power and clock
 --------------------
 
-The slice's grid uses M1 to M6, with its supply pins on M6. The top's grid
+The slice's grid uses M1 to M6, with its supply pins on M6. Its M5 straps
+are twice as dense as the kit's default, and denser still over the macros,
+because the default grid gave an estimated drop of 1.65% against the slice's
+share of 0.5%. The top's grid
 runs on M8 and M9 with via stacks down to the slices' M6 straps. The
 specification's static IR drop of 3% is shared as 0.5% inside a slice and
 2.5% at the top. ``clk`` enters at the south edge and climbs the spine to
