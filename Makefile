@@ -14,6 +14,12 @@ include tools/tools.mk
 -include flow/slice/slice.mk
 -include flow/slice/backend.mk
 -include flow/top/top.mk
+-include flow/top/backend.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Debug helper: print a make variable
+print-%:
+	@echo '$($*)'
+-include scripts/checks.mk

@@ -56,7 +56,8 @@ queues up to 32, so a burst for one slice is held back at ``in_ready``.
 --------------
 
 In every frame ``out_valid`` is high for 32 consecutive cycles, with
-``out_bus`` counting 0 to 31. The cycle of each bus is fixed (Engine
+``out_bus`` counting 0 to 31. Between transfers ``out_bus`` holds 31 (0 after
+reset), and ``out_data`` is not specified. The cycle of each bus is fixed (Engine
 Specification, section 2.3). There is no back-pressure.
 
 1.3 Register port

@@ -455,6 +455,9 @@ history banks form a 2 x 2 group around a 14 um channel, turned R180, MX, MY
 and R0 so that their pins meet near the channel's middle, where the bank
 select and its first register sit.
 
+At most 35% of the standard cells of each level, and of the engine, are
+SLVT cells.
+
 10.3 Power and clock
 --------------------
 

@@ -210,8 +210,16 @@ module bus_adder
     end
   end
 
+  // Bus number held between transfers, so that it is never unknown
   always_ff @(posedge clk) begin
-    out_bus  <= bus_number;
+    if (!rst_n) begin
+      out_bus <= '0;
+    end else if (bus_valid) begin
+      out_bus <= bus_number;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     out_data <= bus_sample;
   end
 

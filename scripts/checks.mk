@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own checks of netlists and layouts
+# ----------------------------------------------------------------------------
+PYTHON     ?= python3
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: checks check-unknowns check-scan-shift check-targets flat-timing check-faults
+
+checks: check-unknowns check-scan-shift check-targets flat-timing
+
+# ============================================================================
+# Unknowns after reset, on the RTL
+# ============================================================================
+
+# Sources to replace, as SOURCE=REPLACEMENT
+UNKNOWNS_SWAP ?=
+
+check-unknowns:
+	SIM="$(SIM)" scripts/check_unknowns --out $(CHECKS_DIR)/unknowns $(addprefix --swap ,$(UNKNOWNS_SWAP))
+
+# ============================================================================
+# Scan shift, on the stitched netlists
+# ============================================================================
+
+SCAN_SLICE_NETLIST ?= $(BUILD)/mix_slice/pnr/6_final.v
+SCAN_SLICE_REPORT  ?= $(BUILD)/mix_slice/pnr/5_stitch.log
+SCAN_TOP_NETLIST   ?= $(BUILD)/mix_engine/pnr/6_final.v
+SCAN_TOP_REPORT    ?= $(BUILD)/mix_engine/pnr/4_stitch.log
+
+check-scan-shift:
+	SIM="$(SIM)" scripts/check_scan_shift --out $(CHECKS_DIR)/scan_shift \
+	  --slice-netlist $(SCAN_SLICE_NETLIST) --slice-report $(SCAN_SLICE_REPORT) \
+	  --top-netlist $(SCAN_TOP_NETLIST) --top-report $(SCAN_TOP_REPORT)
+
+# ============================================================================
+# SLVT share and partial-sum stages, on the final netlists and DEFs
+# ============================================================================
+
+# Each name is given without its .v and .def
+TARGETS_SLICE ?= $(BUILD)/mix_slice/pnr/6_final
+TARGETS_TOP   ?= $(BUILD)/mix_engine/pnr/6_final
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py \
+	  --slice-netlist $(TARGETS_SLICE).v --slice-def $(TARGETS_SLICE).def \
+	  --top-netlist $(TARGETS_TOP).v --top-def $(TARGETS_TOP).def
+
+# ============================================================================
+# Flat timing of both levels, on the signed-off layouts
+# ============================================================================
+
+FLAT_TOP_NETLIST      ?= $(BUILD)/signoff/mix_engine/layout/final.v
+FLAT_SLICE_NETLIST    ?= $(BUILD)/signoff/mix_slice/layout/final.v
+FLAT_TOP_PARASITICS   ?= $(BUILD)/signoff/mix_engine/parasitics
+FLAT_SLICE_PARASITICS ?= $(BUILD)/signoff/mix_slice/parasitics
+FLAT_OPTIONS          ?=
+
+# The router's log goes beside the reports rather than into the root
+flat-timing: PNR_LOG = $(CHECKS_DIR)/flat_timing/run.log
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	PNR="$(PNR)" scripts/flat_timing --out $(CHECKS_DIR)/flat_timing \
+	  --top-netlist $(FLAT_TOP_NETLIST) --slice-netlist $(FLAT_SLICE_NETLIST) \
+	  --top-parasitics $(FLAT_TOP_PARASITICS) --slice-parasitics $(FLAT_SLICE_PARASITICS) $(FLAT_OPTIONS)
+
+# ============================================================================
+# Each check on its bad input
+# ============================================================================
+
+# Every check must fail here, and with the miss that its input was made for
+FAULTS_DIR = $(CHECKS_DIR)/faults
+
+check-faults:
+	@mkdir -p $(FAULTS_DIR)
+	@! $(MAKE) --no-print-directory check-unknowns CHECKS_DIR=$(FAULTS_DIR) \
+	    UNKNOWNS_SWAP=rtl/spine/frame_timer.sv=tests/faults/check_unknowns_frame_timer.sv \
+	    > $(FAULTS_DIR)/unknowns.log 2>&1 || { echo "check_unknowns passed its bad input"; exit 1; }
+	@grep -q '^unknowns: psum_valid unknown' $(FAULTS_DIR)/unknowns.log \
+	  && echo "check_unknowns: fails on tests/faults/check_unknowns_frame_timer.sv as it should"
+	@! $(MAKE) --no-print-directory check-scan-shift CHECKS_DIR=$(FAULTS_DIR) \
+	    SCAN_SLICE_NETLIST=tests/faults/check_scan_shift_slice.v \
+	    SCAN_SLICE_REPORT=tests/faults/check_scan_shift_slice.rpt SCAN_TOP_NETLIST=none \
+	    > $(FAULTS_DIR)/scan_shift.log 2>&1 || { echo "check_scan_shift passed its bad input"; exit 1; }
+	@grep -q 'FAIL  slice chains *chain 7: ' $(FAULTS_DIR)/scan_shift.log \
+	  && echo "check_scan_shift: fails on tests/faults/check_scan_shift_slice.v as it should"
+	@! $(MAKE) --no-print-directory check-targets \
+	    TARGETS_SLICE=tests/faults/check_targets_slice TARGETS_TOP=tests/faults/check_targets_top \
+	    > $(FAULTS_DIR)/targets.log 2>&1 || { echo "check_targets passed its bad input"; exit 1; }
+	@grep -q 'FAIL  SLVT share, slice' $(FAULTS_DIR)/targets.log \
+	  && grep -q 'FAIL  register stages, u_slice_7 *8 from' $(FAULTS_DIR)/targets.log \
+	  && echo "check_targets: fails on tests/faults/check_targets_* as it should"
+	@! $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(FAULTS_DIR) \
+	    FLAT_TOP_NETLIST=tests/faults/flat_timing_top.v FLAT_SLICE_NETLIST=tests/faults/flat_timing_slice.v \
+	    FLAT_TOP_PARASITICS=none FLAT_SLICE_PARASITICS=none FLAT_OPTIONS=--ideal-clocks \
+	    > $(FAULTS_DIR)/flat_timing.log 2>&1 || { echo "flat_timing passed its bad input"; exit 1; }
+	@grep -q 'FAIL  func_SS *u_slice_0  setup .* u_slice_0/u_first/QN -> u_slice_0/u_last/D' $(FAULTS_DIR)/flat_timing.log \
+	  && echo "flat_timing: fails on tests/faults/flat_timing_*.v as it should"
