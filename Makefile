@@ -16,6 +16,57 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include flow/top/backend.mk
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function on the RTL, the slice through global placement with its scan
+# chains, equivalence of that netlist, early sign-off of both levels, and
+# the floorplan and flow checks, each seen to fail on a bad input.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
+
+.PHONY: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
+	@echo "ci: all steps passed"
+
+ci-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 model/make_cases.py --out $(BUILD)/cases
+	diff -r -q $(BUILD)/cases tests/cases
+
+ci-function:
+	signoff run signoff/mix_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-slice: synth-slice slice_stitch_checks
+
+ci-equivalence: ci-slice
+	$(MAKE) eqcheck-netlist EQ_DESIGN=mix_slice EQ_NAME=stitch \
+	  EQ_NETLIST=$(SLICE_PNR)/5_stitch.v EQ_HOLD=scan_en=0 EQ_REMOVE=scan_out
+
+ci-early: ci-slice synth-top
+	signoff run signoff/mix_slice.toml --early $(SLICE_PNR)/5_stitch.def --out $(SIGNOFF_OUT)/ci_early_slice
+	signoff run signoff/mix_engine.toml --early $(BUILD)/mix_engine/synth/mix_engine.v --out $(SIGNOFF_OUT)/ci_early_top
+
+ci-floorplan: ci-slice
+	python3 scripts/check_floorplan.py slice $(SLICE_PNR)/5_stitch.def
+	$(MAKE) slice_faults check-faults flow-faults
+
+# The flow checks on a constraint that matches nothing
+.PHONY: flow-faults
+flow-faults: $(SLICE_PNR)/flow_fault.log
+
+$(SLICE_PNR)/flow_fault.log: $(SLICE_PNR)/5_stitch.odb flow/slice/stitch_checks.tcl flow/common/flow_checks.tcl \
+                             tests/faults/flow_checks_unmatched.sdc
+	@if $(SLICE_ENV) SDC_FILE=tests/faults/flow_checks_unmatched.sdc CHECKS_NETLIST=$(SLICE_PNR)/flow_fault.v \
+	    $(PNR) flow/slice/stitch_checks.tcl > $@.tmp 2>&1; then \
+	  echo "flow-faults: the flow checks passed a constraint that matches nothing"; exit 1; \
+	elif grep -q "FLOW-CHECK sdc:.*no_such_port" $@.tmp; then \
+	  mv $@.tmp $@; echo "flow-faults: the flow checks stop on a constraint that matches nothing"; \
+	else \
+	  tail -5 $@.tmp; echo "flow-faults: the flow checks failed for another reason"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(BUILD)/*
 

@@ -99,3 +99,13 @@ slice_faults:
 	  status=$$?; cat $(SLICE_PNR)/fault.log; \
 	  test $$status -eq 1 && test "$$(grep -c '^FAIL ' $(SLICE_PNR)/fault.log)" -eq 1 \
 	    && grep -q '^FAIL  pins .*smp_valid (north)' $(SLICE_PNR)/fault.log
+
+# ============================================================================
+# Checks of the stitched placement
+# ============================================================================
+
+.PHONY: slice_stitch_checks
+slice_stitch_checks: $(SLICE_PNR)/5_stitch.v
+
+$(SLICE_PNR)/5_stitch.v: $(SLICE_PNR)/5_stitch.odb $(SLICE_FLOW)/stitch_checks.tcl flow/common/flow_checks.tcl
+	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,stitch_checks,5_stitch_checks)
