@@ -326,7 +326,10 @@ module slice_intake
   // Store the word with its new sample
   always_comb begin
     store_data = buffer_data[0];
-    store_data[24*buffer_position[0] +: 24] = buffer_sample[0];
+    for (int position = 0; position < 4; position++) begin
+      if (buffer_position[0] == position)
+        store_data[24*position +: 24] = buffer_sample[0];
+    end
   end
 
   assign store_request = buffer_valid[0];

@@ -197,7 +197,10 @@ module slice_regs (
     reg_target  = ram_target;
     reg_address = ram_address;
     reg_data    = word;
-    reg_data[32*lane +: 32] = held_data;
+    for (int position = 0; position < 4; position++) begin
+      if (lane == position)
+        reg_data[32*position +: 32] = held_data;
+    end
     if (state == S_CLEAR) begin
       reg_target  = TARGET_BOTH;
       reg_address = clear_address;
