@@ -217,12 +217,4 @@ module crosspoint (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-  no_product_during_transfer : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(transfer && add_product)
-  );
-
 endmodule

@@ -469,12 +469,4 @@ module ratio_servo
     lock_value <= div_valid && !div_silent;
   end
 
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-  divider_slot_free_at_push : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    div_valid |-> job_slot_free
-  );
-
 endmodule

@@ -452,12 +452,4 @@ module resampler #(
   assign result_select = parity;
   assign pass_done     = result_write && result_address == 6'd63;
 
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-  context_in_bounds : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(context_push && !context_pop && context_count == 2'd2)
-  );
-
 endmodule

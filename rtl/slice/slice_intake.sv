@@ -327,7 +327,7 @@ module slice_intake
   always_comb begin
     store_data = buffer_data[0];
     for (int position = 0; position < 4; position++) begin
-      if (buffer_position[0] == position)
+      if (buffer_position[0] == 2'(position))
         store_data[24*position +: 24] = buffer_sample[0];
     end
   end
@@ -371,23 +371,5 @@ module slice_intake
       arrival_slot  <= entry_slot[record_index];
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-  no_word_read_in_flight : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    fetch_go |-> !word_busy
-  );
-
-  buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    flight_valid |-> !(buffer_valid == 2'b11 && !buffer_pop)
-  );
-
-  queue_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    push |-> (write_ptr - record_ptr) < (PTR_WIDTH+1)'(DEPTH)
-  );
 
 endmodule

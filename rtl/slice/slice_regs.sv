@@ -198,7 +198,7 @@ module slice_regs (
     reg_address = ram_address;
     reg_data    = word;
     for (int position = 0; position < 4; position++) begin
-      if (lane == position)
+      if (lane == 2'(position))
         reg_data[32*position +: 32] = held_data;
     end
     if (state == S_CLEAR) begin
