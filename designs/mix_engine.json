@@ -73,7 +73,9 @@
       "+test=registers",
       "+test=resets",
       "+test=servo",
-      "+test=output"
+      "+test=output",
+      "+test=scan",
+      "+test=history"
     ]
   },
   "spec": "doc/spec.rst",

@@ -310,7 +310,11 @@ and its largest since reset. The specification's limit for the largest is
 4,688 cycles, which leaves 10% of the frame. The first synthesis set
 ``NUM_MULTS`` to 2, whose 24,848 cells lie nearest the planned 24,000 (1 gave
 22,858 and 3 gave 28,774), and the bench measures 2,102 busy cycles with it.
-No pass reaches an input later than 4,700 cycles after the frame start. A pass that has not finished
+No pass reaches an input later than 4,700 cycles after the frame start.
+These figures hold while a slice receives at most one beat every 16 cycles
+on average. The servo serves arrivals ahead of the pass, so a sustained
+burst of one beat every 8 cycles to every slice was seen to overrun. All
+512 inputs at 192 kHz give one beat every 81 cycles to each slice. A pass that has not finished
 when the next frame starts is an overrun. It is counted, the pass finishes,
 the next frame's pass is skipped, and the outputs of the two frames concerned
 are not specified.
@@ -398,7 +402,10 @@ the flag.
 
 Every flip-flop has a synchronous reset or none. Each reset port passes a
 two-stage synchronizer in its own domain. In ``scan_mode`` the synchronized
-reset is taken from the reset port directly.
+reset is taken from the reset port directly, so ``in_ready`` falls after the
+first rising edge of ``clk``. While ``scan_mode`` is high every macro is
+disabled, and the engine's function, ``in_epoch`` included, is not
+specified beyond its resets.
 
 .. table:: Reset of one domain
 

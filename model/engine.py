@@ -40,7 +40,11 @@ OP_CODES = {
     "reset": 5,
     "write_regreset": 6,
     "end": 7,
+    "scan_reset": 8,
 }
+
+# Operations that end a segment with an engine reset, or end the run
+SEGMENT_ENDS = ("reset", "write_reset", "read_reset", "scan_reset", "end")
 
 # Bench check of a read whose value the model does not know
 UNCHECKED = None
@@ -431,7 +435,7 @@ def run_variant(scenario, variant):
     ends = {}
     carried = {}
     for n, op in enumerate(ops):
-        if op.kind in ("reset", "write_reset", "read_reset", "end"):
+        if op.kind in SEGMENT_ENDS:
             if op.seg in ends:
                 raise CaseError(f"segment {op.seg} ends twice")
             ends[op.seg] = op.time

@@ -9,7 +9,7 @@ module mix_engine_tb;
   // Case files
   // ==========================================================================
 
-  localparam int MAX_BEATS   = 8192;
+  localparam int MAX_BEATS   = 32768;
   localparam int MAX_OPS     = 2048;
   localparam int MAX_OUTPUTS = 4096;
   localparam int MAX_REPORTS = 20;
@@ -22,6 +22,7 @@ module mix_engine_tb;
   localparam int OP_RESET          = 5;
   localparam int OP_WRITE_REGRESET = 6;
   localparam int OP_END            = 7;
+  localparam int OP_SCAN_RESET     = 8;
 
   localparam int FLAG_IMMEDIATE    = 1;
   localparam int FLAG_LOAD         = 2;
@@ -32,9 +33,17 @@ module mix_engine_tb;
   // Handshake limits, in reg_clk cycles
   localparam int ACK_TIMEOUT       = 4000;
   localparam int REGRESET_CAPTURE  = 2;
+  localparam int SCAN_PORT_HOLD    = 16;
+
+  // First clk edge after the assertion of rst_n at which in_ready and
+  // in_epoch must read low: through the synchronizer, and with scan_mode
+  // bypassing its two stages
+  localparam int READY_LOW_EDGE      = 5;
+  localparam int SCAN_READY_LOW_EDGE = 3;
 
   // Word 0 of each file holds the count; the layouts are those that the
-  // case generator writes (seg, flags, time, deadline and payload fields)
+  // case generator writes (seg, flags, time, deadline and payload fields).
+  // A LOAD read carries the lower bounds of its fields in place of a value.
   logic [159:0] beat_words [0:MAX_BEATS];
   logic [223:0] op_words   [0:MAX_OPS];
   logic [79:0]  out_words  [0:MAX_OUTPUTS];
@@ -163,8 +172,10 @@ module mix_engine_tb;
 
     if (!rst_n) begin
       reset_low_cycles++;
-      if (reset_low_cycles > 12 && in_ready !== 1'b0)
-        fail("in_ready high during rst_n");
+      if (reset_low_cycles >= (scan_mode ? SCAN_READY_LOW_EDGE : READY_LOW_EDGE)
+          && (in_ready !== 1'b0 || in_epoch !== 1'b0))
+        fail($sformatf("in_ready %b and in_epoch %b %0d edges into rst_n, scan_mode %b",
+                       in_ready, in_epoch, reset_low_cycles, scan_mode));
     end else
       reset_low_cycles = 0;
   end
@@ -345,13 +356,16 @@ module mix_engine_tb;
   int          figure_busy     = -1;
   longint      figure_overruns = -1;
 
-  function automatic void check_load(input logic [31:0] value);
+  function automatic void check_load(input logic [31:0] value, input logic [31:0] least);
     int last;
     int largest;
     last    = int'(value[12:0]);
     largest = int'(value[28:16]);
     if (value[15:13] != 0 || value[31:29] != 0 || last > largest || largest == 0 || largest >= 5209)
       fail($sformatf("LOAD %h out of range", value));
+    if (last < int'(least[15:0]) || largest < int'(least[31:16]))
+      fail($sformatf("LOAD %h below its bounds, last %0d and largest %0d",
+                     value, least[15:0], least[31:16]));
     if (largest > figure_busy)
       figure_busy = largest;
   endfunction
@@ -414,7 +428,7 @@ module mix_engine_tb;
             fail($sformatf("read %0d of %h gave %h, expected %h (mask %h)",
                            n, addr, rdata, expect_value, mask));
           if ((flags & FLAG_LOAD) != 0)
-            check_load(rdata);
+            check_load(rdata, expect_value);
           if ((flags & FLAG_OVERRUNS) != 0)
             figure_overruns = (figure_overruns < 0 ? 0 : figure_overruns) + longint'(rdata[15:0]);
         end
@@ -459,6 +473,41 @@ module mix_engine_tb;
           reg_rst_n = 1'b1;
         end
 
+        OP_SCAN_RESET: begin
+          // Both resets under scan_mode, where neither passes its synchronizer.
+          // The RAMs are disabled in scan_mode, so no output is judged until
+          // a functional reset has followed.
+          checking = 1'b0;
+          @(negedge reg_clk);
+          scan_mode = 1'b1;
+          reg_rst_n = 1'b0;
+          @(negedge reg_clk);
+          raise_request(1'b0, 16'h0000, 32'h0);
+          repeat (SCAN_PORT_HOLD) begin
+            @(posedge reg_clk);
+            if (reg_ack !== 1'b0)
+              fail("reg_ack raised while reg_rst_n is low in scan_mode");
+          end
+          @(negedge reg_clk);
+          reg_req   = 1'b0;
+          reg_phase = 0;
+
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (length)
+            @(negedge clk);
+          scan_mode = 1'b0;
+
+          // Both synchronizers already hold their resets
+          repeat (4)
+            @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          release_seg = seg + 1;
+          epoch_armed = 1'b1;
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+
         OP_END: begin
           return;
         end
@@ -466,7 +515,7 @@ module mix_engine_tb;
         default:
           fail($sformatf("unknown operation %0d", code));
       endcase
-      at_reg_edge = code != OP_RESET;
+      at_reg_edge = code != OP_RESET && code != OP_SCAN_RESET;
       ops_done++;
     end
   endtask
