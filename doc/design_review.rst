@@ -1,6 +1,6 @@
-==========================
+===========================
 Mixing Engine Design Review
-==========================
+===========================
 
 1. Scope
 ========
