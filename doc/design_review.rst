@@ -34,7 +34,7 @@ The table lists every finding with its severity and outcome.
                     coefficient RAM in about one commit of nine.                  sample writes, then register accesses.
    DR-5   Medium    A lone lane write never reached the RAM or took the other     Every 32-bit register write is a read-modify-write of its     ``regs_live``
                     lanes from another word.                                      own word.
-   DR-6   High      Random SRAM contents reached the buses after reset, and        The history, servo, ping-pong and gain RAMs are cleared in    ``reset_engine``,
+   DR-6   High      Random SRAM contents reached the buses after reset, and       The history, servo, ping-pong and gain RAMs are cleared in    ``reset_engine``,
                     the ports reopened while slices were still clearing.          256 cycles. ``in_ready`` and register requests wait for all   ``reset_regport``, gate
                                                                                   slices to be ready. Requests in flight at either reset have   simulation from random and
                                                                                   a specified outcome.                                          all-ones starts
