@@ -4,10 +4,14 @@
 include = "signoff/mix_slice.limits.toml"
 design  = "designs/mix_slice.json"
 
+# Layout folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/mix_slice/pnr"
+
 [files]
 synth = "build/mix_slice/synth/mix_slice.v"
-def   = "build/mix_slice/pnr/6_final.def"
-gds   = "build/mix_slice/pnr/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
