@@ -67,6 +67,24 @@ $(SLICE_PNR)/flow_fault.log: $(SLICE_PNR)/5_stitch.odb flow/slice/stitch_checks.
 	  tail -5 $@.tmp; echo "flow-faults: the flow checks failed for another reason"; exit 1; \
 	fi
 
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels to GDS, the slice's whole sign-off before the top's (the top
+# judges the slice's run), then the project's own checks. One whole
+# sign-off at a time, because each takes tens of gigabytes.
+
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+	$(MAKE) checks
+	@echo "signoff: both levels and the project's checks have run"
+
+signoff-slice: synth-slice slice_backend
+	signoff run signoff/mix_slice.toml --out $(SIGNOFF_OUT)/mix_slice
+
+signoff-top: signoff-slice synth-top top_backend
+	signoff run signoff/mix_engine.toml --out $(SIGNOFF_OUT)/mix_engine
+
 clean:
 	rm -rf $(BUILD)/*
 

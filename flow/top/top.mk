@@ -13,9 +13,12 @@ TOP_NETLIST ?= $(BUILD)/mix_engine/synth/mix_engine.v
 TOP_SDC     ?= constraints/mix_engine.sdc
 TOP_PNR     ?= $(BUILD)/mix_engine/pnr
 
-# The slice's abstract, and its slow timing view once there is one
-SLICE_ABSTRACT ?= $(BUILD)/mix_slice/pnr/mix_slice.lef
-SLICE_TIMING   ?=
+# The slice's trial abstract and port budgets serve until its final views
+# exist. TOP_SLICE_VIEWS then names their folder, and TOP_SLICE_VIEWS=
+# keeps the trial.
+TOP_SLICE_VIEWS ?= $(if $(wildcard $(BUILD)/mix_slice/views/mix_slice.lef),$(BUILD)/mix_slice/views)
+SLICE_ABSTRACT  ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS)/mix_slice.lef,$(BUILD)/mix_slice/pnr/mix_slice.lef)
+SLICE_TIMING    ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS)/mix_slice_SS.lib)
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEF_DIR  := $(TOP_PLATFORM)/lef

@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# route.tcl : engine global and detailed routing up to M7, fill
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_scenes
+read_db $::env(RESULTS_DIR)/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_values
+set_dont_use $top_dont_use
+source [file join [file dirname [info script]] dataflow.tcl]
+
+# M1 to M6 are blocked over the slices from the floorplan, so only M7 crosses
+# them. M8 and M9 carry the supply grid alone.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# The clock roots are matched again and timing repaired on the routes'
+# parasitics, then the changed nets are routed again
+global_route -start_incremental
+match_clock_roots -global_routing
+read_constraints
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# ASAP7's technology LEF states no antenna rules and the kit has no diode
+# cell, so bridges alone serve
+repair_antennas -jumper_only
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Fill goes in ahead of the router, so that decap cells never sit against
+# finished wires. Each threshold flavour gets fill of its own implant.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                  DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                  FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+
+# ============================================================================
+# Hold on the extracted wires
+# ============================================================================
+
+# The estimates put the clk tree some 70 ps later at SS than extraction
+# does, which leaves the crossings with reg_clk short of hold in shift. Hold
+# is therefore repaired once more on the extracted wires, and only the
+# touched nets are routed again.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_worst_slack -min
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -hold_missed_only
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                  DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                  FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+detailed_route -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+check_antennas
+
+write_db $::env(RESULTS_DIR)/6_route.odb
