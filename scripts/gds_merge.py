@@ -2,14 +2,7 @@
 # ----------------------------------------------------------------------------
 # gds_merge.py : routed DEF merged with the kit's cell layouts
 # ----------------------------------------------------------------------------
-"""Streams a routed DEF to GDS with the cells' own layouts.
-
-The DEF is read through KLayout with the platform's layer map. Every
-standard cell takes its layout from the kit's GDS files. A macro that has no
-layout there (the fakerams) stays an empty cell of its own name, which the
-checks treat as a black box. Port shapes are written on the pin datatype of
-the layer map and again on the drawing datatype, which the rule decks read.
-"""
+"""Streams a routed DEF to GDS with the cells' own layouts."""
 
 import argparse
 import re
@@ -87,7 +80,12 @@ def check_cells(layout, top, allowed_empty):
 
 
 def copy_pins(layout, top):
-    """Adds each pin shape of the top cell on its layer's drawing datatype."""
+    """Adds each pin shape of the top cell on its layer's drawing datatype.
+
+    The layer map puts port shapes on datatype 251, and the rule decks read
+    metal on datatype 0 alone, so a wire that ends on a port would otherwise
+    seem to stop short of it.
+    """
     copied = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)

@@ -1,12 +1,11 @@
 # ----------------------------------------------------------------------------
 # backend.mk : slice layout stages from scan stitching to views
 # ----------------------------------------------------------------------------
-# Follows slice.mk, whose settings and stage runner it uses.
+# Follows slice.mk, whose settings it uses.
 
 PYTHON_EXE       ?= python3
 SLICE_VIEWS      ?= $(BUILD)/mix_slice/views
 SLICE_VIEWS_SDC  ?= constraints/mix_slice_views.sdc
-SLICE_SHIFT_SDC  ?= constraints/mix_slice_shift.sdc
 SLICE_GDS_DIR    := $(SLICE_PLATFORM)/gds
 SLICE_LAYER_TECH := $(SLICE_PLATFORM)/KLayout/asap7.lyt
 
@@ -27,7 +26,6 @@ SLICE_BACKEND_ENV = $(SLICE_ENV) \
                     LIB_FILES_TT="$(strip $(call slice_corner_libs,TT))" \
                     LIB_FILES_FF="$(strip $(call slice_corner_libs,FF))" \
                     FLOW_SDC=$(SLICE_VIEWS_SDC) \
-                    SHIFT_SDC=$(SLICE_SHIFT_SDC) \
                     VIEWS_DIR=$(SLICE_VIEWS)
 
 backend_stage = $(SLICE_BACKEND_ENV) $(PNR) $(SLICE_FLOW)/$(1).tcl > $(SLICE_PNR)/$(2).log 2>&1 \
