@@ -450,17 +450,38 @@ buses leave on the north edge.
 10.2 Slice
 ----------
 
-A slice is 198.7 x 175.0 um, and its pins lie only on its spine-facing (east)
-edge. The height is set by two rows of 84 um macros. The ten macros take
-11,563 um\ :sup:`2`. The first synthesis gave 4,315 um\ :sup:`2` of cells and
-the scan swap adds 622 um\ :sup:`2`, so the width is derived from the netlist
-for a routed utilization of 52%, counting cells, taps and macros over the
-core, with about 5,900 um\ :sup:`2` of routed cells. The plan's 177 um width
-would have put the unrepaired scan netlist at 55%. Macros sit in two rows along the
-edge away from the spine, and the logic between them and the pins. The four
-history banks form a 2 x 2 group around a 14 um channel, turned R180, MX, MY
-and R0 so that their pins meet near the channel's middle, where the bank
-select and its first register sit.
+A slice is 193.5 x 175.0 um, and its pins lie only on its spine-facing (east)
+edge. The height is set by two rows of 84 um macros, which gives a core 172.8
+um tall inside a 1.08 um margin. The core width is derived for a routed
+utilization of 52%, counting cells, taps and macros over the core. Cell area
+grows by a factor of about 1.10 from the scan netlist to the routed layout
+(repair, hold buffers and the clock tree), and taps take about 0.5% of the
+core. The width is therefore the macro area plus 1.10 times the scan netlist's
+cell area, divided by 51.5% and by the core height, and rounded up to 0.432
+um, which gives 191.4 um. The plan's 177 um width would have put the
+unrepaired scan netlist at 55%.
+
+The areas of the routed slice are listed below.
+
+.. table:: Slice areas
+
+   ========================  ====================
+   Item                      Area (um\ :sup:`2`)
+   ========================  ====================
+   Cells, first synthesis                   4,315
+   Cells, scan netlist                      4,937
+   Cells, routed                            5,460
+   Taps                                       136
+   Macros (ten)                            11,563
+   Core                                    33,070
+   ========================  ====================
+
+The routed slice is at 51.9%.
+
+Macros sit in two rows along the edge away from the spine, and the logic
+between them and the pins. The four history banks form a 2 x 2 group around a
+14 um channel, turned R180, MX, MY and R0 so that their pins meet near the
+channel's middle, where the bank select and its first register sit.
 
 At most 35% of the standard cells of each level, and of the engine, are
 SLVT cells.
@@ -468,12 +489,31 @@ SLVT cells.
 10.3 Power and clock
 --------------------
 
-The slice's grid uses M1 to M6, with its supply pins on M6. Its M5 straps
-are twice as dense as the kit's default, and denser still over the macros,
-because the default grid gave an estimated drop of 1.65% against the slice's
-share of 0.5%. The top's grid
-runs on M8 and M9 with via stacks down to the slices' M6 straps. The
-specification's static IR drop of 3% is shared as 0.5% inside a slice and
-2.5% at the top. ``clk`` enters at the south edge and climbs the spine to
-mid-height, where it branches to the four slice rows and to the spine's
-registers. ``reg_clk`` serves only the south band.
+The slice's grid uses M1 to M6, with its supply pins on the M6 straps. The
+default grid of the kit gave an estimated drop of 1.65% against the slice's
+share of 0.5%, so the M5 straps are denser, as listed below.
+
+.. table:: Slice power grid
+
+   =====  ========================  ==========  ==========
+   Layer  Region                    Width (um)  Pitch (um)
+   =====  ========================  ==========  ==========
+   M1     Rows                           0.018  Rails
+   M2     Rows                           0.018  Rails
+   M5     Core                           0.120       2.70
+   M5     Macros                         0.120       1.08
+   M5     Ping-pong RAMs                 0.216       0.72
+   M6     Core                           0.288       5.40
+   =====  ========================  ==========  ==========
+
+A ping-pong RAM is 6 um tall and meets only one M6 strap of each supply, so
+its 3.2 mW passes the M5 to M6 vias under that strap. The wide straps put 80
+cuts of each supply there, against 28 with the straps of the other macros. The
+routed slice has a static drop of 0.23% on each supply, worst at
+``g_pong[0]``.
+
+The top's grid runs on M8 and M9 with via stacks down to the slices' M6
+straps. The specification's static IR drop of 3% is shared as 0.5% inside a
+slice and 2.5% at the top. ``clk`` enters at the south edge and climbs the
+spine to mid-height, where it branches to the four slice rows and to the
+spine's registers. ``reg_clk`` serves only the south band.

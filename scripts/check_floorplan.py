@@ -250,6 +250,9 @@ def check_utilization(design, lef, report):
     core = (right - left) * (top - bottom)
     used = 0.0
     for component in design['components'].values():
+        # Fill and decap cells are spacers, not used area
+        if 'SPACER' in lef['macros'].get(component['master'], {}).get('class', []):
+            continue
         width, height = size(lef, component['master'])
         used += width * height
     share = used / core

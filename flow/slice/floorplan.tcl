@@ -41,11 +41,12 @@ foreach inst [$block getInsts] {
 }
 
 # The core is sized for the routed slice, counting cells, taps and macros.
-# Cells grow by about a fifth from the scan netlist to the routed layout
-# (repair, hold buffers, clock tree), and taps take about 0.5%. The height
-# holds two rows of 84 um macros and a 4.8 um strip between them.
+# Cells grew by 1.10 from the scan netlist to the routed layout (repair,
+# hold buffers, clock tree), and taps take about 0.5%. The width is rounded
+# up, so the routed slice lands just under the target. The height holds two
+# rows of 84 um macros and a 4.8 um strip between them.
 set target_utilization 0.52
-set routed_growth      1.20
+set routed_growth      1.10
 set tap_share          0.005
 set core_margin        1.08
 set core_height        172.80

@@ -18,8 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The top's via stacks land on the M6 straps, which are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
-# M5 straps at half the platform's pitch keep the static drop under the
-# specification's 0.5%
+# M5 straps at half the platform's pitch
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
@@ -32,13 +31,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macros
 # ============================================================================
 
-# The fakeram supply pins are M4 bars across the whole macro. Each macro
-# draws about 2.8 mW (Liberty), which the small ping-pong RAMs take through
-# few bars, so the straps above the macros stand 1.08 um apart.
+# The fakeram supply pins are M4 bars across the whole macro
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0.2
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Ping-pong RAMs
+# A 6 um tall fakeram7_64x28 meets one M6 strap of each supply, so all of
+# its 3.2 mW passes the M5 to M6 vias of that strap. Wide M5 straps at
+# 0.72 um put about three times the cuts there.
+define_pdn_grid -name pingpong -macro -cells fakeram7_64x28 -voltage_domains CORE -halo 0.2
+add_pdn_stripe -grid pingpong -layer M5 -width 0.216 -spacing 0.096 -pitch 0.72 -offset 0.300
+add_pdn_connect -grid pingpong -layers {M4 M5}
+add_pdn_connect -grid pingpong -layers {M5 M6}
 
 pdngen
 
