@@ -87,6 +87,6 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_pdn.odb $(TOP_SDC) $(SLICE_TIMING) $(TOP_FL
 	@echo "$(TOP_PNR): $(@F)"; $(call top_stage,place,3_place)
 
 # The picture is drawn by OpenROAD itself, from the DEF
-$(TOP_PNR)/3_place.png: $(TOP_PNR)/3_place.odb $(TOP_FLOW)/image.tcl
-	@echo "$(TOP_PNR): $(@F)"; $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+$(TOP_PNR)/%.png: $(TOP_PNR)/%.def $(TOP_FLOW)/image.tcl
+	@echo "$(TOP_PNR): $(@F)"; $(TOP_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
 	  $(TOP_FLOW)/image.tcl > $(TOP_PNR)/image.log 2>&1 || { tail -n 25 $(TOP_PNR)/image.log; exit 1; }
