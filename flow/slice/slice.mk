@@ -83,8 +83,8 @@ $(SLICE_PNR)/mix_slice.lef: $(SLICE_PNR)/4_place.odb $(SLICE_FLOW)/abstract.tcl
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,abstract,abstract)
 
 # OpenROAD draws the picture from the DEF
-$(SLICE_PNR)/4_place.png: $(SLICE_PNR)/4_place.odb $(SLICE_FLOW)/image.tcl
-	@echo "$(SLICE_PNR): $(@F)"; $(SLICE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(SLICE_FLOW)/image.tcl \
+$(SLICE_PNR)/%.png: $(SLICE_PNR)/%.def $(SLICE_FLOW)/image.tcl
+	@echo "$(SLICE_PNR): $(@F)"; $(SLICE_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(SLICE_FLOW)/image.tcl \
 	  > $(SLICE_PNR)/image.log 2>&1 || { tail -n 25 $(SLICE_PNR)/image.log; exit 1; }
 
 slice_check: $(SLICE_PNR)/4_place.odb
