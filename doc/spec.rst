@@ -438,9 +438,10 @@ enable. In the mode ``shift`` both clocks run at 100 MHz.
 10.1 Top
 --------
 
-The outline is 438.3 um wide and 811.9 um tall, a ratio of 1.85. Two columns
-of four slices face each other across a 40 um spine strip, with 10 um
-channels between slices. Slices 0 to 3 form the west column from south to north (R0), and
+The outline is two slices and the 40 um spine strip wide, 427.1 um with the
+slice of section 10.2, and 811.9 um tall, a ratio of 1.90. Two columns of four
+slices face each other across the spine strip, with 10 um channels between
+slices. Slices 0 to 3 form the west column from south to north (R0), and
 slices 4 to 7 the east column (MY). A 72 um band along the south edge holds
 the PLL keep-out (60 x 60 um at the south-east corner, a blockage on all
 signal layers), the input port, the register bridge and the reset
