@@ -4,10 +4,14 @@
 include = "signoff/mix_engine.limits.toml"
 design  = "designs/mix_engine.json"
 
+# Layout folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/mix_engine/pnr"
+
 [files]
 synth = "build/mix_engine/synth/mix_engine.v"
-def   = "build/mix_engine/pnr/6_final.def"
-gds   = "build/mix_engine/pnr/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # Modes
 [[mode]]

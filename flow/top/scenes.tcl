@@ -131,5 +131,11 @@ proc match_clock_roots {estimate} {
   set early_lead    25
   pad_root reg_clk [[$block findBTerm reg_clk] getNet] [all_registers -clock reg_clk -clock_pins] \
     $spine_latency $estimate
-  pad_root clk_early [$block findNet clk_early] $early_pins [expr {$spine_latency - $early_lead}] $estimate
+  # Repair after the tree can rename the early branch's net, so it is found
+  # from its buffer when its name is gone
+  set early_net [$block findNet clk_early]
+  if {$early_net eq "NULL"} {
+    set early_net [[[$block findInst clk_early_buffer] findITerm Y] getNet]
+  }
+  pad_root clk_early $early_net $early_pins [expr {$spine_latency - $early_lead}] $estimate
 }
