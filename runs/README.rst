@@ -1,0 +1,35 @@
+==========
+Run Record
+==========
+
+Every run that decided something is listed below, failed ones too, with
+the figures of the sign-off command or of the flow's own reports. Times
+are slack in ps at SS for setup and at FF for hold, with 30 ps and 8 ps of
+uncertainty and 5% derate. Records of the runs that changed the design sit
+beside this file.
+
+.. table:: Runs
+
+   =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
+   Run        Level    Commit    Stage        WNS     TNS    Hold    Overflow  DRC   Cell area um2  Outcome
+   =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
+   synth-1    slice    d9d8750   synthesis    +4      0      n/a     n/a       n/a   4,321          24,848 cells, NUM_MULTS 2 kept
+   place-1    slice    081b19b   placement    +8.1    0      n/a     0.099     n/a   5,081          49.4% placed
+   place-1    top      2ebd42e   placement    -0.7    -0.7   n/a     0.096     n/a   1,745          slice output load, repaired later
+   mut-1      engine   7bd76f4   RTL          n/a     n/a    n/a     n/a       n/a   n/a            error: no run passed unmutated
+   mut-2      engine   dd6f80f   RTL          n/a     n/a    n/a     n/a       n/a   n/a            24 of 30 caught, under the bar
+   slice-1    slice    fac3100   sign-off     +79.2   0      +9.9    0         0     5,445          gate sim, power, drop failed on names
+   slice-2    slice    fac3100   sign-off     +79.2   0      +9.9    0         0     5,445          drop 0.511% against 0.5%
+   top-1      top      2591d75   sign-off     met     0      met     0         n/a   n/a            gate sim, crossings, constrained
+   mut-3      engine   750af6b   RTL          n/a     n/a    n/a     n/a       n/a   n/a            27 of 30 and 18 of 20 caught
+   top-2      top      2591d75   sign-off     +90.4   0      +5.7    0         0     2,419          crossings, levels, record open
+   slice-3    slice    5cd468d   sign-off     +68.4   0      +10.7   0         0     5,460          27 passed, stale pending row
+   flat-1     engine   2591d75   flat timing  +79.0   0      +5.7    n/a       n/a   n/a            eight positions, both modes
+   checks-1   engine   5cd468d   own checks   n/a     n/a    n/a     n/a       n/a   n/a            scan shift, SLVT, stages pass
+   top-3      top      TOP3C     partial      TOP3S   0      TOP3H   0         0     TOP3A          TOP3O
+   slice-4    slice    SL4C      sign-off     SL4S    0      SL4H    0         0     5,460          SL4O
+   =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
+
+The top runs top-1 and top-2 used the slice of commit fac3100
+(198.7 x 175.0 um). The slice of commit 5cd468d is 5 um narrower, and the
+top has not yet been placed and signed off with it.
