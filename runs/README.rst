@@ -27,9 +27,11 @@ beside this file.
    flat-1     engine   2591d75   flat timing  +79.0   0      +5.7    n/a       n/a   n/a            eight positions, both modes
    checks-1   engine   5cd468d   own checks   n/a     n/a    n/a     n/a       n/a   n/a            scan shift, SLVT, stages pass
    top-3      top      TOP3C     partial      TOP3S   0      TOP3H   0         0     TOP3A          TOP3O
-   slice-4    slice    SL4C      sign-off     SL4S    0      SL4H    0         0     5,460          SL4O
+   slice-4    slice    5cd468d   sign-off     +68.4   0      +10.7   0         0     5,460          SIGNOFF PASS, 28 checks
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 The top runs top-1 and top-2 used the slice of commit fac3100
-(198.7 x 175.0 um). The slice of commit 5cd468d is 5 um narrower, and the
-top has not yet been placed and signed off with it.
+(198.7 x 175.0 um). The slice of commit 5cd468d is 5 um narrower. The top
+was routed again with it at commit a58ca3b and judged by the partial runs
+top-3 and top-4, not yet by a whole run. The figures of flat-1 come from
+the sign-off netlists and parasitics of slice-2 and top-2.
