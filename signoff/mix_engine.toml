@@ -53,6 +53,22 @@ lef  = "build/mix_slice/views/mix_slice.lef"
 gds  = "build/mix_slice/pnr/6_final.gds"
 lib  = { slow = "build/mix_slice/views/mix_slice_SS.lib", typical = "build/mix_slice/views/mix_slice_TT.lib", fast = "build/mix_slice/views/mix_slice_FF.lib" }
 
+# Scan inputs into the slices, which are black boxes at this level
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs reach only the slices' scan flip-flops, whose scan enable is held low in the functional mode"
+
+# Scan-mode reset bypass
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spine.u_frame_timer.*", "u_spine.u_input_port.*", "u_spine.u_reg_bridge.*", "u_spine.u_reset_sync.u_slice_pipe.*", "u_spine.u_reset_sync.u_north_pipe.*"]
+modes  = ["func"]
+reason = "the raw reset reaches these flip-flops only through the scan_mode bypass, which synthesis merged into their reset gates; scan_mode is held low in the functional mode, so there the reset arrives through the two-stage synchronizer alone"
+
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
