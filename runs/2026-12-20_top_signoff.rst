@@ -55,3 +55,32 @@ outline while this run went on.
    Mutants caught, all and control      90%, 90%
    Lines and branches covered           99.0%, 97.9%
    ===================================  ================
+
+Partial runs on the final slice
+===============================
+
+The top was routed again with the 193.5 um slice (commit a58ca3b) and
+judged by partial runs. Run top-3 passed 20 checks, crossings aside, with
++19.9 ps of setup at SS, +5.0 ps of hold at FF and 20 ps of port skew.
+
+Run top-4 judged power, drop and levels after the slice's own whole run
+had passed on the same GDS, so each slice counted with the 56.7 mW of that
+run:
+
+.. code-block:: text
+
+   FAIL  ir  drop/VDD: 4.1164 % (at most 2.5), 28.8 mV at u_slice_3 (96.768, 712.557)
+             drop/VSS: 4.033 % (at most 2.5), 28.2 mV at u_slice_7 (330.318, 712.173)
+   figures: power_mw=460.13
+
+The 0.485% of top-2 had left the slices' current out. The grid of M8 and
+M9 straps at a 21.6 um pitch and the via stacks down to the slices' M6
+pins carry too little current for the north rows, which lie farthest from
+the bumps' average path. The fix is a denser or wider top grid and more
+via stacks over the slices; it is the next work on the top, and stands in
+``signoff/pending``.
+
+Run top-5 judged crossings with two new entries: the scan inputs into the
+slices (static in the functional mode) and the reset bypass for
+``scan_mode`` (held off in the functional mode). Its only misses were the
+two pending rows that no longer failed, which were then removed.

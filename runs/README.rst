@@ -26,7 +26,9 @@ beside this file.
    slice-3    slice    5cd468d   sign-off     +68.4   0      +10.7   0         0     5,460          27 passed, stale pending row
    flat-1     engine   2591d75   flat timing  +79.0   0      +5.7    n/a       n/a   n/a            eight positions, both modes
    checks-1   engine   5cd468d   own checks   n/a     n/a    n/a     n/a       n/a   n/a            scan shift, SLVT, stages pass
-   top-3      top      TOP3C     partial      TOP3S   0      TOP3H   0         0     TOP3A          TOP3O
+   top-3      top      a58ca3b   partial      +19.9   0      +5.0    0         0     2,414          20 passed, crossings open
+   top-4      top      a58ca3b   power, ir    n/a     n/a    n/a     n/a       n/a   n/a            drop 4.12% with the slices' 460 mW
+   top-5      top      6e01b39   crossings    n/a     n/a    n/a     n/a       n/a   n/a            passes with the two new entries
    slice-4    slice    5cd468d   sign-off     +68.4   0      +10.7   0         0     5,460          SIGNOFF PASS, 28 checks
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
