@@ -118,3 +118,7 @@ EQ_STAGES ?= build/$(EQ_DESIGN)/synth/stages
 eqcheck-netlist:
 	$(if $(EQ_NETLIST),,$(error EQ_NETLIST must name the netlist to check))
 	$(call eqcheck,$(EQ_DESIGN),$(EQ_NAME),$(EQ_NETLIST),$(EQ_STAGES),$(EQ_HOLD),$(EQ_REMOVE),$(EQ_IGNORE))
+
+# Tool-neutral names for the rest of the build
+.PHONY: equivalence-netlist
+equivalence-netlist: eqcheck-netlist
