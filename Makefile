@@ -41,7 +41,7 @@ ci-function:
 ci-slice: synth-slice slice_stitch_checks
 
 ci-equivalence: ci-slice
-	$(MAKE) eqcheck-netlist EQ_DESIGN=mix_slice EQ_NAME=stitch \
+	$(MAKE) equivalence-netlist EQ_DESIGN=mix_slice EQ_NAME=stitch \
 	  EQ_NETLIST=$(SLICE_PNR)/5_stitch.v EQ_HOLD=scan_en=0 EQ_REMOVE=scan_out
 
 ci-early: ci-slice synth-top
@@ -88,7 +88,7 @@ signoff-top: signoff-slice synth-top top_backend
 clean:
 	rm -rf $(BUILD)/*
 
-# Debug helper: print a make variable
+# Print a make variable
 print-%:
 	@echo '$($*)'
 -include scripts/checks.mk
