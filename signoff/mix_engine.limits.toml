@@ -59,3 +59,10 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_busy_cycles"
 max    = 4688
+
+# Outline at RTL freeze: two 193.5 um slices and the 40 um spine wide, four
+# 175 um slice rows with 10 um channels, the 72 um south band and the north
+# band tall (427.1 x 811.9 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 347000

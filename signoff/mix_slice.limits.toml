@@ -32,3 +32,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 193.5 x 175.0 um routes at the specified 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 33900
