@@ -19,9 +19,10 @@ include tools/tools.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Function on the RTL, the slice through global placement with its scan
-# chains, equivalence of that netlist, early sign-off of both levels, and
-# the floorplan and flow checks, each seen to fail on a bad input.
+# Function, coverage and mutants on the RTL, the slice through global
+# placement with its scan chains, equivalence of that netlist, early
+# sign-off of both levels, and the floorplan and flow checks, each seen to
+# fail on a bad input.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
@@ -36,7 +37,7 @@ ci-model:
 	diff -r -q $(BUILD)/cases tests/cases
 
 ci-function:
-	signoff run signoff/mix_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 ci-slice: synth-slice slice_stitch_checks
 
