@@ -7,6 +7,19 @@ SHELL := /bin/bash
 .PHONY: all ci signoff clean
 all: ci
 
+# ============================================================================
+# Stage signatures
+# ============================================================================
+# Each stage's result depends on a signature of its sources and settings,
+# which is rewritten only when they change, and on the results it reads.
+# Signature rules start with + so that make -n refreshes them too and lists
+# only the stages that would run.
+
+.PHONY: FORCE
+FORCE:
+
+inputs_signature = scripts/inputs_signature $@ $(filter-out FORCE,$^) -- $(1)
+
 # Tool invocations and synthesis rules
 include tools/tools.mk
 
@@ -57,8 +70,11 @@ ci-floorplan: ci-slice
 .PHONY: flow-faults
 flow-faults: $(SLICE_PNR)/flow_fault.log
 
-$(SLICE_PNR)/flow_fault.log: $(SLICE_PNR)/5_stitch.odb flow/slice/stitch_checks.tcl flow/common/flow_checks.tcl \
-                             tests/faults/flow_checks_unmatched.sdc
+$(SLICE_PNR)/.flow_fault.inputs: flow/slice/stitch_checks.tcl flow/common/flow_checks.tcl \
+                                 tests/faults/flow_checks_unmatched.sdc FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/flow_fault.log: $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/.flow_fault.inputs
 	@if $(SLICE_ENV) SDC_FILE=tests/faults/flow_checks_unmatched.sdc CHECKS_NETLIST=$(SLICE_PNR)/flow_fault.v \
 	    $(PNR) flow/slice/stitch_checks.tcl > $@.tmp 2>&1; then \
 	  echo "flow-faults: the flow checks passed a constraint that matches nothing"; exit 1; \

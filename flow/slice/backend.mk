@@ -28,6 +28,8 @@ SLICE_BACKEND_ENV = $(SLICE_ENV) \
                     FLOW_SDC=$(SLICE_VIEWS_SDC) \
                     VIEWS_DIR=$(SLICE_VIEWS)
 
+SLICE_BACKEND_SETTINGS = $(SLICE_BACKEND_ENV) PNR_THREADS=$(PNR_THREADS)
+
 backend_stage = $(SLICE_BACKEND_ENV) $(PNR) $(SLICE_FLOW)/$(1).tcl > $(SLICE_PNR)/$(2).log 2>&1 \
                 || { tail -n 25 $(SLICE_PNR)/$(2).log; exit 1; }
 
@@ -48,32 +50,53 @@ slice_views:  $(SLICE_VIEWS)/mix_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIE
 
 SLICE_BACKEND_COMMON := $(SLICE_FLOW)/corners.tcl $(SLICE_VIEWS_SDC)
 
-$(SLICE_PNR)/5_stitch.odb: $(SLICE_PNR)/4_place.odb $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_BACKEND_COMMON)
+$(SLICE_PNR)/.5_stitch.inputs: $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
+
+$(SLICE_PNR)/5_stitch.odb: $(SLICE_PNR)/4_place.odb $(SLICE_PNR)/.5_stitch.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,scan_stitch,5_stitch)
 
-$(SLICE_PNR)/6_cts.odb: $(SLICE_PNR)/5_stitch.odb $(SLICE_FLOW)/cts.tcl $(SLICE_BACKEND_COMMON)
+$(SLICE_PNR)/.6_cts.inputs: $(SLICE_FLOW)/cts.tcl $(SLICE_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
+
+$(SLICE_PNR)/6_cts.odb: $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/.6_cts.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,cts,6_cts)
 
-$(SLICE_PNR)/7_route.odb: $(SLICE_PNR)/6_cts.odb $(SLICE_FLOW)/route.tcl $(SLICE_BACKEND_COMMON)
+$(SLICE_PNR)/.7_route.inputs: $(SLICE_FLOW)/route.tcl $(SLICE_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
+
+$(SLICE_PNR)/7_route.odb: $(SLICE_PNR)/6_cts.odb $(SLICE_PNR)/.7_route.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,route,7_route)
 
-$(SLICE_PNR)/6_final.def: $(SLICE_PNR)/7_route.odb $(SLICE_FLOW)/final.tcl $(SLICE_BACKEND_COMMON)
+$(SLICE_PNR)/.6_final.inputs: $(SLICE_FLOW)/final.tcl $(SLICE_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
+
+$(SLICE_PNR)/6_final.def: $(SLICE_PNR)/7_route.odb $(SLICE_PNR)/.6_final.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,final,6_final)
 
-$(SLICE_PNR)/6_final.gds: $(SLICE_PNR)/6_final.def scripts/gds_merge.py
+SLICE_MERGE_OPTIONS = --tech-lef $(SLICE_TECH_LEF) \
+                      --lef $(SLICE_CELL_LEFS) $(SLICE_MACRO_LEFS) --layers $(SLICE_LAYER_TECH) \
+                      --gds $(wildcard $(SLICE_GDS_DIR)/asap7sc7p5t_28_*_220121a.gds) \
+                      --top mix_slice
+
+$(SLICE_PNR)/.6_final_gds.inputs: scripts/gds_merge.py FORCE
+	+@$(call inputs_signature,SLICE_MERGE_OPTIONS="$(SLICE_MERGE_OPTIONS)")
+
+$(SLICE_PNR)/6_final.gds: $(SLICE_PNR)/6_final.def $(SLICE_PNR)/.6_final_gds.inputs
 	@echo "$(SLICE_PNR): $(@F)"
-	@$(PYTHON_EXE) scripts/gds_merge.py --def $< --tech-lef $(SLICE_TECH_LEF) \
-	  --lef $(SLICE_CELL_LEFS) $(SLICE_MACRO_LEFS) --layers $(SLICE_LAYER_TECH) \
-	  --gds $(wildcard $(SLICE_GDS_DIR)/asap7sc7p5t_28_*_220121a.gds) \
-	  --top mix_slice --out $@ > $(SLICE_PNR)/6_final_gds.log 2>&1 \
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $< $(SLICE_MERGE_OPTIONS) \
+	  --out $@ > $(SLICE_PNR)/6_final_gds.log 2>&1 \
 	  || { tail -n 25 $(SLICE_PNR)/6_final_gds.log; exit 1; }
 
 # Each corner's view is written in a session of its own, so that no other
-# corner's delays leak into it
-$(SLICE_VIEWS)/mix_slice.lef: $(SLICE_PNR)/6_final.def $(SLICE_FLOW)/views.tcl $(SLICE_BACKEND_COMMON)
+# corner's delays leak into it. The views share one signature.
+$(SLICE_VIEWS)/.views.inputs: $(SLICE_FLOW)/views.tcl $(SLICE_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
+
+$(SLICE_VIEWS)/mix_slice.lef: $(SLICE_PNR)/6_final.def $(SLICE_VIEWS)/.views.inputs
 	@mkdir -p $(@D)
 	@echo "$(SLICE_VIEWS): $(@F)"; VIEW=LEF $(call backend_stage,views,views_lef)
 
-$(SLICE_VIEWS)/mix_slice_%.lib: $(SLICE_PNR)/6_final.def $(SLICE_FLOW)/views.tcl $(SLICE_BACKEND_COMMON)
+$(SLICE_VIEWS)/mix_slice_%.lib: $(SLICE_PNR)/6_final.def $(SLICE_VIEWS)/.views.inputs
 	@mkdir -p $(@D)
 	@echo "$(SLICE_VIEWS): $(@F)"; VIEW=$* $(call backend_stage,views,views_$*)

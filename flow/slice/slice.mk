@@ -44,6 +44,9 @@ SLICE_ENV = DESIGN_NAME=mix_slice \
             RESULTS_DIR=$(SLICE_PNR) \
             REPORTS_DIR=$(SLICE_PNR)
 
+# The thread count is a setting, because the router's results change with it
+SLICE_SETTINGS = $(SLICE_ENV) PNR_THREADS=$(PNR_THREADS)
+
 # One stage script through the router, its log beside the results
 slice_stage = $(if $(PNR),,$(error PNR is not set, tools/tools.mk sets it)) \
               $(SLICE_ENV) $(PNR) $(SLICE_FLOW)/$(1).tcl > $(SLICE_PNR)/$(2).log 2>&1 \
@@ -65,25 +68,44 @@ slice_place:     $(SLICE_PNR)/4_place.odb
 slice_abstract:  $(SLICE_PNR)/mix_slice.lef
 slice_image:     $(SLICE_PNR)/4_place.png
 
-$(SLICE_PNR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW)/floorplan.tcl \
-                              $(SLICE_FLOW)/scan_twin.tcl $(SLICE_FLOW)/macro_plan.txt
+$(SLICE_PNR)/.1_floorplan.inputs: $(SLICE_SDC) $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/scan_twin.tcl \
+                                  $(SLICE_FLOW)/macro_plan.txt FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_PNR)/.1_floorplan.inputs
 	@mkdir -p $(SLICE_PNR)
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,floorplan,1_floorplan)
 
-$(SLICE_PNR)/2_pdn.odb: $(SLICE_PNR)/1_floorplan.odb $(SLICE_FLOW)/pdn.tcl
+$(SLICE_PNR)/.2_pdn.inputs: $(SLICE_FLOW)/pdn.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/2_pdn.odb: $(SLICE_PNR)/1_floorplan.odb $(SLICE_PNR)/.2_pdn.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,pdn,2_pdn)
 
-$(SLICE_PNR)/3_scan.odb: $(SLICE_PNR)/2_pdn.odb $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_twin.tcl
+$(SLICE_PNR)/.3_scan.inputs: $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_twin.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/3_scan.odb: $(SLICE_PNR)/2_pdn.odb $(SLICE_PNR)/.3_scan.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,scan_swap,3_scan)
 
-$(SLICE_PNR)/4_place.odb: $(SLICE_PNR)/3_scan.odb $(SLICE_SDC) $(SLICE_FLOW)/place.tcl
+$(SLICE_PNR)/.4_place.inputs: $(SLICE_SDC) $(SLICE_FLOW)/place.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/4_place.odb: $(SLICE_PNR)/3_scan.odb $(SLICE_PNR)/.4_place.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,place,4_place)
 
-$(SLICE_PNR)/mix_slice.lef: $(SLICE_PNR)/4_place.odb $(SLICE_FLOW)/abstract.tcl
+$(SLICE_PNR)/.abstract.inputs: $(SLICE_FLOW)/abstract.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/mix_slice.lef: $(SLICE_PNR)/4_place.odb $(SLICE_PNR)/.abstract.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,abstract,abstract)
 
-# OpenROAD draws the picture from the DEF
-$(SLICE_PNR)/%.png: $(SLICE_PNR)/%.def $(SLICE_FLOW)/image.tcl
+# OpenROAD draws the picture from the DEF. The pictures of all stages share
+# one signature, since only the stage name, taken from the target, differs.
+$(SLICE_PNR)/.image.inputs: $(SLICE_FLOW)/image.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_ENV))
+
+$(SLICE_PNR)/%.png: $(SLICE_PNR)/%.def $(SLICE_PNR)/.image.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(SLICE_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(SLICE_FLOW)/image.tcl \
 	  > $(SLICE_PNR)/image.log 2>&1 || { tail -n 25 $(SLICE_PNR)/image.log; exit 1; }
 
@@ -107,5 +129,8 @@ slice_faults:
 .PHONY: slice_stitch_checks
 slice_stitch_checks: $(SLICE_PNR)/5_stitch.v
 
-$(SLICE_PNR)/5_stitch.v: $(SLICE_PNR)/5_stitch.odb $(SLICE_FLOW)/stitch_checks.tcl flow/common/flow_checks.tcl
+$(SLICE_PNR)/.5_stitch_checks.inputs: $(SLICE_SDC) $(SLICE_FLOW)/stitch_checks.tcl flow/common/flow_checks.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_SETTINGS))
+
+$(SLICE_PNR)/5_stitch.v: $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/.5_stitch_checks.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call slice_stage,stitch_checks,5_stitch_checks)

@@ -56,6 +56,9 @@ TOP_ENV = DESIGN_NAME=mix_engine \
           RESULTS_DIR=$(TOP_PNR) \
           REPORTS_DIR=$(TOP_PNR)/reports
 
+# The thread count is a setting, because the router's results change with it
+TOP_SETTINGS = $(TOP_ENV) PNR_THREADS=$(PNR_THREADS)
+
 # Runs one stage script through place and route, log beside the results
 top_stage = $(TOP_ENV) $(PNR) $(TOP_FLOW)/$(1).tcl > $(TOP_PNR)/$(2).log 2>&1 \
             || { tail -n 25 $(TOP_PNR)/$(2).log; exit 1; }
@@ -75,18 +78,31 @@ top_pdn:       $(TOP_PNR)/2_pdn.odb
 top_place:     $(TOP_PNR)/3_place.odb
 top_image:     $(TOP_PNR)/3_place.png
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+$(TOP_PNR)/.1_floorplan.inputs: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) FORCE
+	+@$(call inputs_signature,$(TOP_SETTINGS))
+
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(TOP_PNR)/.1_floorplan.inputs
 	@mkdir -p $(TOP_PNR)/reports
 	@echo "$(TOP_PNR): $(@F)"; $(call top_stage,floorplan,1_floorplan)
 
-$(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_floorplan.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_PNR)/.2_pdn.inputs: $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/libraries.tcl FORCE
+	+@$(call inputs_signature,$(TOP_SETTINGS))
+
+$(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_floorplan.odb $(TOP_PNR)/.2_pdn.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(call top_stage,pdn,2_pdn)
 
-$(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_pdn.odb $(TOP_SDC) $(SLICE_TIMING) $(TOP_FLOW)/place.tcl \
-                        $(TOP_FLOW)/place_reports.tcl $(TOP_FLOW)/slice_budget.tcl $(TOP_COMMON)
+$(TOP_PNR)/.3_place.inputs: $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/place_reports.tcl \
+                            $(TOP_FLOW)/slice_budget.tcl $(TOP_COMMON) FORCE
+	+@$(call inputs_signature,$(TOP_SETTINGS))
+
+$(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_pdn.odb $(SLICE_TIMING) $(TOP_PNR)/.3_place.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(call top_stage,place,3_place)
 
-# The picture is drawn by OpenROAD itself, from the DEF
-$(TOP_PNR)/%.png: $(TOP_PNR)/%.def $(TOP_FLOW)/image.tcl
+# The picture is drawn by OpenROAD itself, from the DEF. The pictures of all
+# stages share one signature, since only the stage name differs.
+$(TOP_PNR)/.image.inputs: $(TOP_FLOW)/image.tcl FORCE
+	+@$(call inputs_signature,$(TOP_ENV))
+
+$(TOP_PNR)/%.png: $(TOP_PNR)/%.def $(TOP_PNR)/.image.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(TOP_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
 	  $(TOP_FLOW)/image.tcl > $(TOP_PNR)/image.log 2>&1 || { tail -n 25 $(TOP_PNR)/image.log; exit 1; }
