@@ -53,22 +53,35 @@ synth-top: $(TOP_SYNTH_DIR)/mix_engine.v
 
 # Arguments: top, sources, constraints, parameters, black boxes, scope of
 # the units that the cell report counts
+synthesis_env = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_DIR=$(@D) \
+                SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_PARAMETERS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+                SYNTH_UNIT_SCOPE=$(6) SYNTH_THREADS=$(SYNTH_THREADS)
+
+SLICE_SYNTH_ENV = $(call synthesis_env,mix_slice,$(SLICE_RTL),constraints/mix_slice.sdc,$(SLICE_PARAMETERS),,)
+TOP_SYNTH_ENV   = $(call synthesis_env,mix_engine,$(TOP_RTL),constraints/mix_engine.sdc,,mix_slice,u_spine)
+
+# Arguments: design and parameters as the log names them, environment
 define synthesize
 	@mkdir -p $(@D)
-	@echo "gatesyn: $(1) $(4) -> $@"
-	@SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_DIR=$(@D) \
-	 SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_PARAMETERS="$(4)" SYNTH_BLACKBOXES="$(5)" \
-	 SYNTH_UNIT_SCOPE=$(6) SYNTH_THREADS=$(SYNTH_THREADS) \
-	 gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@echo "gatesyn: $(1) -> $@"
+	@$(2) gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 	@cat $(@D)/units.rpt
 endef
 
-$(SLICE_SYNTH_DIR)/mix_slice.v: $(SLICE_RTL) constraints/mix_slice.sdc tools/synth.tcl
-	$(call synthesize,mix_slice,$(SLICE_RTL),constraints/mix_slice.sdc,$(SLICE_PARAMETERS),,)
+# The signature sits in the synthesis folder, so SYNTH_DIR is the same in
+# both rules
+$(SLICE_SYNTH_DIR)/.synth.inputs: $(SLICE_RTL) constraints/mix_slice.sdc tools/synth.tcl FORCE
+	+@$(call inputs_signature,$(SLICE_SYNTH_ENV))
 
-$(TOP_SYNTH_DIR)/mix_engine.v: $(TOP_RTL) constraints/mix_engine.sdc tools/synth.tcl
-	$(call synthesize,mix_engine,$(TOP_RTL),constraints/mix_engine.sdc,,mix_slice,u_spine)
+$(SLICE_SYNTH_DIR)/mix_slice.v: $(SLICE_SYNTH_DIR)/.synth.inputs
+	$(call synthesize,mix_slice $(SLICE_PARAMETERS),$(SLICE_SYNTH_ENV))
+
+$(TOP_SYNTH_DIR)/.synth.inputs: $(TOP_RTL) constraints/mix_engine.sdc tools/synth.tcl FORCE
+	+@$(call inputs_signature,$(TOP_SYNTH_ENV))
+
+$(TOP_SYNTH_DIR)/mix_engine.v: $(TOP_SYNTH_DIR)/.synth.inputs
+	$(call synthesize,mix_engine,$(TOP_SYNTH_ENV))
 
 # ============================================================================
 # Equivalence
