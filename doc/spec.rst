@@ -518,3 +518,12 @@ straps. The specification's static IR drop of 3% is shared as 0.5% inside a
 slice and 2.5% at the top. ``clk`` enters at the south edge and climbs the
 spine to mid-height, where it branches to the four slice rows and to the
 spine's registers. ``reg_clk`` serves only the south band.
+
+10.4 Slice pins
+---------------
+
+The table below gives every signal pin of the slice in order along its
+spine-facing edge, with its place in both orientations and its budget in
+each mode.
+
+.. include:: slice_pins.rst

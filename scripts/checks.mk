@@ -95,3 +95,10 @@ check-faults:
 	    > $(FAULTS_DIR)/flat_timing.log 2>&1 || { echo "flat_timing passed its bad input"; exit 1; }
 	@grep -q 'FAIL  func_SS *u_slice_0  setup .* u_slice_0/u_first/QN -> u_slice_0/u_last/D' $(FAULTS_DIR)/flat_timing.log \
 	  && echo "flat_timing: fails on tests/faults/flat_timing_*.v as it should"
+	@! $(PYTHON) scripts/pin_table.py --lef tests/faults/pin_table_slice.lef \
+	    --func-sdc tests/faults/pin_table_func.sdc --shift-sdc constraints/mix_slice_shift.sdc \
+	    --out $(FAULTS_DIR)/slice_pins.rst > $(FAULTS_DIR)/pin_table.log 2>&1 \
+	  || { echo "pin_table passed its bad input"; exit 1; }
+	@grep -q 'FAIL  smp_full is not on the east edge but north' $(FAULTS_DIR)/pin_table.log \
+	  && grep -q 'FAIL  frame_start has no max or min input delay in func' $(FAULTS_DIR)/pin_table.log \
+	  && echo "pin_table: fails on tests/faults/pin_table_* as it should"
