@@ -109,3 +109,4 @@ clean:
 print-%:
 	@echo '$($*)'
 -include scripts/checks.mk
+-include flow/handoff.mk

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : hand-off views of both levels for integration
+# ----------------------------------------------------------------------------
+# Follows the layout includes and checks.mk, whose settings it uses. The
+# views take each routed database as it stands: they depend on the files
+# that no rule names (6_final.odb, .v and .spef), so handing off never
+# rebuilds a layout.
+
+HANDOFF          ?= $(BUILD)/handoff
+HANDOFF_LOGS      = $(HANDOFF)/logs
+HANDOFF_CORNERS  := SS TT FF
+ENGINE_VIEWS_SDC ?= constraints/mix_engine_views.sdc
+PARASITICS_TCL   := flow/common/parasitics.tcl
+
+# The flow's own extraction serves the slow corner
+FLOW_SPEF_CORNER := SS
+
+HANDOFF_SDC := $(addprefix $(HANDOFF)/sdc/,mix_engine.sdc mix_engine_shift.sdc mix_slice.sdc mix_slice_shift.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
+                 $(HANDOFF)/lef/mix_engine.lef $(HANDOFF)/lef/mix_slice.lef \
+                 $(foreach level,mix_engine mix_slice, \
+                   $(HANDOFF)/netlist/$(level).v \
+                   $(foreach corner,$(HANDOFF_CORNERS), \
+                     $(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)/$(corner).spef)) \
+                 $(HANDOFF_SDC) $(HANDOFF)/timing/summary.txt $(HANDOFF)/doc/slice_pins.rst
+
+# Each session logs to logs/, named after its view (lib_mix_slice_SS)
+handoff_log = $(HANDOFF_LOGS)/$(subst /,_,$(patsubst $(HANDOFF)/%,%,$(basename $@)))
+$(HANDOFF)/%: PNR_LOG = $(handoff_log).run.log
+
+handoff_session = @mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): $(patsubst $(HANDOFF)/%,%,$@)"; \
+                  $(1) $(PNR) $(2) > $(handoff_log).log 2>&1 || { tail -n 25 $(handoff_log).log; rm -f $@; exit 1; }
+
+.PHONY: handoff slice-pins
+
+handoff: $(HANDOFF)/manifest.txt
+	@grep ' WNS ' $(HANDOFF)/timing/summary.txt
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) files in $(HANDOFF), listed in manifest.txt"
+
+# ============================================================================
+# Layout, netlists and constraints as built
+# ============================================================================
+
+# A stream older than its database is refused rather than remade
+copy_stream = @mkdir -p $(@D); test $(1)/6_final.gds -nt $(1)/6_final.odb \
+              || { echo "$(1)/6_final.gds is missing or older than 6_final.odb"; exit 1; }; \
+              cp $(1)/6_final.gds $@
+
+$(HANDOFF)/gds/mix_engine.gds: $(TOP_PNR)/6_final.odb
+	$(call copy_stream,$(TOP_PNR))
+
+$(HANDOFF)/gds/mix_slice.gds: $(SLICE_PNR)/6_final.odb
+	$(call copy_stream,$(SLICE_PNR))
+
+$(HANDOFF)/netlist/mix_engine.v: $(TOP_PNR)/6_final.v
+	@mkdir -p $(@D); cp $< $@
+
+$(HANDOFF)/netlist/mix_slice.v: $(SLICE_PNR)/6_final.v
+	@mkdir -p $(@D); cp $< $@
+
+$(HANDOFF_SDC): $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D); cp $< $@
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+$(HANDOFF)/spef/mix_engine/$(FLOW_SPEF_CORNER).spef: $(TOP_PNR)/6_final.spef
+	@mkdir -p $(@D); cp $< $@
+
+$(HANDOFF)/spef/mix_slice/$(FLOW_SPEF_CORNER).spef: $(SLICE_PNR)/6_final.spef
+	@mkdir -p $(@D); cp $< $@
+
+$(HANDOFF)/spef/mix_engine/%.spef: $(TOP_PNR)/6_final.odb $(PARASITICS_TCL)
+	$(call handoff_session,RESULTS_DIR=$(TOP_PNR) PLATFORM_DIR=$(TOP_PLATFORM) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
+
+$(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.odb $(PARASITICS_TCL)
+	$(call handoff_session,RESULTS_DIR=$(SLICE_PNR) PLATFORM_DIR=$(SLICE_PLATFORM) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
+
+# ============================================================================
+# Abstracts and timing views
+# ============================================================================
+
+# The slice abstract must be the one that the engine was placed with
+$(HANDOFF)/lef/mix_slice.lef: $(SLICE_PNR)/6_final.odb $(SLICE_FLOW)/views.tcl
+	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(SLICE_PNR) VIEWS_DIR=$(@D),$(SLICE_FLOW)/views.tcl)
+	@cmp -s $@ $(SLICE_ABSTRACT) \
+	  || { echo "$@ differs from $(SLICE_ABSTRACT), with which the engine was placed"; rm -f $@; exit 1; }
+
+# One corner a session, because with several loaded the fast view takes the
+# slow delays
+$(HANDOFF)/lib/mix_slice_%.lib: $(SLICE_PNR)/6_final.odb $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC) $(SLICE_SDC)
+	$(call handoff_session,VIEW=$* RESULTS_DIR=$(SLICE_PNR) VIEWS_DIR=$(@D) FLOW_SDC=$(SLICE_VIEWS_SDC) \
+	  LIB_FILES_$*="$(strip $(call slice_corner_libs,$*))",$(SLICE_FLOW)/views.tcl)
+
+$(HANDOFF)/lef/mix_engine.lef: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/views.tcl
+	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
+
+$(HANDOFF)/lib/mix_engine_%.lib: $(TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice_%.lib $(HANDOFF)/spef/mix_engine/%.spef \
+                                 $(TOP_FLOW)/views.tcl $(ENGINE_VIEWS_SDC) flow/common/flow_checks.tcl
+	$(call handoff_session,VIEW=$* RESULTS_DIR=$(TOP_PNR) VIEWS_DIR=$(@D) FLOW_SDC=$(ENGINE_VIEWS_SDC) \
+	  SPEF_FILE=$(HANDOFF)/spef/mix_engine/$*.spef SLICE_TIMING_$*=$(HANDOFF)/lib/mix_slice_$*.lib \
+	  LIB_FILES_$*="$(strip $(call top_corner_libs,$*))",$(TOP_FLOW)/views.tcl)
+
+# ============================================================================
+# Flat timing and pin table
+# ============================================================================
+
+# The project's flat timing, on the netlists and parasitics handed off
+$(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \
+                               $(foreach corner,SS FF,$(HANDOFF)/spef/mix_engine/$(corner).spef \
+                                 $(HANDOFF)/spef/mix_slice/$(corner).spef) \
+                               scripts/flat_timing scripts/flat_timing.tcl \
+                               constraints/mix_engine.sdc constraints/mix_engine_shift.sdc
+	@mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): flat timing"
+	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(HANDOFF_LOGS) \
+	  FLAT_TOP_NETLIST=$(HANDOFF)/netlist/mix_engine.v FLAT_SLICE_NETLIST=$(HANDOFF)/netlist/mix_slice.v \
+	  FLAT_TOP_PARASITICS=$(HANDOFF)/spef/mix_engine FLAT_SLICE_PARASITICS=$(HANDOFF)/spef/mix_slice \
+	  > $(HANDOFF_LOGS)/flat_timing.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/flat_timing.log; exit 1; }
+	@cp $(HANDOFF_LOGS)/flat_timing/*.rpt $(@D)
+	@grep '^flat_timing: ' $(HANDOFF_LOGS)/flat_timing.log > $@
+
+# The committed table must be the one that these views give
+PIN_TABLE = $(PYTHON) scripts/pin_table.py --func-sdc $(SLICE_SDC) --shift-sdc constraints/mix_slice_shift.sdc
+
+$(HANDOFF)/doc/slice_pins.rst: $(HANDOFF)/lef/mix_slice.lef scripts/pin_table.py $(SLICE_SDC) constraints/mix_slice_shift.sdc
+	@mkdir -p $(@D)
+	$(PIN_TABLE) --lef $< --out $@.tmp
+	@cmp -s $@.tmp doc/slice_pins.rst || { echo "doc/slice_pins.rst differs from $@.tmp: make slice-pins"; exit 1; }
+	@mv $@.tmp $@
+
+slice-pins: $(HANDOFF)/lef/mix_slice.lef
+	$(PIN_TABLE) --lef $< --out doc/slice_pins.rst
+
+# ============================================================================
+# Manifest
+# ============================================================================
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
+	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes')"; \
+	   echo "engine layout $(TOP_PNR)"; echo "slice layout $(SLICE_PNR)"; echo; \
+	   cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@.tmp
+	@mv $@.tmp $@
