@@ -1,0 +1,325 @@
+=================================
+Mixing Engine Integration Notes
+=================================
+
+1. Block
+========
+
+The mixing engine ``mix_engine`` is handed to chip integration as one hard
+block. It holds the spine and eight hardened slices ``mix_slice`` with their
+80 SRAM macros, is routed on M2 to M7 with its supply grid on M8 and M9, and
+runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
+Mixing Engine Specification and the Mixing Engine Interface Specification.
+
+``make handoff`` builds the hand-off views from the routed databases of both
+levels into ``build/handoff`` (``HANDOFF`` names another folder, and
+``TOP_PNR`` and ``SLICE_PNR`` other layouts). The views take each database as
+it stands and never rebuild a layout. The build stops if a stream is older
+than its database, if the slice abstract differs from the one that the engine
+was placed with, or if the committed slice pin table differs from the one
+that the abstract gives. The files are listed below.
+
+.. table:: Hand-off views
+
+   ==========================  =================================================================
+   File                        Contents
+   ==========================  =================================================================
+   ``gds/mix_engine.gds``      Engine layout with the eight slices merged
+   ``gds/mix_slice.gds``       Slice layout
+   ``lef/mix_engine.lef``      Engine abstract, written from its routed database
+   ``lef/mix_slice.lef``       Slice abstract, the one that the engine was placed with
+   ``lib/LEVEL_CORNER.lib``    Timing model of each level at SS, TT and FF, one corner a session
+   ``netlist/LEVEL.v``         Final netlist of each level, scan chains included
+   ``spef/LEVEL/CORNER.spef``  Parasitics of each level at SS, TT and FF
+   ``sdc/*.sdc``               Constraints of both levels in both modes, as sign-off reads them
+   ``timing/*.rpt``            Flat timing of both levels, each mode at SS and FF
+   ``timing/summary.txt``      Worst slack of each mode, corner and slice position
+   ``doc/slice_pins.rst``      Slice pin table, as in the specification
+   ``manifest.txt``            Commit, layouts used and a checksum of every file above
+   ==========================  =================================================================
+
+Figures marked with the top-3 layout come from the top routed at commit
+a58ca3b, which the partial sign-off runs top-3 to top-5 judged, and from its
+hand-off views.
+
+2. Outline and Keep-out
+=======================
+
+The engine is 427.086 x 811.890 um. Its abstract obstructs every layer from
+M1 to M9 over the whole outline, so no chip wire may cross the block. Signal
+and clock nets of the engine stay on M7 and below, and its supply straps run
+on M8 and M9.
+
+The 60 x 60 um PLL keep-out lies in the south-east corner of the outline. It
+holds no cells and no wires on M1 to M7, but the M8 and M9 straps cross it.
+The abstract covers the keep-out like the rest of the block, so a PLL placed
+there needs an abstract with that corner cut out (section 9).
+
+3. Pins
+=======
+
+Signal pins lie on the south and north edges only, all on M5. Samples, the
+register port, resets, clocks and scan enter and leave on the south edge
+between x = 20 um and 20 um short of the keep-out. The bus output leaves on
+the north edge over the spine strip. The table gives each group and the span
+of its pin centres in the abstract of the top-3 layout, whose hand-off LEF
+holds every pin's exact place.
+
+.. table:: Engine pins by edge
+
+   =====  ===================================================  =====  ====================
+   Edge   Ports                                                Layer  Span of x (um)
+   =====  ===================================================  =====  ====================
+   South  ``scan_in[271:0]``                                   M5     20.1 to 347.1
+   South  ``scan_out[271:0]``                                  M5     177.7 to 249.5
+   South  ``reg_clk``, ``reg_rst_n`` and the register port     M5     182.7 to 214.2
+   South  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``       M5     210.8 to 214.3
+   South  ``in_valid``, ``in_data[63:0]``, ``in_ready``,       M5     213.9 to 224.7
+          ``in_epoch``
+   North  ``out_valid``, ``out_bus[4:0]``, ``out_data[23:0]``  M5     209.0 to 217.6
+   =====  ===================================================  =====  ====================
+
+Inside the block, the pins of each slice lie on its spine-facing edge. Their
+order, layer and budgets are given in the Mixing Engine Specification,
+section 10.4.
+
+4. Supplies
+===========
+
+4.1 Rails and corners
+---------------------
+
+The engine has one supply, ``VDD``, and one ground, ``VSS``. Their block pins
+are M9 straps running the full height of the block. In the top-3 layout they
+are 1.6 um wide at a 21.6 um pitch, 20 of each, with each ``VSS`` strap 3.6 um
+west of a ``VDD`` strap. The hand-off abstract gives those of the delivered
+layout. The corners of the timing views are listed below.
+
+.. table:: Corners
+
+   ======  =======  ===========  ==========================================
+   Corner  Supply   Temperature  Use
+   ======  =======  ===========  ==========================================
+   SS      0.63 V   100 C        Setup
+   TT      0.70 V   25 C         Power and static drop
+   FF      0.77 V   0 C          Hold
+   ======  =======  ===========  ==========================================
+
+4.2 Static drop
+---------------
+
+The specification's 3% static drop is shared as 0.5% inside a slice and 2.5%
+at the top. The top's share was analysed with bumps on each rail 50 um apart
+in both axes, those of ``VSS`` offset from those of ``VDD`` by 25 um in both
+axes, which gives 144 ``VDD`` and 128 ``VSS`` bumps over the block. Each bump
+is a 16 um pad on the nearest M9 strap of its net, fed at three points under
+the pad. The chip's bumps must be at least as dense and as close to the
+straps.
+
+The slice's own drop is 0.234% on ``VDD`` and 0.230% on ``VSS`` (run
+slice-4). The top's drop is listed in section 2 of the project README
+(Targets and Results). At present it exceeds its share and is open (section
+9).
+
+4.3 Power
+---------
+
+The drop analyses took the power of a typical workload at TT. Each memory
+macro was counted at its Liberty power plus the fixed power listed below.
+These figures rest on the typical-only macro views and are estimates.
+
+.. table:: Power added to each memory macro
+
+   ======================  =====  ==============  ==============
+   Macro                   Count  Added power     In one slice
+   ======================  =====  ==============  ==============
+   ``fakeram_256x128``     7      2.5 mW          17.5 mW
+   ``fakeram7_64x256``     1      1.5 mW          1.5 mW
+   ``fakeram7_64x28``      2      0.4 mW          0.8 mW
+   ======================  =====  ==============  ==============
+
+On that basis a slice draws 56.7 mW, 48.1 mW of it in its macros (run
+slice-4), and the engine draws 460 mW (run top-4).
+
+5. Clocks
+=========
+
+The engine has two clocks, listed below with the uncertainty that every
+timing view and constraint file assumes.
+
+.. table:: Clocks
+
+   ===========  ==========  =========  ==========================================================
+   Clock        Functional  Shift      Uncertainty
+   ===========  ==========  =========  ==========================================================
+   ``clk``      1.0 GHz     100 MHz    30 ps setup, 8 ps hold, with 5% derate early and late
+   ``reg_clk``  100 MHz     100 MHz    As ``clk``
+   ===========  ==========  =========  ==========================================================
+
+``reg_clk`` is asynchronous to ``clk`` in the functional mode and serves only
+the south band, where the register bridge sits. In the shift mode the tester
+drives both from one source and in phase, and the tree brings ``reg_clk`` to
+the latency of the spine.
+
+``clk`` enters on the south edge and climbs the spine to mid-height, where it
+branches to the four slice rows and to the spine's registers. The bus output
+registers, the last of the seven stages from a slice to ``out_data``, are
+clocked from an early branch. That branch is built to lead the spine's mean
+arrival by 25 ps, within 12 ps, so that the 400 ps output budget does not
+carry the spine's insertion delay.
+
+Every port budget counts from the mean arrival of its clock at the engine's
+registers, not from the clock pin. The chip's clock must therefore reach the
+registers outside the engine at that mean arrival, within the port skew. The
+latencies of the top-3 layout are given below. The engine's timing views
+carry the same delays as their clock tree arcs.
+
+.. table:: Clock latency inside the engine in ps, top-3 layout
+
+   ======================================  ==========  ==========  ==========
+   Figure                                  SS          TT          FF
+   ======================================  ==========  ==========  ==========
+   ``clk`` mean arrival at the registers   648.3       n/a         365.2
+   ``clk`` clock tree arcs, min to max     589 to 748  429 to 533  335 to 411
+   ``reg_clk`` clock tree arcs             672 to 690  467 to 479  350 to 359
+   ======================================  ==========  ==========  ==========
+
+The mean arrivals come from the layout flow's final report and the arcs from
+the hand-off timing views at zero input slew. They will change when the top
+is rebuilt.
+
+6. Resets and Time Base
+=======================
+
+``rst_n`` resets the engine and ``reg_rst_n`` the register port, each through
+a two-stage synchronizer in its own clock's domain. ``rst_n`` may be asserted
+at any time, and its path to the synchronizer is bounded to 1 ns.
+``reg_rst_n`` is timed as an input of ``reg_clk`` with the register port's
+budget. The engine's time base starts at zero in the first cycle after the
+synchronized ``rst_n`` is released, and ``in_epoch`` is high in exactly that
+cycle and again whenever the base wraps to zero. The sample receiver must
+restart its own count at ``in_epoch``, stamp every beat on that base and
+discard any beat that it stamped before. The base is a 31-bit count of ``clk``
+cycles, so it wraps every 2\ :sup:`31` cycles, about 2.15 s at 1.0 GHz.
+
+``in_ready`` falls on the fourth rising edge of ``clk`` after ``rst_n`` is
+asserted and stays low until every slice has cleared its memories, which
+takes 256 cycles after release. Frame 0 starts 1,024 cycles after the base's
+zero. Register requests are held until all slices are ready.
+
+While ``scan_mode`` is high the resets act directly, without their
+synchronizers. A release of ``rst_n`` in that state restarts the time base but
+leaves ``in_epoch`` low until the base wraps (Mixing Engine Specification,
+section 2.1). A scan test must therefore be followed by a release of ``rst_n``
+with ``scan_mode`` low before the engine takes samples.
+
+7. Scan
+=======
+
+Scan is full, with 272 chains of at most 267 flip-flops, each on its own
+pair of ports. The chains are listed below.
+
+.. table:: Scan chains
+
+   ======================  ======  ==========================  ============================
+   Chains                  Count   Ports                       Flip-flops
+   ======================  ======  ==========================  ============================
+   Slice *k*, chain *c*    256     ``scan_in[32k+c]``,         8,532 a slice, longest 267
+                                   ``scan_out[32k+c]``
+   Spine                   16      ``scan_in[271:256]``,       3,410, 213 or 214 a chain
+                                   ``scan_out[271:256]``
+   ======================  ======  ==========================  ============================
+
+In the shift mode ``scan_en`` and ``scan_mode`` are both high, both clocks run
+at 100 MHz from one source and in phase, and the tester ports take 4 ns of
+each 10 ns cycle outside the engine. ``scan_mode`` alone puts resets and clock
+gates under test control and disables every macro. In the functional mode
+both are held low. A shift through every chain was simulated on the routed
+netlists (run checks-1). Capture was not.
+
+8. Timing Views and Constraints
+===============================
+
+8.1 Modes
+---------
+
+The engine is timed either as a block, by its timing views, or flat, by the
+netlists and parasitics of both levels. The constraints and settings of each
+mode are listed below.
+
+.. table:: Constraints by mode
+
+   =======  ============================  ======================================  =============================
+   Mode     Flat timing                   Block timing by the engine's views      Port budgets outside
+   =======  ============================  ======================================  =============================
+   func     ``sdc/mix_engine.sdc``        ``scan_en`` and ``scan_mode`` held at   ``in_`` 450 ps, ``out_`` 400
+                                          0 at the block's pins                   ps, ``reg_`` 4 ns
+   shift    ``sdc/mix_engine_shift.sdc``  ``scan_en`` and ``scan_mode`` held at   4 ns on every port
+                                          1, both clocks at 10 ns
+   =======  ============================  ======================================  =============================
+
+The engine's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
+10 fF on each output. The slice's own constraints, ``sdc/mix_slice.sdc`` and
+``sdc/mix_slice_shift.sdc``, serve to time a slice alone.
+
+The constraint files set their port budgets with ``at_mean_arrival``, a
+procedure of the sign-off command's SDC helper, which they source. It refers
+each budget to the register whose clock arrival is nearest the mean. A tool
+without that helper must give each budget the same reference.
+
+8.2 Corners
+-----------
+
+Setup is timed at SS and hold at FF, each corner in a session of its own. For
+flat timing the kit's cell libraries of the corner are read with the memory
+macros' views, then the netlists of both levels and the parasitics of the
+corner for the top and for each slice instance (``read_spef -path``). The
+hand-off's own flat timing does exactly this, and ``timing/summary.txt`` gives
+its result. The slack of the latest layouts is listed in section 2 of the
+project README (Targets and Results).
+
+The engine's timing views were written from constraints without a driving
+cell and with both test inputs free, so each view holds the arcs of both modes
+and the mode is chosen by case analysis at the block's pins. The views were
+written with the corner's own slice views.
+
+The memory macros have a typical view only, which every corner reads with a
+10% derate early and late in place of the cells' 5%. Every figure of a path
+that starts or ends at a macro, inside the slice views and the engine views
+too, is therefore an estimate.
+
+The kit's extraction rules hold one model, so the parasitics of the three
+corners are one extraction under three names. The SS files are the layout
+flow's own, and TT and FF are extracted again by the hand-off. Sign-off
+extracts afresh with its own extractor. On the top-3 layout, flat timing on
+the hand-off's parasitics gave +23.5 ps of setup at SS and +7.9 ps of hold at
+FF, where the partial sign-off run top-3 gave +19.9 ps and +5.0 ps at the top
+level.
+
+9. Open and Unchecked Items
+===========================
+
+The items below are open, or were not checked, at the time of this hand-off.
+Each is given with its figure and its source. The open items of sign-off are
+the rows of the pending list, ``signoff/pending``.
+
+.. table:: Open and unchecked items
+
+   ==========================================  =========================================  ==================
+   Item                                        Figure                                     Source
+   ==========================================  =========================================  ==================
+   Top static drop                             4.12% on ``VDD``, 4.03% on ``VSS``,        top-4
+                                               against 2.5%
+   Whole sign-off of the top on the final      Not run, judged by partial runs            README, status
+   slice
+   Sign-off record of the top                  No row yet                                 Pending list
+   Memory timing                               Typical views only, 10% derate             Slice constraints
+   Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
+   PLL keep-out                                Covered by the abstract's obstructions     Section 2
+   Exceptions in the engine's views            Those with ``-to`` or ``-through`` (the    Hand-off log
+                                               clock crossings) are left out, so the
+                                               views may be too tight
+   Antenna values                              None in either abstract                    Hand-off LEF
+   Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
+   Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
+   ==========================================  =========================================  ==================
