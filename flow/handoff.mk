@@ -24,6 +24,9 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
                      $(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)/$(corner).spef)) \
                  $(HANDOFF_SDC) $(HANDOFF)/timing/summary.txt $(HANDOFF)/doc/slice_pins.rst
 
+# Written with the flat timing's summary
+HANDOFF_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/timing/$(mode)_$(corner).rpt))
+
 # Each session logs to logs/, named after its view (lib_mix_slice_SS)
 handoff_log = $(HANDOFF_LOGS)/$(subst /,_,$(patsubst $(HANDOFF)/%,%,$(basename $@)))
 $(HANDOFF)/%: PNR_LOG = $(handoff_log).run.log
@@ -35,7 +38,7 @@ handoff_session = @mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): $(patsubst 
 
 handoff: $(HANDOFF)/manifest.txt
 	@grep ' WNS ' $(HANDOFF)/timing/summary.txt
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) files in $(HANDOFF), listed in manifest.txt"
+	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) files in $(HANDOFF), listed in manifest.txt"
 
 # ============================================================================
 # Layout, netlists and constraints as built
@@ -139,5 +142,5 @@ slice-pins: $(HANDOFF)/lef/mix_slice.lef
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes')"; \
 	   echo "engine layout $(TOP_PNR)"; echo "slice layout $(SLICE_PNR)"; echo; \
-	   cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)); } > $@.tmp
+	   cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)); } > $@.tmp
 	@mv $@.tmp $@
