@@ -112,21 +112,62 @@ foreach inst $trunk {
 # ============================================================================
 
 # The tree takes the slices' clock pins early by the insertion delay of
-# their timing views. Each clock gate's net gets a tree of its own, built
-# first so that the tree above can allow for its delay, and reg_clk keeps to
-# the south band, where all its registers are.
-set tree_nets {}
+# their timing views, and reg_clk keeps to the south band, where all its
+# registers are.
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gates $inst
   }
 }
-lappend tree_nets [$spine_net getName] [$early_net getName] \
-                  [[[$block findBTerm reg_clk] getNet] getName]
+set tree_cells [list -root_buf BUFx12f_ASAP7_75t_R \
+                     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}]
 
-clock_tree_synthesis -clk_nets $tree_nets \
-  -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Gates at their registers
+foreach gate $gates {
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+  }
+  place_cell $gate [expr {$x / $loads}] [expr {$y / $loads}]
+}
+detailed_placement
+
+# Gated trees first. Built in one call with the tree above, a gate's clock
+# pin is balanced as if it were a register, which left the gated registers
+# 30 ps behind the rest and 66 scan inputs short of hold at FF.
+clock_tree_synthesis -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] {*}$tree_cells
+
+# One buffer drives every gate, so that the tree above balances the time
+# behind it as one sink and scan paths from gate to gate share the clock
+# down to that buffer
+set x 0
+set y 0
+set gate_buffer [odb::dbInst_create $block $trunk_cell clk_gates_buffer]
+set gate_net    [odb::dbNet_create $block clk_gates]
+$gate_net setSigType CLOCK
+[$gate_buffer findITerm A] connect $spine_net
+[$gate_buffer findITerm Y] connect $gate_net
+foreach gate $gates {
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  $pin connect $gate_net
+  lassign [$gate getLocation] gate_x gate_y
+  set x [expr {$x + $gate_x}]
+  set y [expr {$y + $gate_y}]
+}
+place_cell $gate_buffer [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+detailed_placement
+
+clock_tree_synthesis -clk_nets [list [$spine_net getName] [$early_net getName] \
+                                     [[[$block findBTerm reg_clk] getNet] getName]] {*}$tree_cells
 detailed_placement
 
 # ============================================================================
@@ -162,8 +203,9 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
   report_checks -path_delay min -scenes $scene -group_path_count 1 -format end
 }
 
-# Arrivals at SS: the spine's mean, the slices' clock pins, whose own trees
-# follow, and the first bus output registers
+# Arrivals at SS: the spine's mean, the registers behind the gates, the
+# slices' clock pins, whose own trees follow, and the first bus output
+# registers
 set report $::env(REPORTS_DIR)/5_cts.rpt
 tee -file $report {report_clock_latency -scenes func_ss -include_internal_latency}
 set clock_pins {}
@@ -175,8 +217,27 @@ foreach inst [$block getInsts] {
 foreach inst [lrange $early 0 1] {
   lappend clock_pins [$inst getName]/CLK
 }
+set gated_pins {}
+foreach gate $gates {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend gated_pins [$inst getName]/CLK
+      } else {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
 set file [open $report a]
 puts $file [format "\n%-52s %7.1f ps" "clk mean arrival at the registers" [mean_clock_arrival clk func_ss]]
+puts $file [format "%-52s %7.1f ps" "clk mean arrival at the gated registers" [mean_latency [get_pins $gated_pins]]]
 foreach pin $clock_pins {
   puts $file [format "%-52s %7.1f ps" [string map {\\ {}} $pin] [mean_latency [get_pins $pin]]]
 }
