@@ -75,7 +75,8 @@
       "+test=servo",
       "+test=output",
       "+test=scan",
-      "+test=history"
+      "+test=history",
+      "+test=load"
     ]
   },
   "spec": "doc/spec.rst",

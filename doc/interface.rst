@@ -19,7 +19,7 @@ The ports of ``mix_engine`` are listed below by interface. All ``in_`` and
    ``in_valid``           in     1          Beat valid
    ``in_data``            in     64         Beat: stamp [63:33], input number [32:24], sample [23:0]
    ``in_ready``           out    1          Beat accepted in a cycle with ``in_valid`` high
-   ``in_epoch``           out    1          High in the cycle in which the time base is zero
+   ``in_epoch``           out    1          High at a functional start or wrap of the time base
    ``out_valid``          out    1          Bus sample valid
    ``out_bus``            out    5          Bus number
    ``out_data``           out    24         Bus sample, two's complement

@@ -31,9 +31,17 @@ for the bit-exact reference model in ``model/``.
 
 The engine time base *T* is a 31-bit count of ``clk`` cycles, modulo 2\
 :sup:`31`. It is zero in the first cycle after the synchronized engine reset
-is released and increments by one every cycle. The output ``in_epoch`` is
-high in exactly that cycle. Arrival timestamps carried on ``in_data`` must be
-values of *T*, so the receiver restarts its own count at ``in_epoch``.
+is released and increments by one every cycle. After a functional start, a
+release of ``rst_n`` with ``scan_mode`` low, the output ``in_epoch`` is high
+in that first cycle and in every cycle in which *T* wraps to zero. Arrival
+timestamps carried on ``in_data`` must be values of *T*, so the receiver
+restarts its own count at ``in_epoch``.
+
+A release of ``rst_n`` while ``scan_mode`` is high restarts *T* and the
+frames in the same way, but ``in_epoch`` stays low in the first cycle and
+rises only when *T* wraps, 2\ :sup:`31` cycles later. The receiver then has
+no count to stamp with, so a scan test must be followed by a functional
+start before the engine takes samples.
 
 2.2 Frames
 ----------
@@ -298,11 +306,10 @@ exactly.
 
 Each input needs 64 products. One read of the history, even and odd RAMs
 feeds eight of them, and ``NUM_MULTS`` multipliers share them. With
-``NUM_MULTS`` = 2 an input takes 32 cycles of products and a few of
-turn-around, and 64 inputs take about 2,100 of the 5,208 cycles. A history
-bank is busy for 9 of every 32 cycles while its input is resampled, which
-leaves room for sample read-modify-writes. ``NUM_MULTS`` takes every value
-from 1 to 4.
+``NUM_MULTS`` = 2 an input takes 32 cycles, and 64 inputs take about 2,100 of
+the 5,208 cycles. A history bank is busy for 9 of every 32 cycles while its
+input is resampled, which leaves room for sample read-modify-writes.
+``NUM_MULTS`` takes every value from 1 to 4.
 
 The busy time of a frame is counted from ``frame_start`` to the last
 ping-pong write of the pass. Each slice reports the last frame's busy time
@@ -311,13 +318,62 @@ and its largest since reset. The specification's limit for the largest is
 ``NUM_MULTS`` to 2, whose 24,848 cells lie nearest the planned 24,000 (1 gave
 22,858 and 3 gave 28,774), and the bench measures 2,102 busy cycles with it.
 No pass reaches an input later than 4,700 cycles after the frame start.
-These figures hold while a slice receives at most one beat every 16 cycles
-on average. The servo serves arrivals ahead of the pass, so a sustained
-burst of one beat every 8 cycles to every slice was seen to overrun. All
-512 inputs at 192 kHz give one beat every 81 cycles to each slice. A pass that has not finished
-when the next frame starts is an overrun. It is counted, the pass finishes,
-the next frame's pass is skipped, and the outputs of the two frames concerned
-are not specified.
+
+5.4 Pass length and overrun
+---------------------------
+
+With ``NUM_MULTS`` = 2 every pass ends well within its frame for any pattern
+of arrivals within the specified rates. The resampler's taps, coefficient
+reads and ping-pong writes are granted ahead of every other request (section
+3.2), so the resampler waits for no RAM and gives every input exactly 32
+cycles. It waits only for read positions, which the servo computes between
+the arrival records that it serves first. The cycle counts of the RTL are
+listed below, from ``frame_start`` at the slice.
+
+.. table:: Cycles of a pass
+
+   =============================================  ============================================
+   Step                                           Cycles
+   =============================================  ============================================
+   Frame start to the first input's start         25, and 5 for each commit, at most 40
+   One input in the resampler                     32
+   Start of input 63 to its ping-pong write       56
+   One input in the servo's pass                  6, and 5 for each commit, at most 21
+   One input in the divider                       16
+   One arrival record in the servo                2, or 8 when three arrivals are pending
+   =============================================  ============================================
+
+Without arrivals the servo and the divider keep ahead of the resampler, so a
+pass takes at most 40 + 63 · 32 + 56 = 2,112 cycles. Each cycle that the
+servo spends on an arrival delays the pass by at most one cycle, so a pass
+that meets *A* arrivals takes at most 2,112 + 8\ *A* cycles.
+
+A pass meets the beats that its slice holds at the frame start and those that
+enter the slice during the pass. The slice holds at most 36, in its 32-entry
+queue, its two input registers, the head of the queue and the servo. The
+stamps of the others lie within the pass and the 1,024 cycles before it
+(Interface Specification, section 1.1). Within the specified rates
+consecutive stamps of an input are at least *P*\ :sub:`min` = 4,864 cycles
+apart, which a 192 kHz input keeps with up to 172 cycles of jitter on each
+stamp. A pass shorter than 8,704 cycles therefore meets at most two beats of
+each input, and *A* is at most 36 + 2 · 64 = 164. The bound of
+2,112 + 8 · 164 = 3,424 cycles that follows is itself shorter, so every pass
+ends within it. This is below the specification's limit of 4,688 cycles and
+below the shortest frame, and no input within the rates can cause an
+overrun.
+
+The bench's ``load`` run makes the heaviest pattern that it can within the
+rates. Every input runs at 192 kHz, one pair of slices in each frame takes
+the beats of its inputs 1 to 63 bank by bank from the start of its pass, and
+input 0 of each of them has two commits due. The largest busy time it
+measures is 2,109 cycles. Every LOAD read of a run whose beats are within the rates is checked
+against 3,424 cycles.
+
+A pass that has not finished when the next frame starts is an overrun. Bursts
+beyond the rates can cause one, because the servo serves arrivals first, and
+a sustained burst of one beat every 8 cycles to every slice was seen to
+overrun. An overrun is counted, the pass finishes, the next frame's pass is
+skipped, and the outputs of the two frames concerned are not specified.
 
 6. Crosspoint
 =============
@@ -404,8 +460,8 @@ Every flip-flop has a synchronous reset or none. Each reset port passes a
 two-stage synchronizer in its own domain. In ``scan_mode`` the synchronized
 reset is taken from the reset port directly, so ``in_ready`` falls after the
 first rising edge of ``clk``. While ``scan_mode`` is high every macro is
-disabled, and the engine's function, ``in_epoch`` included, is not
-specified beyond its resets.
+disabled, and the engine's function is not specified beyond its resets, the
+time base and ``in_epoch`` (section 2.1).
 
 .. table:: Reset of one domain
 

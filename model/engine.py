@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 import regmap
 from crosspoint import partial_sums
 from resampler import HISTORY, PHASES, TAPS, lane_coefficient, resample
-from servo import ServoWord
+from servo import P_MIN, ServoWord
 from spine import PeakMeter, bus_output
 from timebase import (NUM_BUSES, NUM_SLICES, SLICE_INPUTS, TIME_BITS, cutoff,
                       frame_start, output_cycle, signed)
@@ -15,6 +15,41 @@ from timebase import (NUM_BUSES, NUM_SLICES, SLICE_INPUTS, TIME_BITS, cutoff,
 # Latest cycle after a frame start at which a pass may still touch an input.
 # The specification's busy limit is 4,688 cycles from frame_start.
 PASS_END = 4700
+
+# Busy cycles of a pass with NUM_MULTS = 2: the first input starts by cycle
+# 40 (three commits), every input takes 32, and the last ping-pong write
+# comes 56 cycles after input 63 starts. Each arrival that the servo meets
+# delays the pass by at most 8 cycles. A slice holds at most 36 beats at a
+# frame start, and an input within the rates brings at most two more.
+FIRST_INPUT_START = 40
+INPUT_CYCLES = 32
+LAST_WRITE = 56
+ARRIVAL_CYCLES = 8
+HELD_BEATS = 36
+BEATS_PER_PASS = 2
+
+# Rates of the specification: stamps of an input at least P_MIN apart, each
+# beat offered within 924 cycles of its stamp
+BEAT_LIMIT = 924
+
+
+def busy_bound():
+    quiet = FIRST_INPUT_START + (SLICE_INPUTS - 1) * INPUT_CYCLES + LAST_WRITE
+    return quiet + ARRIVAL_CYCLES * (HELD_BEATS + BEATS_PER_PASS * SLICE_INPUTS)
+
+
+def within_rates(beats):
+    streams = {}
+    for beat in beats:
+        if beat.flags or not 0 <= beat.time - beat.stamp <= BEAT_LIMIT:
+            return False
+        streams.setdefault((beat.seg, beat.input), []).append(beat.stamp)
+    for stamps in streams.values():
+        stamps.sort()
+        if any(later - earlier < P_MIN for earlier, later in zip(stamps, stamps[1:])):
+            return False
+    return True
+
 
 # Latest cycle after a frame start at which the crosspoint may read a gain
 CROSSPOINT_END = 2400

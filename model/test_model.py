@@ -6,12 +6,12 @@ import unittest
 
 import regmap
 from crosspoint import partial_sums, product
-from engine import Beat, RegOp, Scenario, run
+from engine import LATE, Beat, RegOp, Scenario, busy_bound, run, within_rates
 from resampler import resample, saturate
 from servo import FIRST_SEEN, P_MAX, P_MIN, TRACKING, ServoWord
 from spine import PeakMeter, bus_output, meter_code
-from timebase import (NUM_BUSES, SLICE_INPUTS, TIME_MASK, cutoff, frame_at,
-                      frame_start, output_cycle)
+from timebase import (NUM_BUSES, SLICE_INPUTS, TIME_MASK, cutoff, epoch,
+                      frame_at, frame_start, output_cycle)
 
 UNIT = 0x400000
 
@@ -45,6 +45,35 @@ class TimeBase(unittest.TestCase):
         self.assertEqual(frame_at(6231), 0)
         self.assertEqual(frame_at(6232), 1)
         self.assertEqual(frame_at(16649), 3)
+
+    def test_epoch_after_release(self):
+        self.assertTrue(epoch(0))
+        self.assertFalse(epoch(1))
+        self.assertTrue(epoch(TIME_MASK + 1))
+        self.assertFalse(epoch(0, scan_release=True))
+        self.assertTrue(epoch(TIME_MASK + 1, scan_release=True))
+        self.assertFalse(epoch(TIME_MASK, scan_release=True))
+
+
+class PassBound(unittest.TestCase):
+    def test_bound(self):
+        # 40 + 63 * 32 + 56 = 2,112, and 8 * (36 + 2 * 64) = 1,312
+        self.assertEqual(busy_bound(), 3424)
+        self.assertLess(busy_bound(), 4688)
+
+    def stream(self, stamps, lag=300, flags=0):
+        return [Beat(0, s + lag, s + 994, s, 9, 0, flags) for s in stamps]
+
+    def test_rates(self):
+        rng = random.Random(3)
+        steady = [2000 + round(n * 1e9 / 192000) + rng.randint(-172, 172) for n in range(40)]
+        self.assertTrue(within_rates(self.stream(steady)))
+        self.assertTrue(within_rates(self.stream([2000, 6864], lag=924)))
+        self.assertFalse(within_rates(self.stream([2000, 6863])))
+        self.assertFalse(within_rates(self.stream([2000, 6864], lag=925)))
+        self.assertFalse(within_rates(self.stream([2000, 7208], flags=LATE)))
+        other = [Beat(0, 2100, 2994, 2000, 10, 0)]
+        self.assertTrue(within_rates(self.stream([2000, 7208]) + other))
 
 
 class Resampler(unittest.TestCase):

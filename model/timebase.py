@@ -54,3 +54,10 @@ def frame_at(t):
     while frame_start(k + 1) <= t:
         k += 1
     return k
+
+
+# in_epoch in the cycle t after a release of rst_n. A release under
+# scan_mode restarts the count without the pulse, which then comes only
+# at the wrap.
+def epoch(t, scan_release=False):
+    return wrap(t, TIME_BITS) == 0 and (t > 0 or not scan_release)

@@ -43,7 +43,8 @@ module mix_engine_tb;
 
   // Word 0 of each file holds the count; the layouts are those that the
   // case generator writes (seg, flags, time, deadline and payload fields).
-  // A LOAD read carries the lower bounds of its fields in place of a value.
+  // A LOAD read carries the lower bounds of its fields in place of a value,
+  // and their upper bound in place of the mask.
   logic [159:0] beat_words [0:MAX_BEATS];
   logic [223:0] op_words   [0:MAX_OPS];
   logic [79:0]  out_words  [0:MAX_OUTPUTS];
@@ -353,16 +354,44 @@ module mix_engine_tb;
     rst_n = 1'b1;
   endtask
 
+  // Release of rst_n under scan_mode, sampled at falling edges with t the
+  // time base of the cycle: in_epoch stays low, and the first bus burst
+  // leaves at its cycle of the restarted time base. Ends at a falling edge.
+  task automatic watch_scan_release(input int cycles, input int first_out, input int epochs);
+    int seen = 0;
+    rst_n = 1'b1;
+    for (int t = 0; t < cycles; t++) begin
+      bit burst;
+      if (t > 0)
+        @(negedge clk);
+      burst = t >= first_out && t < first_out + 32;
+      if (in_epoch === 1'b1)
+        seen++;
+      else if (in_epoch !== 1'b0)
+        fail($sformatf("in_epoch %b at T %0d after a release under scan_mode", in_epoch, t));
+      if (out_valid !== burst || (burst && out_bus !== 5'(t - first_out)))
+        fail($sformatf("out_valid %b bus %0d at T %0d after a release under scan_mode",
+                       out_valid, out_bus, t));
+    end
+    if (seen != epochs)
+      fail($sformatf("in_epoch high in %0d cycles after a release under scan_mode, expected %0d",
+                     seen, epochs));
+    @(negedge clk);
+  endtask
+
   int          figure_busy     = -1;
   longint      figure_overruns = -1;
 
-  function automatic void check_load(input logic [31:0] value, input logic [31:0] least);
+  // The most is the pass bound when the run's beats are within the rates
+  function automatic void check_load(input logic [31:0] value, input logic [31:0] least,
+                                     input logic [31:0] most);
     int last;
     int largest;
     last    = int'(value[12:0]);
     largest = int'(value[28:16]);
-    if (value[15:13] != 0 || value[31:29] != 0 || last > largest || largest == 0 || largest >= 5209)
-      fail($sformatf("LOAD %h out of range", value));
+    if (value[15:13] != 0 || value[31:29] != 0 || last > largest || largest == 0
+        || most == 0 || largest > int'(most))
+      fail($sformatf("LOAD %h out of range, largest above %0d", value, most));
     if (last < int'(least[15:0]) || largest < int'(least[31:16]))
       fail($sformatf("LOAD %h below its bounds, last %0d and largest %0d",
                      value, least[15:0], least[31:16]));
@@ -424,11 +453,11 @@ module mix_engine_tb;
           if (ack_seg != seg || ack_cycle > deadline)
             fail($sformatf("access %0d to %h acknowledged at seg %0d T %0d, deadline %0d",
                            n, addr, ack_seg, ack_cycle, deadline));
-          if (code == OP_READ && (rdata & mask) !== (expect_value & mask))
+          if ((flags & FLAG_LOAD) != 0)
+            check_load(rdata, expect_value, mask);
+          else if (code == OP_READ && (rdata & mask) !== (expect_value & mask))
             fail($sformatf("read %0d of %h gave %h, expected %h (mask %h)",
                            n, addr, rdata, expect_value, mask));
-          if ((flags & FLAG_LOAD) != 0)
-            check_load(rdata, expect_value);
           if ((flags & FLAG_OVERRUNS) != 0)
             figure_overruns = (figure_overruns < 0 ? 0 : figure_overruns) + longint'(rdata[15:0]);
         end
@@ -475,8 +504,8 @@ module mix_engine_tb;
 
         OP_SCAN_RESET: begin
           // Both resets under scan_mode, where neither passes its synchronizer.
-          // The RAMs are disabled in scan_mode, so no output is judged until
-          // a functional reset has followed.
+          // The RAMs are disabled in scan_mode, so out_data is not judged
+          // until a functional reset has followed.
           checking = 1'b0;
           @(negedge reg_clk);
           scan_mode = 1'b1;
@@ -496,6 +525,12 @@ module mix_engine_tb;
           rst_n = 1'b0;
           repeat (length)
             @(negedge clk);
+          if (data != 0) begin
+            watch_scan_release(int'(data), int'(expect_value), int'(mask));
+            rst_n = 1'b0;
+            repeat (length)
+              @(negedge clk);
+          end
           scan_mode = 1'b0;
 
           // Both synchronizers already hold their resets
