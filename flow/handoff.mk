@@ -61,12 +61,18 @@ $(HANDOFF)/netlist/mix_engine.v: $(TOP_PNR)/6_final.v
 $(HANDOFF)/netlist/mix_slice.v: $(SLICE_PNR)/6_final.v
 	@mkdir -p $(@D); cp $< $@
 
-$(HANDOFF_SDC): $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/sdc/.sdc.inputs: $(HANDOFF_SDC:$(HANDOFF)/sdc/%=constraints/%) FORCE
+	+@$(call inputs_signature,)
+
+$(HANDOFF_SDC): $(HANDOFF)/sdc/%.sdc: $(HANDOFF)/sdc/.sdc.inputs
+	@mkdir -p $(@D); cp constraints/$*.sdc $@
 
 # ============================================================================
 # Parasitics
 # ============================================================================
+
+ENGINE_SPEF_ENV = RESULTS_DIR=$(TOP_PNR) PLATFORM_DIR=$(TOP_PLATFORM)
+SLICE_SPEF_ENV  = RESULTS_DIR=$(SLICE_PNR) PLATFORM_DIR=$(SLICE_PLATFORM)
 
 $(HANDOFF)/spef/mix_engine/$(FLOW_SPEF_CORNER).spef: $(TOP_PNR)/6_final.spef
 	@mkdir -p $(@D); cp $< $@
@@ -74,34 +80,58 @@ $(HANDOFF)/spef/mix_engine/$(FLOW_SPEF_CORNER).spef: $(TOP_PNR)/6_final.spef
 $(HANDOFF)/spef/mix_slice/$(FLOW_SPEF_CORNER).spef: $(SLICE_PNR)/6_final.spef
 	@mkdir -p $(@D); cp $< $@
 
-$(HANDOFF)/spef/mix_engine/%.spef: $(TOP_PNR)/6_final.odb $(PARASITICS_TCL)
-	$(call handoff_session,RESULTS_DIR=$(TOP_PNR) PLATFORM_DIR=$(TOP_PLATFORM) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
+$(HANDOFF)/spef/mix_engine/.spef.inputs: $(PARASITICS_TCL) FORCE
+	+@$(call inputs_signature,$(ENGINE_SPEF_ENV) PNR_THREADS=$(PNR_THREADS))
 
-$(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.odb $(PARASITICS_TCL)
-	$(call handoff_session,RESULTS_DIR=$(SLICE_PNR) PLATFORM_DIR=$(SLICE_PLATFORM) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
+$(HANDOFF)/spef/mix_engine/%.spef: $(TOP_PNR)/6_final.odb $(HANDOFF)/spef/mix_engine/.spef.inputs
+	$(call handoff_session,$(ENGINE_SPEF_ENV) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
+
+$(HANDOFF)/spef/mix_slice/.spef.inputs: $(PARASITICS_TCL) FORCE
+	+@$(call inputs_signature,$(SLICE_SPEF_ENV) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.odb $(HANDOFF)/spef/mix_slice/.spef.inputs
+	$(call handoff_session,$(SLICE_SPEF_ENV) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
 
 # ============================================================================
 # Abstracts and timing views
 # ============================================================================
 
+SLICE_LIB_ENV  = RESULTS_DIR=$(SLICE_PNR) FLOW_SDC=$(SLICE_VIEWS_SDC)
+ENGINE_LIB_ENV = RESULTS_DIR=$(TOP_PNR) FLOW_SDC=$(ENGINE_VIEWS_SDC)
+
+# The cell libraries of every corner, as settings of one signature
+handoff_corner_libs = $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(strip $(call $(1),$(corner)))")
+
 # The slice abstract must be the one that the engine was placed with
-$(HANDOFF)/lef/mix_slice.lef: $(SLICE_PNR)/6_final.odb $(SLICE_FLOW)/views.tcl
+$(HANDOFF)/lef/.mix_slice.inputs: $(SLICE_FLOW)/views.tcl FORCE
+	+@$(call inputs_signature,RESULTS_DIR=$(SLICE_PNR) SLICE_ABSTRACT=$(SLICE_ABSTRACT) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/lef/mix_slice.lef: $(SLICE_PNR)/6_final.odb $(HANDOFF)/lef/.mix_slice.inputs
 	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(SLICE_PNR) VIEWS_DIR=$(@D),$(SLICE_FLOW)/views.tcl)
 	@cmp -s $@ $(SLICE_ABSTRACT) \
 	  || { echo "$@ differs from $(SLICE_ABSTRACT), with which the engine was placed"; rm -f $@; exit 1; }
 
 # One corner a session, because with several loaded the fast view takes the
 # slow delays
-$(HANDOFF)/lib/mix_slice_%.lib: $(SLICE_PNR)/6_final.odb $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC) $(SLICE_SDC)
-	$(call handoff_session,VIEW=$* RESULTS_DIR=$(SLICE_PNR) VIEWS_DIR=$(@D) FLOW_SDC=$(SLICE_VIEWS_SDC) \
+$(HANDOFF)/lib/.mix_slice.inputs: $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC) $(SLICE_SDC) FORCE
+	+@$(call inputs_signature,$(SLICE_LIB_ENV) $(call handoff_corner_libs,slice_corner_libs) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/lib/mix_slice_%.lib: $(SLICE_PNR)/6_final.odb $(HANDOFF)/lib/.mix_slice.inputs
+	$(call handoff_session,VIEW=$* VIEWS_DIR=$(@D) $(SLICE_LIB_ENV) \
 	  LIB_FILES_$*="$(strip $(call slice_corner_libs,$*))",$(SLICE_FLOW)/views.tcl)
 
-$(HANDOFF)/lef/mix_engine.lef: $(TOP_PNR)/6_final.odb $(TOP_FLOW)/views.tcl
+$(HANDOFF)/lef/.mix_engine.inputs: $(TOP_FLOW)/views.tcl FORCE
+	+@$(call inputs_signature,RESULTS_DIR=$(TOP_PNR) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/lef/mix_engine.lef: $(TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
 	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
 
+$(HANDOFF)/lib/.mix_engine.inputs: $(TOP_FLOW)/views.tcl $(ENGINE_VIEWS_SDC) flow/common/flow_checks.tcl FORCE
+	+@$(call inputs_signature,$(ENGINE_LIB_ENV) $(call handoff_corner_libs,top_corner_libs) PNR_THREADS=$(PNR_THREADS))
+
 $(HANDOFF)/lib/mix_engine_%.lib: $(TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice_%.lib $(HANDOFF)/spef/mix_engine/%.spef \
-                                 $(TOP_FLOW)/views.tcl $(ENGINE_VIEWS_SDC) flow/common/flow_checks.tcl
-	$(call handoff_session,VIEW=$* RESULTS_DIR=$(TOP_PNR) VIEWS_DIR=$(@D) FLOW_SDC=$(ENGINE_VIEWS_SDC) \
+                                 $(HANDOFF)/lib/.mix_engine.inputs
+	$(call handoff_session,VIEW=$* VIEWS_DIR=$(@D) $(ENGINE_LIB_ENV) \
 	  SPEF_FILE=$(HANDOFF)/spef/mix_engine/$*.spef SLICE_TIMING_$*=$(HANDOFF)/lib/mix_slice_$*.lib \
 	  LIB_FILES_$*="$(strip $(call top_corner_libs,$*))",$(TOP_FLOW)/views.tcl)
 
@@ -110,11 +140,14 @@ $(HANDOFF)/lib/mix_engine_%.lib: $(TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice
 # ============================================================================
 
 # The project's flat timing, on the netlists and parasitics handed off
+$(HANDOFF)/timing/.summary.inputs: scripts/flat_timing scripts/flat_timing.tcl \
+                                   constraints/mix_engine.sdc constraints/mix_engine_shift.sdc FORCE
+	+@$(call inputs_signature,FLAT_OPTIONS="$(FLAT_OPTIONS)" PNR_THREADS=$(PNR_THREADS))
+
 $(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \
                                $(foreach corner,SS FF,$(HANDOFF)/spef/mix_engine/$(corner).spef \
                                  $(HANDOFF)/spef/mix_slice/$(corner).spef) \
-                               scripts/flat_timing scripts/flat_timing.tcl \
-                               constraints/mix_engine.sdc constraints/mix_engine_shift.sdc
+                               $(HANDOFF)/timing/.summary.inputs
 	@mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): flat timing"
 	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(HANDOFF_LOGS) \
 	  FLAT_TOP_NETLIST=$(HANDOFF)/netlist/mix_engine.v FLAT_SLICE_NETLIST=$(HANDOFF)/netlist/mix_slice.v \
@@ -126,7 +159,11 @@ $(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlis
 # The committed table must be the one that these views give
 PIN_TABLE = $(PYTHON) scripts/pin_table.py --func-sdc $(SLICE_SDC) --shift-sdc constraints/mix_slice_shift.sdc
 
-$(HANDOFF)/doc/slice_pins.rst: $(HANDOFF)/lef/mix_slice.lef scripts/pin_table.py $(SLICE_SDC) constraints/mix_slice_shift.sdc
+$(HANDOFF)/doc/.slice_pins.inputs: scripts/pin_table.py $(SLICE_SDC) constraints/mix_slice_shift.sdc \
+                                    doc/slice_pins.rst FORCE
+	+@$(call inputs_signature,PIN_TABLE="$(PIN_TABLE)")
+
+$(HANDOFF)/doc/slice_pins.rst: $(HANDOFF)/lef/mix_slice.lef $(HANDOFF)/doc/.slice_pins.inputs
 	@mkdir -p $(@D)
 	$(PIN_TABLE) --lef $< --out $@.tmp
 	@cmp -s $@.tmp doc/slice_pins.rst || { echo "doc/slice_pins.rst differs from $@.tmp: make slice-pins"; exit 1; }
