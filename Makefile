@@ -96,11 +96,14 @@ signoff: signoff-slice signoff-top
 	$(MAKE) checks
 	@echo "signoff: both levels and the project's checks have run"
 
+# SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-slice: synth-slice slice_backend
-	signoff run signoff/mix_slice.toml --out $(SIGNOFF_OUT)/mix_slice
+	signoff run signoff/mix_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_slice
 
 signoff-top: signoff-slice synth-top top_backend
-	signoff run signoff/mix_engine.toml --out $(SIGNOFF_OUT)/mix_engine
+	signoff run signoff/mix_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine
 
 clean:
 	rm -rf $(BUILD)/*

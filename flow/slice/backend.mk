@@ -37,13 +37,14 @@ backend_stage = $(SLICE_BACKEND_ENV) $(PNR) $(SLICE_FLOW)/$(1).tcl > $(SLICE_PNR
 # Stages
 # ============================================================================
 
-.PHONY: slice_stitch slice_cts slice_route slice_final slice_gds slice_views slice_backend
+.PHONY: slice_stitch slice_cts slice_route slice_eco slice_final slice_gds slice_views slice_backend
 
 slice_backend: slice_gds slice_views
 
 slice_stitch: $(SLICE_PNR)/5_stitch.odb
 slice_cts:    $(SLICE_PNR)/6_cts.odb
 slice_route:  $(SLICE_PNR)/7_route.odb
+slice_eco:    $(SLICE_PNR)/8_eco.odb
 slice_final:  $(SLICE_PNR)/6_final.def
 slice_gds:    $(SLICE_PNR)/6_final.gds
 slice_views:  $(SLICE_VIEWS)/mix_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mix_slice_$(corner).lib)
@@ -68,10 +69,17 @@ $(SLICE_PNR)/.7_route.inputs: $(SLICE_FLOW)/route.tcl $(SLICE_BACKEND_COMMON) FO
 $(SLICE_PNR)/7_route.odb: $(SLICE_PNR)/6_cts.odb $(SLICE_PNR)/.7_route.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,route,7_route)
 
+# Last repairs on the routed database, which change it only where it misses
+$(SLICE_PNR)/.8_eco.inputs: $(SLICE_FLOW)/eco.tcl flow/common/eco_checks.tcl $(SLICE_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
+
+$(SLICE_PNR)/8_eco.odb: $(SLICE_PNR)/7_route.odb $(SLICE_PNR)/.8_eco.inputs
+	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,eco,8_eco)
+
 $(SLICE_PNR)/.6_final.inputs: $(SLICE_FLOW)/final.tcl $(SLICE_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
 
-$(SLICE_PNR)/6_final.def: $(SLICE_PNR)/7_route.odb $(SLICE_PNR)/.6_final.inputs
+$(SLICE_PNR)/6_final.def: $(SLICE_PNR)/8_eco.odb $(SLICE_PNR)/.6_final.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,final,6_final)
 
 SLICE_MERGE_OPTIONS = --tech-lef $(SLICE_TECH_LEF) \

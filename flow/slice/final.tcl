@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_corners {SS FF}
-read_db $::env(RESULTS_DIR)/7_route.odb
+read_db $::env(RESULTS_DIR)/8_eco.odb
 
 # Extraction drops the router's patches, so the layout is written first
 write_db      $::env(RESULTS_DIR)/6_final.odb

@@ -45,13 +45,14 @@ TOP_BACKEND_VIEWS := $(SLICE_TIMING_SS) $(SLICE_TIMING_FF)
 # Stages
 # ============================================================================
 
-.PHONY: top_stitch top_cts top_route top_final top_gds top_backend
+.PHONY: top_stitch top_cts top_route top_eco top_final top_gds top_backend
 
 top_backend: top_gds
 
 top_stitch: $(TOP_PNR)/4_stitch.odb
 top_cts:    $(TOP_PNR)/5_cts.odb
 top_route:  $(TOP_PNR)/6_route.odb
+top_eco:    $(TOP_PNR)/7_eco.odb
 top_final:  $(TOP_PNR)/6_final.def
 top_gds:    $(TOP_PNR)/6_final.gds
 
@@ -73,10 +74,17 @@ $(TOP_PNR)/.6_route.inputs: $(TOP_FLOW)/route.tcl $(TOP_FLOW)/dataflow.tcl $(TOP
 $(TOP_PNR)/6_route.odb: $(TOP_PNR)/5_cts.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.6_route.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(call top_backend_stage,route,6_route)
 
+# Last repairs on the routed database, which change it only where it misses
+$(TOP_PNR)/.7_eco.inputs: $(TOP_FLOW)/eco.tcl flow/common/eco_checks.tcl $(TOP_BACKEND_COMMON) FORCE
+	+@$(call inputs_signature,$(TOP_BACKEND_SETTINGS))
+
+$(TOP_PNR)/7_eco.odb: $(TOP_PNR)/6_route.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.7_eco.inputs
+	@echo "$(TOP_PNR): $(@F)"; $(call top_backend_stage,eco,7_eco)
+
 $(TOP_PNR)/.6_final.inputs: $(TOP_FLOW)/final.tcl $(TOP_FLOW)/dataflow.tcl $(TOP_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(TOP_BACKEND_SETTINGS))
 
-$(TOP_PNR)/6_final.def: $(TOP_PNR)/6_route.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.6_final.inputs
+$(TOP_PNR)/6_final.def: $(TOP_PNR)/7_eco.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.6_final.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(call top_backend_stage,final,6_final)
 
 # The top is streamed with the slices as empty cells first, and their own

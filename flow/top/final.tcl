@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
 read_scenes
-read_db $::env(RESULTS_DIR)/6_route.odb
+read_db $::env(RESULTS_DIR)/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(SET_RC_TCL)

@@ -13,10 +13,10 @@ TOP_NETLIST ?= $(BUILD)/mix_engine/synth/mix_engine.v
 TOP_SDC     ?= constraints/mix_engine.sdc
 TOP_PNR     ?= $(BUILD)/mix_engine/pnr
 
-# The slice's trial abstract and port budgets serve until its final views
-# exist. TOP_SLICE_VIEWS then names their folder, and TOP_SLICE_VIEWS=
-# keeps the trial.
-TOP_SLICE_VIEWS ?= $(if $(wildcard $(BUILD)/mix_slice/views/mix_slice.lef),$(BUILD)/mix_slice/views)
+# The top is placed on the slice's final views, which make builds first.
+# TOP_SLICE_VIEWS= places it on the slice's trial abstract and port budgets
+# instead, before the slice is routed.
+TOP_SLICE_VIEWS ?= $(BUILD)/mix_slice/views
 SLICE_ABSTRACT  ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS)/mix_slice.lef,$(BUILD)/mix_slice/pnr/mix_slice.lef)
 SLICE_TIMING    ?= $(if $(TOP_SLICE_VIEWS),$(TOP_SLICE_VIEWS)/mix_slice_SS.lib)
 

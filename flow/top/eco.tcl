@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : last repairs of the routed engine on extracted wires
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] .. common eco_checks.tcl]
+
+read_scenes
+read_db $::env(RESULTS_DIR)/6_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_values
+set_dont_use $top_dont_use
+
+# The port budgets follow the mean clock arrival on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_constraints
+
+set report $::env(REPORTS_DIR)/7_eco.rpt
+file delete $report
+set before [eco_violations {func_ss shift_ss} {func_ff shift_ff}]
+eco_report $report "routed" $before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Only a routed layout that still misses is changed. The repaired cells are
+# placed and routed incrementally, and every other wire stays.
+if {[eco_count $before] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  if {[dict get $before setup] > 0} {
+    repair_timing -setup -setup_margin 2
+  }
+  if {[dict get $before hold] > 0} {
+    repair_timing -hold -hold_margin 2 -hold_missed_only
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                    DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                    FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  check_antennas
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_constraints
+  eco_report $report "after the ECO" [eco_violations {func_ss shift_ss} {func_ff shift_ff}]
+}
+
+write_db $::env(RESULTS_DIR)/7_eco.odb
