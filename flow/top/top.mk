@@ -103,6 +103,17 @@ $(TOP_PNR)/3_place.odb: $(TOP_PNR)/2_pdn.odb $(SLICE_TIMING) $(TOP_PNR)/.3_place
 $(TOP_PNR)/.image.inputs: $(TOP_FLOW)/image.tcl FORCE
 	+@$(call inputs_signature,$(TOP_ENV))
 
+# Picture of the supply grid, M8 and M9 over the whole die
+.PHONY: top_grid_image
+top_grid_image: $(TOP_PNR)/2_pdn_grid.png
+
+$(TOP_PNR)/.grid_image.inputs: $(TOP_FLOW)/grid_image.tcl FORCE
+	+@$(call inputs_signature,$(TOP_ENV))
+
+$(TOP_PNR)/2_pdn_grid.png: $(TOP_PNR)/2_pdn.odb $(TOP_PNR)/.grid_image.inputs
+	@echo "$(TOP_PNR): $(@F)"; $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	  $(TOP_FLOW)/grid_image.tcl > $(TOP_PNR)/grid_image.log 2>&1 || { tail -n 25 $(TOP_PNR)/grid_image.log; exit 1; }
+
 $(TOP_PNR)/%.png: $(TOP_PNR)/%.def $(TOP_PNR)/.image.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(TOP_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
 	  $(TOP_FLOW)/image.tcl > $(TOP_PNR)/image.log 2>&1 || { tail -n 25 $(TOP_PNR)/image.log; exit 1; }
