@@ -569,9 +569,38 @@ cuts of each supply there, against 28 with the straps of the other macros. The
 routed slice has a static drop of 0.23% on each supply, worst at
 ``g_pong[0]``.
 
-The top's grid runs on M8 and M9 with via stacks down to the slices' M6
-straps. The specification's static IR drop of 3% is shared as 0.5% inside a
-slice and 2.5% at the top. ``clk`` enters at the south edge and climbs the
+The specification's static IR drop of 3% is shared as 0.5% inside a slice
+and 2.5% at the top. The top's grid is listed below. M8 and M9 carry only
+power, so their straps take two thirds of each layer, the widest that the
+1 um spacing of wide metal allows. Over each slice an M7 pair straddles the
+middle line of the slice's M6 pins, and each M8 pair straddles an M6 pin
+pair, because the drop analysis draws a hard block's current from the
+middle of each of its pin shapes. Via arrays from M7 up stop at 6 x 6 cuts.
+
+.. table:: Top power grid
+
+   =====  ==================  ==========  ==========
+   Layer  Region              Width (um)  Pitch (um)
+   =====  ==================  ==========  ==========
+   M1     Rows                     0.018  Rails
+   M2     Rows                     0.018  Rails
+   M5     Spine and bands          0.120       5.40
+   M6     Spine and bands          0.288       5.40
+   M7     Spine and bands          0.544      10.80
+   M7     Slices                   0.544       5.40
+   M8     Whole die                1.700       5.40
+   M9     Whole die                2.000       6.00
+   =====  ==================  ==========  ==========
+
+Power enters from flip-chip bumps. Each rail's bumps stand on a 50 um
+lattice, symmetric about the die's vertical centre line, with the VSS
+lattice offset by 25 um in both axes, and no bump reaches into the PLL
+keep-out. Each 16 um pad feeds the M9 straps of its net that lie wholly
+under it, at three points along the pad. With every slice drawing 56.7 mW
+the top's drop is 1.18% on VDD, worst over slice 2, and 1.93% on VSS, worst
+at the spine's clock gate buffer at mid-height (run top-6).
+
+``clk`` enters at the south edge and climbs the
 spine to mid-height, where it branches to the four slice rows and to the
 spine's registers. ``reg_clk`` serves only the south band.
 
