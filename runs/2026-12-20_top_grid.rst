@@ -39,7 +39,9 @@ Every change went into one grid (commit d3dc278):
 - M7 over each slice takes a VDD and VSS pair every 5.4 um, placed so that
   one pair straddles the pins' middle line, 0.308 um from it. The offsets
   are taken from the slice's pin shapes, and the grid stage stops if any
-  slice lacks a strap of each net within 0.5 um of the line.
+  slice lacks a strap of each net within 0.5 um of the line. A copy of the
+  stage with the M7 offset moved by 2 um stopped there: ``no VDD M7 strap
+  within 0.5 um of the middle of u_slice_0 (nearest 2.308 um)``.
 - M8 over each slice takes 1.7 um pairs every 5.4 um, each straddling an
   M6 pin pair, so the V6 and V7 arrays stack with no M7 run between them.
 - M8 and M9 over the die are 1.7 and 2.0 um wide at 5.4 and 6.0 um pitch:
