@@ -30,7 +30,7 @@ beside this file.
    top-4      top      a58ca3b   power, ir    n/a     n/a    n/a     n/a       n/a   n/a            drop 4.12% with the slices' 460 mW
    top-5      top      6e01b39   crossings    n/a     n/a    n/a     n/a       n/a   n/a            passes with the two new entries
    slice-4    slice    5cd468d   sign-off     +68.4   0      +10.7   0         0     5,460          SIGNOFF PASS, 28 checks
-   top-6      top      cc79f9d   partial      +94.8   0      +8.0    0         n/a   2,435          new grid: drop 1.18% and 1.93%
+   top-6      top      cc79f9d   partial      +94.8   0      +8.0    n/a       n/a   2,435          new grid: drop 1.18% and 1.93%
    ci-2       engine   731cd02   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 12 min 49 s, coverage in
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
