@@ -39,10 +39,13 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 # Ping-pong RAMs
 # A 6 um tall fakeram7_64x28 meets one M6 strap of each supply, so all of
-# its 3.2 mW passes the M5 to M6 vias of that strap. Wide M5 straps at
-# 0.72 um put about three times the cuts there.
+# its 3.2 mW passes the M5 to M6 vias of that strap. M5 straps every
+# 0.384 um put about three times the cuts there. They keep the 0.12 um
+# width of the other macro straps, whose M4 to M5 vias are the kit's own
+# with a 24 nm M4 landing; wider straps get generated vias whose 96 nm M4
+# landing breaks the rule on even multiples of the M4 width.
 define_pdn_grid -name pingpong -macro -cells fakeram7_64x28 -voltage_domains CORE -halo 0.2
-add_pdn_stripe -grid pingpong -layer M5 -width 0.216 -spacing 0.096 -pitch 0.72 -offset 0.300
+add_pdn_stripe -grid pingpong -layer M5 -width 0.12 -spacing 0.072 -pitch 0.384 -offset 0.300
 add_pdn_connect -grid pingpong -layers {M4 M5}
 add_pdn_connect -grid pingpong -layers {M5 M6}
 
