@@ -559,7 +559,7 @@ share of 0.5%, so the M5 straps are denser, as listed below.
    M2     Rows                           0.018  Rails
    M5     Core                           0.120       2.70
    M5     Macros                         0.120       1.08
-   M5     Ping-pong RAMs                 0.216       0.72
+   M5     Ping-pong RAMs                 0.120      0.384
    M6     Core                           0.288       5.40
    =====  ========================  ==========  ==========
 
