@@ -32,7 +32,7 @@ beside this file.
    slice-4    slice    5cd468d   sign-off     +68.4   0      +10.7   0         0     5,460          SIGNOFF PASS, 28 checks
    top-6      top      cc79f9d   partial      +94.8   0      +8.0    n/a       n/a   2,435          new grid: drop 1.18% and 1.93%
    ci-2       engine   731cd02   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 12 min 49 s, coverage in
-   clean-1    engine   731cd02   make signoff +94.8  0      +8.0    n/a       2069  2,435          slice PASS; top DRC M4.W.3 in slices
+   clean-1    engine   731cd02   clean run    +94.8   0      +8.0    n/a       2069  2,435          slice PASS; top DRC M4.W.3 in slices
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 The top runs top-1 and top-2 used the slice of commit fac3100
