@@ -564,10 +564,13 @@ share of 0.5%, so the M5 straps are denser, as listed below.
    =====  ========================  ==========  ==========
 
 A ping-pong RAM is 6 um tall and meets only one M6 strap of each supply, so
-its 3.2 mW passes the M5 to M6 vias under that strap. The wide straps put 80
-cuts of each supply there, against 28 with the straps of the other macros. The
-routed slice has a static drop of 0.23% on each supply, worst at
-``g_pong[0]``.
+its 3.2 mW passes the M5 to M6 vias under that strap. Its M5 straps stand
+every 0.384 um, against 1.08 um over the other macros, which puts nearly
+three times the cuts there. They keep the 0.12 um width of the other macro
+straps, because wider straps get generated M4 to M5 vias whose 96 nm M4
+landing breaks the kit's rule on even multiples of the M4 width. The routed
+slice has a static drop of 0.29% on each supply, worst at ``g_pong[0]``
+(run clean-2).
 
 The specification's static IR drop of 3% is shared as 0.5% inside a slice
 and 2.5% at the top. The top's grid is listed below. M8 and M9 carry only
