@@ -4,9 +4,9 @@
 PYTHON     ?= python3
 CHECKS_DIR ?= $(BUILD)/checks
 
-.PHONY: checks check-unknowns check-scan-shift check-targets flat-timing check-faults
+.PHONY: checks check-unknowns check-scan-shift check-targets check-floorplan flat-timing check-faults
 
-checks: check-unknowns check-scan-shift check-targets flat-timing
+checks: check-unknowns check-scan-shift check-targets check-floorplan flat-timing
 
 # ============================================================================
 # Unknowns after reset, on the RTL
@@ -44,6 +44,18 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py \
 	  --slice-netlist $(TARGETS_SLICE).v --slice-def $(TARGETS_SLICE).def \
 	  --top-netlist $(TARGETS_TOP).v --top-def $(TARGETS_TOP).def
+
+# ============================================================================
+# Floorplan and scan targets, on the routed layouts
+# ============================================================================
+
+FLOORPLAN_SLICE_DEF ?= $(BUILD)/mix_slice/pnr/6_final.def
+FLOORPLAN_TOP_DEF   ?= $(BUILD)/mix_engine/pnr/6_final.def
+FLOORPLAN_SLICE_LEF ?= $(BUILD)/mix_slice/views/mix_slice.lef
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py slice $(FLOORPLAN_SLICE_DEF)
+	$(PYTHON) scripts/check_floorplan.py top --lef $(FLOORPLAN_SLICE_LEF) $(FLOORPLAN_TOP_DEF)
 
 # ============================================================================
 # Flat timing of both levels, on the signed-off layouts
