@@ -100,18 +100,20 @@ On the new grid
 ===============
 
 The figures above were taken on the placement of the old grid. On the new
-grid (layout of commit cc79f9d, built again for sign-off) the tree stage
-inserted 764 hold buffers and routing 361 more, 1,125 in the final netlist
-against 848 in the final netlist of commit a58ca3b. Most of the routing
-stage's buffers go in at global route, before any extraction, at endpoints
-of the bus adder (96) and the register bridge (70) in the ``clk`` domain.
-The spine's tree, slice clock pins included, spans 177.5 to 476.1 ps, and
-the registers of the register bridge's return tree sit at its early end.
+grid the count moves by about 300 from one layout to the next. The layout
+of commit cc79f9d, with the earlier slice, got 764 hold buffers at the
+tree stage and 361 in routing, 1,125 in the final netlist; most of the
+routing stage's went in at global route, at endpoints of the bus adder (96)
+and the register bridge (70) in the ``clk`` domain. The final layout of run
+clean-2 (commit 214a190) got 786 and 87, 873 in the final netlist, against
+848 in that of commit a58ca3b. The spine's tree, slice clock pins included,
+spans 177.5 to 476.1 ps, and the registers of the register bridge's return
+tree sit at its early end.
 
-Two changes were tried on that layout and not kept. Matching the
+Two changes were tried on the layout of cc79f9d and not kept. Matching the
 ``reg_clk`` root at FF rather than at SS, to the nearest root buffer, and
 again on the extracted wires, gave 1,092 hold buffers. A skew limit of
 60 ps on the spine's tree left the tree as it was (latency 177.5 to
 476.1 ps) and gave the same count. The count is therefore not closed: the
-tree stage's share fell, and the spread of the spine's tree, which global
-routing turns into hold repair, stays.
+peak meter's share fell, and the spread of the spine's tree, which the
+repairs after the tree turn into hold buffers, stays.
