@@ -33,9 +33,15 @@ beside this file.
    top-6      top      cc79f9d   partial      +94.8   0      +8.0    n/a       n/a   2,435          new grid: drop 1.18% and 1.93%
    ci-2       engine   731cd02   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 12 min 49 s, coverage in
    clean-1    engine   731cd02   clean run    +94.8   0      +8.0    n/a       2069  2,435          slice PASS; top DRC M4.W.3 in slices
+   ci-3       engine   ef4fefe   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 13 min 42 s
+   clean-2    engine   214a190   clean run    +18.7   0      +2.2    n/a       0     2,420          SIGNOFF PASS at both levels
+   flat-2     engine   214a190   flat timing  +25.4   0      +2.2    n/a       n/a   n/a            eight positions, both modes, clean
+   hand-1     engine   214a190   hand-off     n/a     n/a    n/a     n/a       n/a   n/a            28 views from the clean-2 layouts
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-The top runs top-1 and top-2 used the slice of commit fac3100
+Run clean-2 is the sign-off of record: slice and top figures in the
+README come from it unless another run is named. The top runs top-1 and
+top-2 used the slice of commit fac3100
 (198.7 x 175.0 um). The slice of commit 5cd468d is 5 um narrower. The top
 was routed again with it at commit a58ca3b and judged by the partial runs
 top-3 and top-4, not yet by a whole run. The figures of flat-1 come from
