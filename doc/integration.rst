@@ -38,22 +38,22 @@ that the abstract gives. The files are listed below.
    ``manifest.txt``            Commit, layouts used and a checksum of every file above
    ==========================  =================================================================
 
-Figures marked with the top-3 layout come from the top routed at commit
-a58ca3b, which the partial sign-off runs top-3 to top-5 judged, and from its
-hand-off views.
+Figures come from the layouts of run clean-2 (commit 214a190), which
+passed sign-off at both levels, and from the hand-off views built from them
+(run hand-1).
 
 2. Outline and Keep-out
 =======================
 
 The engine is 427.086 x 811.890 um. Its abstract obstructs every layer from
-M1 to M9 over the whole outline, so no chip wire may cross the block. Signal
-and clock nets of the engine stay on M7 and below, and its supply straps run
-on M8 and M9.
+M1 to M9 over the whole outline but the PLL keep-out, so no chip wire may
+cross the block elsewhere. Signal and clock nets of the engine stay on M7
+and below, and its supply straps run on M8 and M9.
 
 The 60 x 60 um PLL keep-out lies in the south-east corner of the outline. It
-holds no cells and no wires on M1 to M7, but the M8 and M9 straps cross it.
-The abstract covers the keep-out like the rest of the block, so a PLL placed
-there needs an abstract with that corner cut out (section 9).
+holds no cells and no wires on M1 to M7, and the abstract leaves it open on
+those layers, so the PLL can be placed there. The M8 and M9 straps cross it
+and stay obstructed, and no supply bump of the engine lies over it.
 
 3. Pins
 =======
@@ -62,7 +62,7 @@ Signal pins lie on the south and north edges only, all on M5. Samples, the
 register port, resets, clocks and scan enter and leave on the south edge
 between x = 20 um and 20 um short of the keep-out. The bus output leaves on
 the north edge over the spine strip. The table gives each group and the span
-of its pin centres in the abstract of the top-3 layout, whose hand-off LEF
+of its pin centres in the abstract of the clean-2 layout, whose hand-off LEF
 holds every pin's exact place.
 
 .. table:: Engine pins by edge
@@ -90,10 +90,10 @@ section 10.4.
 ---------------------
 
 The engine has one supply, ``VDD``, and one ground, ``VSS``. Their block pins
-are M9 straps running the full height of the block. In the top-3 layout they
-are 1.6 um wide at a 21.6 um pitch, 20 of each, with each ``VSS`` strap 3.6 um
-west of a ``VDD`` strap. The hand-off abstract gives those of the delivered
-layout. The corners of the timing views are listed below.
+are M9 straps running the full height of the block, 2.0 um wide at a 6.0 um
+pitch, 71 of each, with ``VDD`` and ``VSS`` alternating 1 um apart. M8 straps
+of 1.7 um at a 5.4 um pitch run across them, so that two thirds of each
+layer carry supply (Mixing Engine Specification, section 10.3). The corners of the timing views are listed below.
 
 .. table:: Corners
 
@@ -110,16 +110,25 @@ layout. The corners of the timing views are listed below.
 
 The specification's 3% static drop is shared as 0.5% inside a slice and 2.5%
 at the top. The top's share was analysed with bumps on each rail 50 um apart
-in both axes, those of ``VSS`` offset from those of ``VDD`` by 25 um in both
-axes, which gives 144 ``VDD`` and 128 ``VSS`` bumps over the block. Each bump
-is a 16 um pad on the nearest M9 strap of its net, fed at three points under
-the pad. The chip's bumps must be at least as dense and as close to the
-straps.
+in both axes, on a lattice symmetric about the block's vertical centre line,
+with those of ``VSS`` offset from those of ``VDD`` by 25 um in both axes and
+none over the PLL keep-out, which gives 142 ``VDD`` and 127 ``VSS`` bumps
+over the block. Each bump is a 16 um pad that feeds every M9 strap of its
+net lying wholly under it, at three points along the pad. The chip's bumps
+must be at least as dense and lie over the same straps.
 
-The slice's own drop is 0.234% on ``VDD`` and 0.230% on ``VSS`` (run
-slice-4). The top's drop is listed in section 2 of the project README
-(Targets and Results). At present it exceeds its share and is open (section
-9).
+.. table:: Static drop, every slice at its own sign-off power (run clean-2)
+
+   =====  =======  =======  =========  =========
+   Rail   Slice    Top      Sum        Limit
+   =====  =======  =======  =========  =========
+   VDD    0.29%    1.18%    1.47%      3%
+   VSS    0.29%    1.97%    2.26%      3%
+   =====  =======  =======  =========  =========
+
+The top's worst ``VDD`` point lies over slice 2, and its worst ``VSS`` point
+in the spine at mid-height, under the buffer that drives the peak meter's
+clock gates.
 
 4.3 Power
 ---------
@@ -138,8 +147,8 @@ These figures rest on the typical-only macro views and are estimates.
    ``fakeram7_64x28``      2      0.4 mW          0.8 mW
    ======================  =====  ==============  ==============
 
-On that basis a slice draws 56.7 mW, 48.1 mW of it in its macros (run
-slice-4), and the engine draws 460 mW (run top-4).
+On that basis a slice draws 56.4 mW, 48.1 mW of it in its macros, and the
+engine draws 457.1 mW (run clean-2).
 
 5. Clocks
 =========
@@ -170,23 +179,19 @@ carry the spine's insertion delay.
 
 Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin. The chip's clock must therefore reach the
-registers outside the engine at that mean arrival, within the port skew. The
-latencies of the top-3 layout are given below. The engine's timing views
-carry the same delays as their clock tree arcs.
+registers outside the engine at that mean arrival, within the port skew of
+31 ps. The mean arrivals of the clean-2 layout, as sign-off measured them,
+are given below. The engine's timing views carry the tree's delays as their
+clock arcs.
 
-.. table:: Clock latency inside the engine in ps, top-3 layout
+.. table:: Mean clock arrival at the engine's registers in ps, run clean-2
 
-   ======================================  ==========  ==========  ==========
-   Figure                                  SS          TT          FF
-   ======================================  ==========  ==========  ==========
-   ``clk`` mean arrival at the registers   648.3       n/a         365.2
-   ``clk`` clock tree arcs, min to max     589 to 748  429 to 533  335 to 411
-   ``reg_clk`` clock tree arcs             672 to 690  467 to 479  350 to 359
-   ======================================  ==========  ==========  ==========
-
-The mean arrivals come from the layout flow's final report and the arcs from
-the hand-off timing views at zero input slew. They will change when the top
-is rebuilt.
+   ===========  ==========  ==========  ==========
+   Clock        SS          TT          FF
+   ===========  ==========  ==========  ==========
+   ``clk``      687.7       500.2       392.3
+   ``reg_clk``  662.9       459.8       343.9
+   ===========  ==========  ==========  ==========
 
 6. Resets and Time Base
 =======================
@@ -235,7 +240,7 @@ at 100 MHz from one source and in phase, and the tester ports take 4 ns of
 each 10 ns cycle outside the engine. ``scan_mode`` alone puts resets and clock
 gates under test control and disables every macro. In the functional mode
 both are held low. A shift through every chain was simulated on the routed
-netlists (run checks-1). Capture was not.
+netlists (run clean-2). Capture was not.
 
 8. Timing Views and Constraints
 ===============================
@@ -291,10 +296,10 @@ too, is therefore an estimate.
 The kit's extraction rules hold one model, so the parasitics of the three
 corners are one extraction under three names. The SS files are the layout
 flow's own, and TT and FF are extracted again by the hand-off. Sign-off
-extracts afresh with its own extractor. On the top-3 layout, flat timing on
-the hand-off's parasitics gave +23.5 ps of setup at SS and +7.9 ps of hold at
-FF, where the partial sign-off run top-3 gave +19.9 ps and +5.0 ps at the top
-level.
+extracts afresh with its own extractor. On the clean-2 layouts, flat timing
+on the hand-off's parasitics gave +27.9 ps of setup at SS and +6.7 ps of
+hold at FF, flat timing on sign-off's parasitics +25.4 ps and +2.2 ps (run
+flat-2), and sign-off of the top level +18.7 ps and +2.2 ps.
 
 9. Open and Unchecked Items
 ===========================
@@ -308,14 +313,10 @@ the rows of the pending list, ``signoff/pending``.
    ==========================================  =========================================  ==================
    Item                                        Figure                                     Source
    ==========================================  =========================================  ==================
-   Top static drop                             4.12% on ``VDD``, 4.03% on ``VSS``,        top-4
-                                               against 2.5%
-   Whole sign-off of the top on the final      Not run, judged by partial runs            README, status
-   slice
-   Sign-off record of the top                  No row yet                                 Pending list
+   Hold buffers at the top                     873 in the final netlist; the spine's      Run record
+                                               tree spreads its latency over 300 ps
    Memory timing                               Typical views only, 10% derate             Slice constraints
    Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
-   PLL keep-out                                Covered by the abstract's obstructions     Section 2
    Exceptions in the engine's views            Those with ``-to`` or ``-through`` (the    Hand-off log
                                                clock crossings) are left out, so the
                                                views may be too tight
