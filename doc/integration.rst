@@ -127,8 +127,7 @@ must be at least as dense and lie over the same straps.
    =====  =======  =======  =========  =========
 
 The top's worst ``VDD`` point lies over slice 2, and its worst ``VSS`` point
-in the spine at mid-height, under the buffer that drives the peak meter's
-clock gates.
+among the peak meter's cells at the spine's mid-height.
 
 4.3 Power
 ---------

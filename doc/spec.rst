@@ -601,8 +601,8 @@ lattice offset by 25 um in both axes, and no bump reaches into the PLL
 keep-out. Each 16 um pad feeds the M9 straps of its net that lie wholly
 under it, at three points along the pad. With every slice drawing the
 56.4 mW of its own sign-off run, the top's drop is 1.18% on VDD, worst over
-slice 2, and 1.97% on VSS, worst at the spine's clock gate buffer at
-mid-height (run clean-2).
+slice 2, and 1.97% on VSS, worst among the peak meter's cells at the
+spine's mid-height (run clean-2).
 
 ``clk`` enters at the south edge and climbs the
 spine to mid-height, where it branches to the four slice rows and to the
