@@ -37,6 +37,7 @@ beside this file.
    clean-2    engine   214a190   clean run    +18.7   0      +2.2    n/a       0     2,420          SIGNOFF PASS at both levels
    flat-2     engine   214a190   flat timing  +25.4   0      +2.2    n/a       n/a   n/a            eight positions, both modes, clean
    hand-1     engine   214a190   hand-off     n/a     n/a    n/a     n/a       n/a   n/a            28 views from the clean-2 layouts
+   ci-4       engine   ba46849   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 10 min 20 s
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-2 is the sign-off of record: slice and top figures in the
