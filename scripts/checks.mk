@@ -76,6 +76,39 @@ flat-timing:
 	  --top-parasitics $(FLAT_TOP_PARASITICS) --slice-parasitics $(FLAT_SLICE_PARASITICS) $(FLAT_OPTIONS)
 
 # ============================================================================
+# Hold buffers by endpoint and clock arrivals, on the final layouts
+# ============================================================================
+
+# A report, not a check against targets: it fails only where it cannot
+# count. Each layout is named without its extension. Sign-off's own
+# extraction can stand in for the flow's, for example
+# HOLD_SLICE_SPEF=$(BUILD)/signoff/mix_slice/parasitics/FF.spef.
+HOLD_SLICE      ?= $(BUILD)/mix_slice/pnr/6_final
+HOLD_TOP        ?= $(BUILD)/mix_engine/pnr/6_final
+HOLD_SLICE_SPEF ?= $(HOLD_SLICE).spef
+HOLD_TOP_SPEF   ?= $(HOLD_TOP).spef
+HOLD_SLICE_SDC  ?= $(SLICE_VIEWS_SDC)
+HOLD_DIR         = $(CHECKS_DIR)/hold_buffers
+
+# Arguments: environment, level, layout, parasitics
+hold_buffers = @mkdir -p $(HOLD_DIR); \
+               $(1) HOLD_DB=$(3).odb HOLD_SPEF=$(4) HOLD_REPORT=$(HOLD_DIR)/$(2).rpt \
+               $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/$(2).log 2>&1 \
+               || { grep 'hold_buffers: FAIL' $(HOLD_DIR)/$(2).log || tail -n 20 $(HOLD_DIR)/$(2).log; exit 1; }; \
+               grep '^hold_buffers: ' $(HOLD_DIR)/$(2).log
+
+.PHONY: hold-buffers hold-buffers-slice hold-buffers-top
+hold-buffers: hold-buffers-slice hold-buffers-top
+
+hold-buffers-slice: PNR_LOG = $(HOLD_DIR)/mix_slice.run.log
+hold-buffers-slice:
+	$(call hold_buffers,$(SLICE_BACKEND_ENV) FLOW_SDC=$(HOLD_SLICE_SDC),mix_slice,$(HOLD_SLICE),$(HOLD_SLICE_SPEF))
+
+hold-buffers-top: PNR_LOG = $(HOLD_DIR)/mix_engine.run.log
+hold-buffers-top:
+	$(call hold_buffers,$(TOP_BACKEND_ENV),mix_engine,$(HOLD_TOP),$(HOLD_TOP_SPEF))
+
+# ============================================================================
 # Each check on its bad input
 # ============================================================================
 
