@@ -147,3 +147,24 @@ check-faults:
 	@grep -q 'FAIL  smp_full is not on the east edge but north' $(FAULTS_DIR)/pin_table.log \
 	  && grep -q 'FAIL  frame_start has no max or min input delay in func' $(FAULTS_DIR)/pin_table.log \
 	  && echo "pin_table: fails on tests/faults/pin_table_* as it should"
+	@! $(MAKE) --no-print-directory hold-buffers-slice CHECKS_DIR=$(FAULTS_DIR) \
+	    HOLD_SLICE=$(FAULTS_DIR)/hold_buffers_cut HOLD_SLICE_SPEF=$(FAULTS_DIR)/hold_buffers_cut.spef \
+	    HOLD_SLICE_SDC=tests/faults/hold_buffers_cut.sdc \
+	    > $(FAULTS_DIR)/hold_buffers.log 2>&1 || { echo "hold_buffers passed its bad input"; exit 1; }
+	@grep -q 'hold_buffers: FAIL  hold2: no timing path through hold2/Y' $(FAULTS_DIR)/hold_buffers.log \
+	  && echo "hold_buffers: fails on tests/faults/hold_buffers_cut.v as it should"
+	@! $(MAKE) --no-print-directory hold-buffers-slice CHECKS_DIR=$(FAULTS_DIR) \
+	    HOLD_SLICE=$(FAULTS_DIR)/hold_buffers_cut HOLD_SLICE_SPEF=$(FAULTS_DIR)/no_such.spef \
+	    HOLD_SLICE_SDC=tests/faults/hold_buffers_cut.sdc \
+	    > $(FAULTS_DIR)/hold_buffers_spef.log 2>&1 || { echo "hold_buffers passed a missing SPEF"; exit 1; }
+	@grep -q 'hold_buffers: FAIL  .*/no_such.spef does not exist' $(FAULTS_DIR)/hold_buffers_spef.log \
+	  && echo "hold_buffers: fails on a missing SPEF as it should"
+
+# The small slice of the hold count's fault, as a database with the
+# parasitics of its one served net
+check-faults: $(FAULTS_DIR)/hold_buffers_cut.odb
+
+$(FAULTS_DIR)/hold_buffers_cut.odb: tests/faults/hold_buffers_cut.tcl tests/faults/hold_buffers_cut.v
+	@mkdir -p $(@D)
+	@$(SLICE_BACKEND_ENV) FAULT_DB=$@ FAULT_SPEF=$(@D)/hold_buffers_cut.spef \
+	  $(PNR) $< > $(@D)/hold_buffers_cut.log 2>&1 || { tail -n 20 $(@D)/hold_buffers_cut.log; exit 1; }
