@@ -140,6 +140,13 @@ check-faults:
 	    > $(FAULTS_DIR)/flat_timing.log 2>&1 || { echo "flat_timing passed its bad input"; exit 1; }
 	@grep -q 'FAIL  func_SS *u_slice_0  setup .* u_slice_0/u_first/QN -> u_slice_0/u_last/D' $(FAULTS_DIR)/flat_timing.log \
 	  && echo "flat_timing: fails on tests/faults/flat_timing_*.v as it should"
+	@! $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(FAULTS_DIR)/unread \
+	    FLAT_TOP_NETLIST=tests/faults/flat_timing_top.v FLAT_SLICE_NETLIST=tests/faults/flat_timing_slice.v \
+	    FLAT_TOP_PARASITICS=none FLAT_SLICE_PARASITICS=none \
+	    FLAT_OPTIONS="--ideal-clocks --modes func --corners SS --sdc-dir tests/faults/flat_timing_sdc" \
+	    > $(FAULTS_DIR)/flat_timing_sdc.log 2>&1 || { echo "flat_timing passed a constraint that names nothing"; exit 1; }
+	@grep -q "constraints: .*port 'test_mode' not found" $(FAULTS_DIR)/flat_timing_sdc.log \
+	  && echo "flat_timing: fails on tests/faults/flat_timing_sdc as it should"
 	@! $(PYTHON) scripts/pin_table.py --lef tests/faults/pin_table_slice.lef \
 	    --func-sdc tests/faults/pin_table_func.sdc --shift-sdc constraints/mix_slice_shift.sdc \
 	    --out $(FAULTS_DIR)/slice_pins.rst > $(FAULTS_DIR)/pin_table.log 2>&1 \

@@ -62,8 +62,15 @@ if {$::env(FLAT_SLICE_SPEF) ne ""} {
 # Constraints of the mode
 # ============================================================================
 
+# A line that names nothing is only a warning to the reader, and would
+# leave its constraint out, so every message stops the run
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
-read_sdc $::env(FLAT_SDC)
+tee -variable sdc_log [list read_sdc $::env(FLAT_SDC)]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp -nocase {warning|error} $line]} {
+    error "constraints: $line"
+  }
+}
 
 # ============================================================================
 # Summary
@@ -100,6 +107,7 @@ puts $report [format "%-12s %s" top      $::env(FLAT_TOP_NETLIST)]
 puts $report [format "%-12s %s" slice    $::env(FLAT_SLICE_NETLIST)]
 puts $report [format "%-12s %s" top_spef   [expr {$::env(FLAT_TOP_SPEF) ne "" ? $::env(FLAT_TOP_SPEF) : "none"}]]
 puts $report [format "%-12s %s" slice_spef [expr {$::env(FLAT_SLICE_SPEF) ne "" ? $::env(FLAT_SLICE_SPEF) : "none"}]]
+puts $report [format "%-12s %s" sdc      $::env(FLAT_SDC)]
 puts $report [format "%-12s %s" clocks   [expr {$::env(FLAT_CLOCK_TREE) ? "propagated" : "ideal"}]]
 puts $report [format "%-12s %d" cells    [llength [get_cells *]]]
 puts $report [format "%-12s %s" setup_wns [slack_ps [sta::worst_slack_cmd max]]]
