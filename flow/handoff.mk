@@ -22,7 +22,8 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
                    $(HANDOFF)/netlist/$(level).v \
                    $(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)/$(corner).spef)) \
-                 $(HANDOFF_SDC) $(HANDOFF)/timing/summary.txt $(HANDOFF)/doc/slice_pins.rst
+                 $(HANDOFF_SDC) $(HANDOFF)/timing/sdc_check.txt $(HANDOFF)/timing/summary.txt \
+                 $(HANDOFF)/doc/slice_pins.rst
 
 # Written with the flat timing's summary
 HANDOFF_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/timing/$(mode)_$(corner).rpt))
@@ -41,7 +42,7 @@ handoff: $(HANDOFF)/manifest.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) files in $(HANDOFF), listed in manifest.txt"
 
 # ============================================================================
-# Layout, netlists and constraints as built
+# Layout and netlists as built
 # ============================================================================
 
 # A stream older than its database is refused rather than remade
@@ -60,12 +61,6 @@ $(HANDOFF)/netlist/mix_engine.v: $(TOP_PNR)/6_final.v
 
 $(HANDOFF)/netlist/mix_slice.v: $(SLICE_PNR)/6_final.v
 	@mkdir -p $(@D); cp $< $@
-
-$(HANDOFF)/sdc/.sdc.inputs: $(HANDOFF_SDC:$(HANDOFF)/sdc/%=constraints/%) FORCE
-	+@$(call inputs_signature,)
-
-$(HANDOFF_SDC): $(HANDOFF)/sdc/%.sdc: $(HANDOFF)/sdc/.sdc.inputs
-	@mkdir -p $(@D); cp constraints/$*.sdc $@
 
 # ============================================================================
 # Parasitics
@@ -136,22 +131,78 @@ $(HANDOFF)/lib/mix_engine_%.lib: $(TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice
 	  LIB_FILES_$*="$(strip $(call top_corner_libs,$*))",$(TOP_FLOW)/views.tcl)
 
 # ============================================================================
+# Constraints
+# ============================================================================
+#
+# The constraints in constraints/ source the sign-off command's helper,
+# which counts every port budget from the mean clock arrival that it
+# measures in the session. Each level's are read here on its routed
+# database, with the parasitics of every hand-off corner and propagated
+# clocks, and written back as plain SDC, so that the budgets name as their
+# reference pin the register nearest the mean at all corners together.
+# timing/sdc_check.txt requires every endpoint and port to keep its slack
+# under the written file in that session, and reports beside it the slacks
+# of each corner timed alone, where the helper may pick another register.
+
+HANDOFF_SDC_TCL := flow/common/handoff_sdc.tcl
+
+handoff_corner_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)/$(corner).spef)
+handoff_slice_timing = $(foreach corner,$(HANDOFF_CORNERS),SLICE_TIMING_$(corner)=$(HANDOFF)/lib/mix_slice_$(corner).lib)
+
+ENGINE_SDC_ENV = CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(TOP_PNR) SPEF_DIR=$(HANDOFF)/spef/mix_engine \
+                 $(call handoff_corner_libs,top_corner_libs) $(handoff_slice_timing)
+SLICE_SDC_ENV  = CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(SLICE_PNR) SPEF_DIR=$(HANDOFF)/spef/mix_slice \
+                 $(call handoff_corner_libs,slice_corner_libs)
+
+$(HANDOFF)/sdc/.mix_engine.inputs: $(HANDOFF_SDC_TCL) constraints/mix_engine.sdc constraints/mix_engine_shift.sdc FORCE
+	+@$(call inputs_signature,$(ENGINE_SDC_ENV) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc: $(HANDOFF)/sdc/%.sdc: \
+    $(TOP_PNR)/6_final.odb $(call handoff_corner_spef,mix_engine) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mix_slice_$(corner).lib) $(HANDOFF)/sdc/.mix_engine.inputs
+	$(call handoff_session,$(ENGINE_SDC_ENV) FLOW_SDC=constraints/$*.sdc SDC_FILE=$@,$(HANDOFF_SDC_TCL))
+
+$(HANDOFF)/sdc/.mix_slice.inputs: $(HANDOFF_SDC_TCL) constraints/mix_slice.sdc constraints/mix_slice_shift.sdc FORCE
+	+@$(call inputs_signature,$(SLICE_SDC_ENV) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/sdc/mix_slice.sdc $(HANDOFF)/sdc/mix_slice_shift.sdc: $(HANDOFF)/sdc/%.sdc: \
+    $(SLICE_PNR)/6_final.odb $(call handoff_corner_spef,mix_slice) $(HANDOFF)/sdc/.mix_slice.inputs
+	$(call handoff_session,$(SLICE_SDC_ENV) FLOW_SDC=constraints/$*.sdc SDC_FILE=$@,$(HANDOFF_SDC_TCL))
+
+# Each written file against its original, one report a level
+compare_sdc = PNR="$(PNR)" scripts/compare_sdc --corners "$(HANDOFF_CORNERS)" \
+              --out $(HANDOFF_LOGS)/sdc_check --name $(1) --original constraints/$(1).sdc --written $(HANDOFF)/sdc/$(1).sdc
+
+$(HANDOFF)/timing/.sdc_check.inputs: scripts/compare_sdc scripts/sdc_slacks.tcl FORCE
+	+@$(call inputs_signature,$(ENGINE_SDC_ENV) $(SLICE_SDC_ENV) PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/timing/sdc_check.txt: PNR_LOG = $(HANDOFF_LOGS)/sdc_check/run.log
+$(HANDOFF)/timing/sdc_check.txt: $(HANDOFF_SDC) $(HANDOFF)/timing/.sdc_check.inputs
+	@mkdir -p $(@D) $(HANDOFF_LOGS)/sdc_check; echo "$(HANDOFF): written constraints against the originals"
+	@{ $(ENGINE_SDC_ENV) $(call compare_sdc,mix_engine) && $(ENGINE_SDC_ENV) $(call compare_sdc,mix_engine_shift) \
+	   && $(SLICE_SDC_ENV) $(call compare_sdc,mix_slice) && $(SLICE_SDC_ENV) $(call compare_sdc,mix_slice_shift); } \
+	  > $@.tmp 2> $(HANDOFF_LOGS)/sdc_check.log || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+# ============================================================================
 # Flat timing and pin table
 # ============================================================================
 
-# The project's flat timing, on the netlists and parasitics handed off
-$(HANDOFF)/timing/.summary.inputs: scripts/flat_timing scripts/flat_timing.tcl \
-                                   constraints/mix_engine.sdc constraints/mix_engine_shift.sdc FORCE
+# The project's flat timing, on the netlists, parasitics and constraints
+# handed off
+$(HANDOFF)/timing/.summary.inputs: scripts/flat_timing scripts/flat_timing.tcl FORCE
 	+@$(call inputs_signature,FLAT_OPTIONS="$(FLAT_OPTIONS)" PNR_THREADS=$(PNR_THREADS))
 
 $(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \
                                $(foreach corner,SS FF,$(HANDOFF)/spef/mix_engine/$(corner).spef \
                                  $(HANDOFF)/spef/mix_slice/$(corner).spef) \
+                               $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc \
                                $(HANDOFF)/timing/.summary.inputs
 	@mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): flat timing"
 	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(HANDOFF_LOGS) \
 	  FLAT_TOP_NETLIST=$(HANDOFF)/netlist/mix_engine.v FLAT_SLICE_NETLIST=$(HANDOFF)/netlist/mix_slice.v \
 	  FLAT_TOP_PARASITICS=$(HANDOFF)/spef/mix_engine FLAT_SLICE_PARASITICS=$(HANDOFF)/spef/mix_slice \
+	  FLAT_OPTIONS="$(FLAT_OPTIONS) --sdc-dir $(HANDOFF)/sdc" \
 	  > $(HANDOFF_LOGS)/flat_timing.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/flat_timing.log; exit 1; }
 	@cp $(HANDOFF_LOGS)/flat_timing/*.rpt $(@D)
 	@grep '^flat_timing: ' $(HANDOFF_LOGS)/flat_timing.log > $@
