@@ -189,20 +189,21 @@ $(HANDOFF)/timing/sdc_check.txt: $(HANDOFF_SDC) $(HANDOFF)/timing/.sdc_check.inp
 # ============================================================================
 
 # The project's flat timing, on the netlists, parasitics and constraints
-# handed off
+# handed off. The script is called directly rather than through make
+# flat-timing, so that make -n prints it instead of running it.
 $(HANDOFF)/timing/.summary.inputs: scripts/flat_timing scripts/flat_timing.tcl FORCE
 	+@$(call inputs_signature,FLAT_OPTIONS="$(FLAT_OPTIONS)" PNR_THREADS=$(PNR_THREADS))
 
+$(HANDOFF)/timing/summary.txt: PNR_LOG = $(HANDOFF_LOGS)/flat_timing/run.log
 $(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \
                                $(foreach corner,SS FF,$(HANDOFF)/spef/mix_engine/$(corner).spef \
                                  $(HANDOFF)/spef/mix_slice/$(corner).spef) \
                                $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc \
                                $(HANDOFF)/timing/.summary.inputs
-	@mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): flat timing"
-	@$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(HANDOFF_LOGS) \
-	  FLAT_TOP_NETLIST=$(HANDOFF)/netlist/mix_engine.v FLAT_SLICE_NETLIST=$(HANDOFF)/netlist/mix_slice.v \
-	  FLAT_TOP_PARASITICS=$(HANDOFF)/spef/mix_engine FLAT_SLICE_PARASITICS=$(HANDOFF)/spef/mix_slice \
-	  FLAT_OPTIONS="$(FLAT_OPTIONS) --sdc-dir $(HANDOFF)/sdc" \
+	@mkdir -p $(@D) $(HANDOFF_LOGS)/flat_timing; echo "$(HANDOFF): flat timing"
+	@PNR="$(PNR)" scripts/flat_timing --out $(HANDOFF_LOGS)/flat_timing --sdc-dir $(HANDOFF)/sdc \
+	  --top-netlist $(HANDOFF)/netlist/mix_engine.v --slice-netlist $(HANDOFF)/netlist/mix_slice.v \
+	  --top-parasitics $(HANDOFF)/spef/mix_engine --slice-parasitics $(HANDOFF)/spef/mix_slice $(FLAT_OPTIONS) \
 	  > $(HANDOFF_LOGS)/flat_timing.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/flat_timing.log; exit 1; }
 	@cp $(HANDOFF_LOGS)/flat_timing/*.rpt $(@D)
 	@grep '^flat_timing: ' $(HANDOFF_LOGS)/flat_timing.log > $@
