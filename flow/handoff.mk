@@ -37,7 +37,7 @@ handoff_session = @mkdir -p $(@D) $(HANDOFF_LOGS); echo "$(HANDOFF): $(patsubst 
 
 .PHONY: handoff slice-pins
 
-handoff: $(HANDOFF)/manifest.txt
+handoff: $(HANDOFF)/manifest.txt handoff-faults
 	@grep ' WNS ' $(HANDOFF)/timing/summary.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) files in $(HANDOFF), listed in manifest.txt"
 
@@ -183,6 +183,22 @@ $(HANDOFF)/timing/sdc_check.txt: $(HANDOFF_SDC) $(HANDOFF)/timing/.sdc_check.inp
 	   && $(SLICE_SDC_ENV) $(call compare_sdc,mix_slice) && $(SLICE_SDC_ENV) $(call compare_sdc,mix_slice_shift); } \
 	  > $@.tmp 2> $(HANDOFF_LOGS)/sdc_check.log || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
+
+# The same comparison must fail on a written file that lost the case
+# analysis of scan_mode
+.PHONY: handoff-faults
+handoff-faults: PNR_LOG = $(HANDOFF_LOGS)/faults/run.log
+handoff-faults: $(HANDOFF)/sdc/mix_engine.sdc
+	@mkdir -p $(HANDOFF_LOGS)/faults
+	@grep -v '^set_case_analysis 0 \[get_ports {scan_mode}\]' $< > $(HANDOFF_LOGS)/faults/mix_engine.sdc; \
+	  test $$(( $$(wc -l < $<) - $$(wc -l < $(HANDOFF_LOGS)/faults/mix_engine.sdc) )) -eq 1 \
+	  || { echo "handoff-faults: $< has no single case analysis line of scan_mode to take out"; exit 1; }
+	@! $(ENGINE_SDC_ENV) PNR="$(PNR)" scripts/compare_sdc --corners "$(HANDOFF_CORNERS)" --out $(HANDOFF_LOGS)/faults --name mix_engine \
+	    --original constraints/mix_engine.sdc --written $(HANDOFF_LOGS)/faults/mix_engine.sdc \
+	    > $(HANDOFF_LOGS)/faults/compare_sdc.log 2>&1 \
+	  || { echo "compare_sdc passed a written file without the case analysis of scan_mode"; exit 1; }
+	@grep -q '^compare_sdc: FAIL  mix_engine ' $(HANDOFF_LOGS)/faults/compare_sdc.log \
+	  && echo "compare_sdc: fails on a written file without the case analysis of scan_mode, as it should"
 
 # ============================================================================
 # Flat timing and pin table
