@@ -23,7 +23,7 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
                    $(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)/$(corner).spef)) \
                  $(HANDOFF_SDC) $(HANDOFF)/timing/sdc_check.txt $(HANDOFF)/timing/summary.txt \
-                 $(HANDOFF)/doc/slice_pins.rst
+                 $(HANDOFF)/timing/view_check.txt $(HANDOFF)/doc/slice_pins.rst
 
 # Written with the flat timing's summary
 HANDOFF_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/timing/$(mode)_$(corner).rpt))
@@ -201,7 +201,7 @@ handoff-faults: $(HANDOFF)/sdc/mix_engine.sdc
 	  && echo "compare_sdc: fails on a written file without the case analysis of scan_mode, as it should"
 
 # ============================================================================
-# Flat timing and pin table
+# Flat timing, view check and pin table
 # ============================================================================
 
 # The project's flat timing, on the netlists, parasitics and constraints
@@ -223,6 +223,26 @@ $(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlis
 	  > $(HANDOFF_LOGS)/flat_timing.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/flat_timing.log; exit 1; }
 	@cp $(HANDOFF_LOGS)/flat_timing/*.rpt $(@D)
 	@grep '^flat_timing: ' $(HANDOFF_LOGS)/flat_timing.log > $@
+
+# The engine's timing views against flat timing at its ports, every arc of
+# both modes at each corner. The report lists, by port group, how far the
+# view's slack lies from the flat one.
+$(HANDOFF)/timing/.view_check.inputs: scripts/compare_views.py scripts/view_timing.tcl FORCE
+	+@$(call inputs_signature,PNR_THREADS=$(PNR_THREADS))
+
+$(HANDOFF)/timing/view_check.txt: PNR_LOG = $(HANDOFF_LOGS)/view_check/run.log
+$(HANDOFF)/timing/view_check.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \
+                                  $(call handoff_corner_spef,mix_engine) $(call handoff_corner_spef,mix_slice) \
+                                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mix_engine_$(corner).lib) \
+                                  $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc \
+                                  $(HANDOFF)/timing/.view_check.inputs
+	@mkdir -p $(@D) $(HANDOFF_LOGS)/view_check; echo "$(HANDOFF): engine views against flat timing"
+	@PNR="$(PNR)" $(PYTHON) scripts/compare_views.py --out $(HANDOFF_LOGS)/view_check --corners "$(HANDOFF_CORNERS)" \
+	  --top-netlist $(HANDOFF)/netlist/mix_engine.v --slice-netlist $(HANDOFF)/netlist/mix_slice.v \
+	  --top-parasitics $(HANDOFF)/spef/mix_engine --slice-parasitics $(HANDOFF)/spef/mix_slice \
+	  --lib-dir $(HANDOFF)/lib --sdc-dir $(HANDOFF)/sdc > $@.tmp 2> $(HANDOFF_LOGS)/view_check.log \
+	  || { tail -n 15 $@.tmp; exit 1; }
+	@mv $@.tmp $@
 
 # The committed table must be the one that these views give
 PIN_TABLE = $(PYTHON) scripts/pin_table.py --func-sdc $(SLICE_SDC) --shift-sdc constraints/mix_slice_shift.sdc
