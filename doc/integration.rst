@@ -55,6 +55,13 @@ holds no cells and no wires on M1 to M7, and the abstract leaves it open on
 those layers, so the PLL can be placed there. The M8 and M9 straps cross it
 and stay obstructed, and no supply bump of the engine lies over it.
 
+The abstracts carry no antenna values. The kit has no antenna rules, so
+there is nothing to check such values against, and sign-off found its
+antenna check not applicable at both levels. Its report of run clean-2
+gives, for each level::
+
+   N/A   antenna      the kit has no antenna rules
+
 3. Pins
 =======
 
@@ -319,7 +326,6 @@ the rows of the pending list, ``signoff/pending``.
    Exceptions in the engine's views            Those with ``-to`` or ``-through`` (the    Hand-off log
                                                clock crossings) are left out, so the
                                                views may be too tight
-   Antenna values                              None in either abstract                    Hand-off LEF
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
    Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
    ==========================================  =========================================  ==================
