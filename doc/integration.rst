@@ -16,8 +16,9 @@ levels into ``build/handoff`` (``HANDOFF`` names another folder, and
 ``TOP_PNR`` and ``SLICE_PNR`` other layouts). The views take each database as
 it stands and never rebuild a layout. The build stops if a stream is older
 than its database, if the slice abstract differs from the one that the engine
-was placed with, or if the committed slice pin table differs from the one
-that the abstract gives. The files are listed below.
+was placed with, if a written constraint file gives any endpoint or port
+another slack than its original, or if the committed slice pin table differs
+from the one that the abstract gives. The files are listed below.
 
 .. table:: Hand-off views
 
@@ -31,16 +32,20 @@ that the abstract gives. The files are listed below.
    ``lib/LEVEL_CORNER.lib``    Timing model of each level at SS, TT and FF, one corner a session
    ``netlist/LEVEL.v``         Final netlist of each level, scan chains included
    ``spef/LEVEL/CORNER.spef``  Parasitics of each level at SS, TT and FF
-   ``sdc/*.sdc``               Constraints of both levels in both modes, as sign-off reads them
+   ``sdc/*.sdc``               Constraints of both levels in both modes, plain SDC
+   ``timing/sdc_check.txt``    Each constraint file against its original, slack by slack
    ``timing/*.rpt``            Flat timing of both levels, each mode at SS and FF
    ``timing/summary.txt``      Worst slack of each mode, corner and slice position
+   ``timing/view_check.txt``   Engine views against flat timing at every port
    ``doc/slice_pins.rst``      Slice pin table, as in the specification
    ``manifest.txt``            Commit, layouts used and a checksum of every file above
    ==========================  =================================================================
 
 Figures come from the layouts of run clean-2 (commit 214a190), which
 passed sign-off at both levels, and from the hand-off views built from them
-(run hand-1).
+(run hand-1). The constraint files, the flat timing read with them and the
+comparison of the views with flat timing come from run hand-2 on the same
+layouts.
 
 2. Outline and Keep-out
 =======================
@@ -273,10 +278,34 @@ The engine's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
 10 fF on each output. The slice's own constraints, ``sdc/mix_slice.sdc`` and
 ``sdc/mix_slice_shift.sdc``, serve to time a slice alone.
 
-The constraint files set their port budgets with ``at_mean_arrival``, a
-procedure of the sign-off command's SDC helper, which they source. It refers
-each budget to the register whose clock arrival is nearest the mean. A tool
-without that helper must give each budget the same reference.
+The project's own constraint files set their port budgets through the
+sign-off command's SDC helper, which refers each budget to the register whose
+clock arrival is nearest the mean of its clock's registers. The hand-off
+files are plain SDC instead, which any timer reads as it is. Each was written
+after the clock tree from its level's routed database, with the parasitics
+of SS, TT and FF read together and the clocks propagated, so every budget
+names as its reference pin the register nearest the mean at all three
+corners. These registers are listed below (run hand-2).
+
+.. table:: Reference registers of the port budgets
+
+   ============================  ===========  ==========================================================
+   Files                         Clock        Register
+   ============================  ===========  ==========================================================
+   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_reg_bridge.u_return_tree.row_data[94]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.u_busy_sync.stage2$_DFF_P_``
+   ``sdc/mix_slice*.sdc``        ``clk``      ``u_intake.g_entry[31].stored_stamp[17]$_DFF_P_``
+   ============================  ===========  ==========================================================
+
+Read on the same database with the same three corners, each written file
+gives every endpoint and port the slack that its original gives, which
+``timing/sdc_check.txt`` requires for 48,154 to 109,168 slacks a file.
+Sign-off times one corner a session, where the helper picks the register
+nearest that corner's mean instead. Timed that way, the worst setup slack
+at SS moves by up to 0.8 ps in the functional modes and 12.1 ps in the shift
+modes, the worst hold slack at FF does not move, and the slack of a single
+port moves by up to 38.1 ps. The written files are the constraints of
+record for integration.
 
 8.2 Corners
 -----------
@@ -290,9 +319,14 @@ its result. The slack of the latest layouts is listed in section 2 of the
 project README (Targets and Results).
 
 The engine's timing views were written from constraints without a driving
-cell and with both test inputs free, so each view holds the arcs of both modes
-and the mode is chosen by case analysis at the block's pins. The views were
-written with the corner's own slice views.
+cell and with both test inputs free, so each view holds the arcs of both
+modes together. Case analysis at the block's pins does not choose a mode
+inside a view, because the timer cannot follow it through the view's arcs,
+so each arc is the worse of the two modes (section 8.3). The views were
+written with the corner's own slice views. Their delay arcs hold no derate,
+so the chip must derate the engine's instance early and late by 5% as it
+does its cells. Without that derate the clock-to-output arcs came out 38.5
+to 46.7 ps optimistic at SS in the functional mode.
 
 The memory macros have a typical view only, which every corner reads with a
 10% derate early and late in place of the cells' 5%. Every figure of a path
@@ -302,10 +336,72 @@ too, is therefore an estimate.
 The kit's extraction rules hold one model, so the parasitics of the three
 corners are one extraction under three names. The SS files are the layout
 flow's own, and TT and FF are extracted again by the hand-off. Sign-off
-extracts afresh with its own extractor. On the clean-2 layouts, flat timing
-on the hand-off's parasitics gave +27.9 ps of setup at SS and +6.7 ps of
-hold at FF, flat timing on sign-off's parasitics +25.4 ps and +2.2 ps (run
-flat-2), and sign-off of the top level +18.7 ps and +2.2 ps.
+extracts afresh with its own extractor. The worst slacks of the clean-2
+layouts are compared below.
+
+.. table:: Worst slack of the functional mode in ps, clean-2 layouts
+
+   ======================================================  ==========  =========  ========
+   Timing                                                  Setup, SS   Hold, FF   Run
+   ======================================================  ==========  =========  ========
+   Flat, hand-off parasitics and constraints               +25.3       +6.7       hand-2
+   Flat, hand-off parasitics, the project's constraints    +27.9       +6.7       hand-1
+   Flat, sign-off's parasitics, the project's constraints  +25.4       +2.2       flat-2
+   Sign-off of the top level                               +18.7       +2.2       clean-2
+   ======================================================  ==========  =========  ========
+
+Read on the flat netlists, the project's constraints measure their mean
+over the slices' registers too, so the sample inputs' budget counted from a
+register whose clock arrives 2.7 ps earlier at SS than the hand-off's
+reference, and the worst path gained that much.
+
+8.3 Views against Flat Timing
+-----------------------------
+
+``timing/view_check.txt`` compares every arc of the engine's views with flat
+timing at the engine's ports, in both modes at SS, TT and FF (run hand-2).
+Both sides read the hand-off constraints of the mode with every port delay
+set to zero against its clock at the engine's own pin, so that the slack at
+a port is the value of its arc. The flat side reads the netlists and the
+hand-off parasitics of both levels. The view side reads the engine's view of
+the same corner, derated as a cell. The table gives the view's slack less
+the flat slack over the bits of each group and the three corners, so a
+positive figure means that the view is optimistic.
+
+.. table:: View less flat slack at the engine's ports in ps, run hand-2
+
+   ====================================================  =====  ==================  ==================
+   Arcs                                                  Mode   Setup               Hold
+   ====================================================  =====  ==================  ==================
+   Sample and register inputs (``in_valid``,             both   0.0 to +0.2         -0.3 to 0.0
+   ``in_data``, ``reg_req``, ``reg_write``,
+   ``reg_addr``, ``reg_wdata``)
+   Clock to output (``in_ready``, ``in_epoch``,          both   -1.1 to -0.3        -0.4 to +0.1
+   ``out_*``, ``reg_ack``, ``reg_rdata``)
+   ``rst_n``, bound to 1 ns                              func   +344.8 to +603.5    not timed
+   ``rst_n``                                             shift  +0.1 to +0.2        not timed
+   ``reg_rst_n``                                         func   -295.0 to -144.0    -5.9 to -1.0
+   ``reg_rst_n``                                         shift  -0.8 to -0.4        -0.6 to -0.2
+   ``scan_in[255:0]``, into the slices                   shift  -14.0 to +1.0       -1.3 to +12.6
+   ``scan_in[271:256]``, spine chains                    shift  +0.1 to +0.2        -0.3 to -0.2
+   ``scan_out``                                          shift  -4.5 to +0.9        -0.8 to +1.7
+   ====================================================  =====  ==================  ==================
+
+The bound on ``rst_n`` ignores the clock's latency, but the view counts the
+clock tree into the arc, so the bound applied at the block's pin leaves the
+tree's latency as room. The view is therefore optimistic by 603.5 ps at SS,
+439.3 ps at TT and 344.8 ps at FF, and the bound must be taken from flat
+timing, where the path leaves 200.5 ps at SS, 446.8 ps at TT and 585.4 ps at
+FF outside the engine. The view of ``reg_rst_n`` holds the shift mode's
+paths, in which the resets act directly, so in the functional mode it is
+pessimistic by the figures above. The bits of ``scan_in`` that enter a slice
+spread both ways because the slices' own views stood for them when the
+engine's view was written. The worst bit of that group stays within 1.4 ps
+of flat timing. The clock crossings, whose exceptions with ``-to`` the views
+leave out, change no port arc. No arc of the views is combinational, and
+flat timing finds no path from an input to an output. The arcs of
+``scan_en`` and ``scan_mode``, which case analysis holds in both modes, and
+the pulse width and period checks of the clock pins were not compared.
 
 9. Open and Unchecked Items
 ===========================
@@ -323,9 +419,9 @@ the rows of the pending list, ``signoff/pending``.
                                                tree spreads its latency over 300 ps
    Memory timing                               Typical views only, 10% derate             Slice constraints
    Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
-   Exceptions in the engine's views            Those with ``-to`` or ``-through`` (the    Hand-off log
-                                               clock crossings) are left out, so the
-                                               views may be too tight
+   Engine views against flat timing            ``rst_n`` optimistic by up to 603.5 ps,    Section 8.3
+                                               ``reg_rst_n`` pessimistic by up to
+                                               295.0 ps in the functional mode
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
    Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
    ==========================================  =========================================  ==================
