@@ -15,6 +15,12 @@ PNR          = laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(PNR_LOG)
 SIM          = poppy sim
 SIM_VERILATE = poppy verilate
 
+# Warnings that a strict reading of constraints lets pass, by message. The
+# router warns when case analysis reaches the pins of a timing view, whose
+# inner gates it cannot follow, which says nothing of the constraint itself.
+SDC_ACCEPTED_WARNINGS := STA-3793
+export SDC_ACCEPTED_WARNINGS
+
 # ============================================================================
 # Libraries
 # ============================================================================
