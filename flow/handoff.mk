@@ -155,7 +155,7 @@ SLICE_SDC_ENV  = CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(SLICE_PNR) SPEF_DIR=
                  $(call handoff_corner_libs,slice_corner_libs)
 
 $(HANDOFF)/sdc/.mix_engine.inputs: $(HANDOFF_SDC_TCL) constraints/mix_engine.sdc constraints/mix_engine_shift.sdc FORCE
-	+@$(call inputs_signature,$(ENGINE_SDC_ENV) PNR_THREADS=$(PNR_THREADS))
+	+@$(call inputs_signature,$(ENGINE_SDC_ENV) SDC_ACCEPTED_WARNINGS="$(SDC_ACCEPTED_WARNINGS)" PNR_THREADS=$(PNR_THREADS))
 
 $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc: $(HANDOFF)/sdc/%.sdc: \
     $(TOP_PNR)/6_final.odb $(call handoff_corner_spef,mix_engine) \
@@ -163,7 +163,7 @@ $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc: $(HANDOFF)/sd
 	$(call handoff_session,$(ENGINE_SDC_ENV) FLOW_SDC=constraints/$*.sdc SDC_FILE=$@,$(HANDOFF_SDC_TCL))
 
 $(HANDOFF)/sdc/.mix_slice.inputs: $(HANDOFF_SDC_TCL) constraints/mix_slice.sdc constraints/mix_slice_shift.sdc FORCE
-	+@$(call inputs_signature,$(SLICE_SDC_ENV) PNR_THREADS=$(PNR_THREADS))
+	+@$(call inputs_signature,$(SLICE_SDC_ENV) SDC_ACCEPTED_WARNINGS="$(SDC_ACCEPTED_WARNINGS)" PNR_THREADS=$(PNR_THREADS))
 
 $(HANDOFF)/sdc/mix_slice.sdc $(HANDOFF)/sdc/mix_slice_shift.sdc: $(HANDOFF)/sdc/%.sdc: \
     $(SLICE_PNR)/6_final.odb $(call handoff_corner_spef,mix_slice) $(HANDOFF)/sdc/.mix_slice.inputs
@@ -174,7 +174,7 @@ compare_sdc = PNR="$(PNR)" scripts/compare_sdc --corners "$(HANDOFF_CORNERS)" \
               --out $(HANDOFF_LOGS)/sdc_check --name $(1) --original constraints/$(1).sdc --written $(HANDOFF)/sdc/$(1).sdc
 
 $(HANDOFF)/timing/.sdc_check.inputs: scripts/compare_sdc scripts/sdc_slacks.tcl FORCE
-	+@$(call inputs_signature,$(ENGINE_SDC_ENV) $(SLICE_SDC_ENV) PNR_THREADS=$(PNR_THREADS))
+	+@$(call inputs_signature,$(ENGINE_SDC_ENV) $(SLICE_SDC_ENV) SDC_ACCEPTED_WARNINGS="$(SDC_ACCEPTED_WARNINGS)" PNR_THREADS=$(PNR_THREADS))
 
 $(HANDOFF)/timing/sdc_check.txt: PNR_LOG = $(HANDOFF_LOGS)/sdc_check/run.log
 $(HANDOFF)/timing/sdc_check.txt: $(HANDOFF_SDC) $(HANDOFF)/timing/.sdc_check.inputs
@@ -228,7 +228,7 @@ $(HANDOFF)/timing/summary.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlis
 # both modes at each corner. The report lists, by port group, how far the
 # view's slack lies from the flat one.
 $(HANDOFF)/timing/.view_check.inputs: scripts/compare_views.py scripts/view_timing.tcl FORCE
-	+@$(call inputs_signature,PNR_THREADS=$(PNR_THREADS))
+	+@$(call inputs_signature,SDC_ACCEPTED_WARNINGS="$(SDC_ACCEPTED_WARNINGS)" PNR_THREADS=$(PNR_THREADS))
 
 $(HANDOFF)/timing/view_check.txt: PNR_LOG = $(HANDOFF_LOGS)/view_check/run.log
 $(HANDOFF)/timing/view_check.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \

@@ -72,11 +72,23 @@ set handle [open $zeroed w]
 puts -nonewline $handle $constraints
 close $handle
 
-# STA-3793 only says that case analysis reaches the pins of a timing view,
-# whose inner gates it cannot follow
+# Only the warnings that the tool include lists by message
+# (SDC_ACCEPTED_WARNINGS) may pass
+proc sdc_accepted {line} {
+  if {![info exists ::env(SDC_ACCEPTED_WARNINGS)]} {
+    return 0
+  }
+  foreach message $::env(SDC_ACCEPTED_WARNINGS) {
+    if {[string first $message $line] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 tee -variable sdc_log [list read_sdc $zeroed]
 foreach line [split $sdc_log "\n"] {
-  if {[regexp -nocase {warning|error} $line] && ![string match {*STA-3793*} $line]} {
+  if {[regexp -nocase {warning|error} $line] && ![sdc_accepted $line]} {
     error "constraints: $line"
   }
 }
