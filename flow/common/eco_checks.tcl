@@ -2,10 +2,11 @@
 # eco_checks.tcl : violation counts that decide an ECO round
 # ----------------------------------------------------------------------------
 
-# Scenes whose worst slack is below zero, and pins over their slew,
-# capacitance or fanout limits
-proc eco_violations {setup_scenes hold_scenes} {
-  set counts {setup 0 hold 0 setup_wns 0.0 hold_wns 0.0 slew 0 capacitance 0 fanout 0}
+# Scenes whose worst setup slack is below zero or whose worst hold slack is
+# below the hold floor, and pins over their slew, capacitance or fanout
+# limits
+proc eco_violations {setup_scenes hold_scenes {hold_floor 0.0}} {
+  set counts {setup 0 hold 0 setup_wns 1e30 hold_wns 1e30 slew 0 capacitance 0 fanout 0}
   foreach scene $setup_scenes {
     set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
     if {$slack < 0} {
@@ -15,7 +16,7 @@ proc eco_violations {setup_scenes hold_scenes} {
   }
   foreach scene $hold_scenes {
     set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
-    if {$slack < 0} {
+    if {$slack < $hold_floor} {
       dict incr counts hold
     }
     dict set counts hold_wns [expr {min([dict get $counts hold_wns], $slack)}]

@@ -31,11 +31,38 @@ proc set_wire_values {} {
 
 set slice_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# Sign-off times one corner per session, and its register for the mean
-# clock arrival came out 12 ps earlier at FF than this session's choice, so
-# scan_in paths that met hold here missed there. The repair stages give
-# every input path 20 ps more to hold.
+# Sign-off times one corner per session, so at FF its reference register
+# for the mean clock arrival is the one nearest the FF mean. This session's,
+# chosen over both corners, can be later at FF, and inputs would then meet
+# hold here and miss there. The repair stages take the difference of the two
+# registers' early arrivals at FF off the inputs' hold budget, and 3 ps more,
+# since sign-off's reference came out up to 2.1 ps earlier than the nearest
+# one found here on the same layout.
+proc ff_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene ff -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
 proc add_input_hold_margin {} {
+  set reference [at_mean_arrival clk]
+  set pin  [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
+  set mean [mean_clock_arrival clk ff]
+  set nearest {}
+  foreach register [all_registers -edge_triggered -clock_pins] {
+    if {![string match SDFH* [get_property [$register instance] ref_name]]} {
+      continue
+    }
+    lassign [ff_arrival $register] early late
+    set gap [expr {abs(($early + $late) / 2 - $mean)}]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $early [get_full_name $register]]
+    }
+  }
+  set margin [expr {max(0.0, [lindex [ff_arrival $pin] 0] - [lindex $nearest 1]) + 3.0}]
+  puts [format "input hold margin: %.1f ps, %s against %s" $margin [get_full_name $pin] [lindex $nearest 2]]
   set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-  set_input_delay {*}[at_mean_arrival clk] -min -20 $inputs
+  set_input_delay {*}$reference -min [expr {-$margin}] $inputs
 }

@@ -9,33 +9,39 @@ read_db $::env(RESULTS_DIR)/7_route.odb
 set_wire_values
 set_dont_use $slice_dont_use
 
-# The port budgets follow the mean clock arrival on the extracted wires. The
-# repair stages' extra hold margin on inputs is left out, since the ECO
-# mends only what sign-off would see.
+# The port budgets follow the mean clock arrival on the extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints
+add_input_hold_margin
+
+# The specification asks for 5 ps of hold at each level. Sign-off, on its own
+# extraction, has read up to 3.2 ps less than this session on scan paths
+# between two gated clock branches.
+set hold_floor 9.0
 
 set report $::env(REPORTS_DIR)/8_eco.rpt
 file delete $report
-set before [eco_violations {ss} {ff}]
-eco_report $report "routed" $before
+set counts [eco_violations {ss} {ff} $hold_floor]
+eco_report $report "routed" $counts
 
 # ============================================================================
 # Repair
 # ============================================================================
 
 # Only a routed layout that still misses is changed. The repaired cells are
-# placed and routed incrementally, and every other wire stays.
-if {[eco_count $before] > 0} {
+# placed and routed incrementally, and every other wire stays. A repaired
+# net's slack is estimated before it is routed, and came out up to 7 ps
+# short on the extracted wires, so the round is repeated up to three times.
+for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  if {[dict get $before setup] > 0} {
+  if {[dict get $counts setup] > 0} {
     repair_timing -setup -setup_margin 2
   }
-  if {[dict get $before hold] > 0} {
-    repair_timing -hold -hold_margin 2 -hold_missed_only
+  if {[dict get $counts hold] > 0} {
+    repair_timing -hold -hold_margin $hold_floor -hold_beyond 3 -hold_missed_only
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_eco_congestion.rpt
@@ -50,7 +56,10 @@ if {[eco_count $before] > 0} {
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   read_constraints
-  eco_report $report "after the ECO" [eco_violations {ss} {ff}]
+  add_input_hold_margin
+  set counts [eco_violations {ss} {ff} $hold_floor]
+  eco_report $report "after round $round" $counts
+  report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 }
 
 write_db $::env(RESULTS_DIR)/8_eco.odb
