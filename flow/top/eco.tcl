@@ -15,26 +15,32 @@ set_dont_use $top_dont_use
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_constraints
 
+# The specification asks for 5 ps of hold at each level, and sign-off read
+# up to 3.2 ps less than the flow on the slice's extraction
+set hold_floor 9.0
+
 set report $::env(REPORTS_DIR)/7_eco.rpt
 file delete $report
-set before [eco_violations {func_ss shift_ss} {func_ff shift_ff}]
-eco_report $report "routed" $before
+set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
+eco_report $report "routed" $counts
 
 # ============================================================================
 # Repair
 # ============================================================================
 
 # Only a routed layout that still misses is changed. The repaired cells are
-# placed and routed incrementally, and every other wire stays.
-if {[eco_count $before] > 0} {
+# placed and routed incrementally, and every other wire stays. A repaired
+# net's slack is estimated before it is routed, so the round is repeated up
+# to three times.
+for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  if {[dict get $before setup] > 0} {
+  if {[dict get $counts setup] > 0} {
     repair_timing -setup -setup_margin 2
   }
-  if {[dict get $before hold] > 0} {
-    repair_timing -hold -hold_margin 2 -hold_missed_only
+  if {[dict get $counts hold] > 0} {
+    repair_timing -hold -hold_margin $hold_floor -hold_beyond 3 -hold_missed_only
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
@@ -50,7 +56,8 @@ if {[eco_count $before] > 0} {
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   read_constraints
-  eco_report $report "after the ECO" [eco_violations {func_ss shift_ss} {func_ff shift_ff}]
+  set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
+  eco_report $report "after round $round" $counts
 }
 
 write_db $::env(RESULTS_DIR)/7_eco.odb
