@@ -26,15 +26,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The clock roots are matched again and timing repaired on the routes'
-# parasitics, then the changed nets are routed again
+# The clock roots are matched again and setup repaired on the routes'
+# parasitics, then the changed nets are routed again. Hold waits for the
+# extracted wires below.
 global_route -start_incremental
 match_clock_roots -global_routing
 read_constraints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 
@@ -71,10 +71,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # Hold on the extracted wires
 # ============================================================================
 
+# Hold is repaired here alone, and only the touched nets are routed again.
 # The estimates put the clk tree some 70 ps later at SS than extraction
-# does, which leaves the crossings with reg_clk short of hold in shift. Hold
-# is therefore repaired once more on the extracted wires, and only the
-# touched nets are routed again.
+# does, and its branches apart by up to 20 ps, so hold repaired on them
+# missed the crossings with reg_clk in shift and over-padded the ports.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_worst_slack -min
 remove_fillers

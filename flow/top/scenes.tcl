@@ -54,22 +54,69 @@ set top_dont_use $::env(DONT_USE_CELLS)
 # Clock roots
 # ============================================================================
 
-# Mean of the early and late arrival at SS over some clock pins
-proc mean_latency {pins} {
-  set sum 0.0
+# Midway between the early and the late arrival at each of some clock pins
+proc pin_latencies {pins {scene func_ss}} {
+  set found {}
   foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene func_ss -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       error "no rising arrival at [get_full_name $pin]"
     }
-    set sum [expr {$sum + ($early + $late) / 2}]
+    lappend found [expr {($early + $late) / 2}]
   }
-  expr {$sum / [llength $pins]}
+  return $found
+}
+
+proc mean_latency {pins {scene func_ss}} {
+  set latencies [pin_latencies $pins $scene]
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+# A clock gate is a sequential cell whose output carries a clock
+proc is_clock_gate {inst} {
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      set pin [get_pins -quiet [$inst getName]/[[$output getMTerm] getName]]
+      if {[llength $pin] && [sta::is_clock $pin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Register clock pins below a clock net, through buffers, inverters and
+# clock gates; the slices' pins are left out
+proc register_clock_pins {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      } elseif {[$master isSequential] && [$iterm isClocked] && ![is_clock_gate $inst]} {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  get_pins $found
 }
 
 # Buffers go in at the root of a tree, or come out again, until its
-# registers are within 12 ps of the target
-proc pad_root {name net pins target estimate} {
+# registers are within the window of the target
+proc pad_root {name net pins target estimate {scene func_ss} {window 12}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set driver [$net getFirstOutput]
@@ -82,60 +129,139 @@ proc pad_root {name net pins target estimate} {
   }
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set added 0
-  while {[set latency [mean_latency $pins]] < $target - 12} {
+  while {[set latency [mean_latency $pins $scene]] < $target - $window} {
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_pad \
       -net_name ${name}_padded -location $location
     estimate_parasitics $estimate
     incr added
   }
-  set pads [lsort [lmap inst [$block getInsts] {
+  set pads [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[regexp "^${name}_pad\\d*$" [$inst getName]] ? [$inst getName] : [continue]}
   }]]
-  while {$latency > $target + 12 && [llength $pads]} {
+  while {$latency > $target + $window && [llength $pads]} {
     remove_buffers [get_cells [lindex $pads end]]
     set pads [lrange $pads 0 end-1]
     estimate_parasitics $estimate
-    set latency [mean_latency $pins]
+    set latency [mean_latency $pins $scene]
     incr added -1
   }
-  puts [format "%-10s %3d buffers at the root (%+d), %6.1f ps against %6.1f ps" \
-    $name [llength $pads] $added $latency $target]
+  puts [format "%-16s %3d buffers at the root (%+d), %6.1f ps against %6.1f ps at %s" \
+    $name [llength $pads] $added $latency $target $scene]
+  return $latency
 }
 
-# Shift runs both clocks in phase, so reg_clk is brought to the spine's
-# latency, which spares hold buffers on every crossing. The bus output
-# registers lead the spine by a little only: more would break the outputs'
-# hold, whose budget starts at the mean arrival too.
+# Output net of a root buffer. Repair after the tree can rename a net, so
+# roots are found by their buffers.
+proc root_net {buffer} {
+  set inst [[ord::get_db_block] findInst $buffer]
+  if {$inst eq "NULL"} {
+    error "no clock root buffer $buffer"
+  }
+  [$inst findITerm Y] getNet
+}
+
+# Insertion delay of the slice's clock pin in its timing view of a corner,
+# midway between the earliest and the latest register, at a rising slew.
+# The view's own table is read, since the slice changes apart from the top.
+proc slice_insertion {corner slew} {
+  set view $::env(SLICE_TIMING_$corner)
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"clk\")" $text]
+  if {$start < 0} {
+    set start [string first "pin(clk)" $text]
+  }
+  if {$start < 0} {
+    error "no clock pin in $view"
+  }
+  set sum 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $type]
+    if {![regexp -start $start $pattern $text -> template values]} {
+      error "no $type of the clock pin in $view"
+    }
+    set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "no table $template in $view"
+    }
+    set index  [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    set delay [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+      if {$slew <= [lindex $index $point]} {
+        set x0 [lindex $index $point-1]
+        set x1 [lindex $index $point]
+        set y0 [lindex $values $point-1]
+        set y1 [lindex $values $point]
+        set delay [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set sum [expr {$sum + $delay}]
+  }
+  expr {$sum / 2}
+}
+
+# Mean arrival at the slices' registers: the clock pin's arrival and the
+# view's insertion delay, at the slew that the pin sees
+proc slice_register_arrival {scene corner} {
+  set sum 0.0
+  set slices [get_cells -quiet -filter "ref_name == mix_slice" *]
+  foreach cell $slices {
+    set pin [get_pins [get_full_name $cell]/clk]
+    with_output_to_variable text [list report_slews -scenes $scene $pin]
+    if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> fast slow]} {
+      error "no rising slew at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [mean_latency $pin $scene] + [slice_insertion $corner [expr {($fast + $slow) / 2}]]}]
+  }
+  expr {$sum / [llength $slices]}
+}
+
+# Register clock pins of a set that sit below the slices, in the south band
+proc south_band_pins {pins} {
+  set block  [ord::get_db_block]
+  set bottom [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set found {}
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getBBox] yMax] <= $bottom} {
+      lappend found $pin
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no register of the set lies in the south band"
+  }
+  return $found
+}
+
+# The spine's registers, and the gates' registers apart, are brought to the
+# slices' registers at FF, where hold is judged. Shift runs both clocks in
+# phase, so reg_clk is brought to the south band's clk registers, which its
+# own registers cross with, also at FF. The bus output registers lead the
+# spine by a little only: more would break the outputs' hold, whose budget
+# starts at the mean arrival too.
 proc match_clock_roots {estimate} {
-  set block [ord::get_db_block]
-  set early {}
-  foreach bterm [$block getBTerms] {
-    if {[string match out_* [$bterm getName]]} {
-      lappend early {*}[lmap inst [driving_registers [$bterm getNet]] { string map {\\ {}} [$inst getName] }]
-    }
-  }
-  set early_pins {}
-  set spine_pins {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
-      continue
-    }
-    if {[get_full_name $cell] in $early} {
-      lappend early_pins $pin
-    } else {
-      lappend spine_pins $pin
-    }
-  }
-  set spine_latency [mean_latency $spine_pins]
-  set early_lead    25
-  pad_root reg_clk [[$block findBTerm reg_clk] getNet] [all_registers -clock reg_clk -clock_pins] \
-    $spine_latency $estimate
-  # Repair after the tree can rename the early branch's net, so it is found
-  # from its buffer when its name is gone
-  set early_net [$block findNet clk_early]
-  if {$early_net eq "NULL"} {
-    set early_net [[[$block findInst clk_early_buffer] findITerm Y] getNet]
-  }
-  pad_root clk_early $early_net $early_pins [expr {$spine_latency - $early_lead}] $estimate
+  set register_net  [root_net clk_registers_buffer]
+  set register_pins [register_clock_pins $register_net]
+  set spine_latency [pad_root clk_registers $register_net $register_pins \
+                       [slice_register_arrival func_ff FF] $estimate func_ff 8]
+
+  set gated_net [root_net clk_gated_buffer]
+  pad_root clk_gated $gated_net [register_clock_pins $gated_net] $spine_latency $estimate func_ff 8
+
+  set south_pins [south_band_pins $register_pins]
+  pad_root reg_clk [root_net reg_clk_root_buffer] [all_registers -clock reg_clk -clock_pins] \
+    [mean_latency $south_pins func_ff] $estimate func_ff 8
+
+  set early_net [root_net clk_early_buffer]
+  set early_lead 25
+  pad_root clk_early $early_net [register_clock_pins $early_net] \
+    [expr {[mean_latency $register_pins] - $early_lead}] $estimate
 }
