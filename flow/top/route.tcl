@@ -77,9 +77,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # missed the crossings with reg_clk in shift and over-padded the ports.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_worst_slack -min
+guard_crossing
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
