@@ -80,7 +80,7 @@ report_worst_slack -min
 guard_crossing
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_timing -hold -hold_margin 12 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
