@@ -11,6 +11,11 @@ read_constraints
 set_wire_values
 set_dont_use $top_dont_use
 
+# Hold repair alone may take the library's delay cells, each of which gives
+# the hold of three or four buffers. Other repairs would use them as weak
+# buffers on long wires.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
 # The port budgets follow the mean clock arrival on the extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_constraints
@@ -40,7 +45,9 @@ for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
     repair_timing -setup -setup_margin 2
   }
   if {[dict get $counts hold] > 0} {
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_floor -hold_beyond 3 -hold_missed_only
+    set_dont_use $delay_cells
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt

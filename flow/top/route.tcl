@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_values
 set_dont_use $top_dont_use
+
+# Hold repair alone may take the library's delay cells, each of which gives
+# the hold of three or four buffers. Other repairs would use them as weak
+# buffers on long wires.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 source [file join [file dirname [info script]] dataflow.tcl]
 
 # M1 to M6 are blocked over the slices from the floorplan, so only M7 crosses
@@ -80,7 +85,9 @@ report_worst_slack -min
 guard_crossing
 remove_fillers
 global_route -start_incremental
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 12 -hold_missed_only
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
