@@ -263,9 +263,13 @@ proc location {inst} {
   list $x $y
 }
 
+estimate_parasitics -placement
+set leaf_arrival {}
 set reordered 0
 set links_before 0
 set links_after 0
+set wire_before 0
+set wire_after 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set si   [scan_load $head]
@@ -282,27 +286,36 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_pin [[[$out_net getFirstOutput] getInst] findITerm A]
 
-  # Leaves in the order of their mean place in the old chain
+  # Leaf by leaf from the chain's first flip-flop. The next leaf is the one
+  # with the flip-flop nearest the last one placed, where each ps by which
+  # the leaf is clocked after the current one counts as 4 um more, because
+  # that ps comes off the link's hold. Inside a leaf the nearest flip-flop
+  # comes next.
   set leaves {}
-  set index 0
   foreach inst $order {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf [list $index $inst]
-    incr index
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set ranked {}
-  dict for {leaf members} $leaves {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    lappend ranked [list [expr {double($sum) / [llength $members]}] $leaf]
-  }
-
   set new_order {}
   lassign [location [lindex $order 0]] x y
-  foreach entry [lsort -real -index 0 $ranked] {
-    set left [lmap member [dict get $leaves [lindex $entry 1]] { lindex $member 1 }]
+  set current_arrival [late_arrival [get_pins "[[lindex $order 0] getName]/CLK"] ff]
+  while {[dict size $leaves]} {
+    set best {}
+    dict for {leaf members} $leaves {
+      if {![dict exists $leaf_arrival $leaf]} {
+        dict set leaf_arrival $leaf [late_arrival [get_pins "[[lindex $members 0] getName]/CLK"] ff]
+      }
+      set later [expr {max(0.0, [dict get $leaf_arrival $leaf] - $current_arrival)}]
+      foreach inst $members {
+        lassign [location $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y) + 4 * $dbu * $later}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+    }
+    set current_arrival [dict get $leaf_arrival [lindex $best 1]]
+    set left [dict get $leaves [lindex $best 1]]
+    dict unset leaves [lindex $best 1]
     while {[llength $left]} {
       set best 0
       set best_distance {}
@@ -347,12 +360,15 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   $out_pin connect $net
 
   for {set index 1} {$index < [llength $order]} {incr index} {
-    foreach {list counter} [list $order links_before $new_order links_after] {
-      set from [[[lindex $list [expr {$index - 1}]] findITerm CLK] getNet]
-      set to   [[[lindex $list $index] findITerm CLK] getNet]
-      if {$from ne $to} {
+    foreach {list counter length} [list $order links_before wire_before $new_order links_after wire_after] {
+      set from [lindex $list [expr {$index - 1}]]
+      set to   [lindex $list $index]
+      if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
         incr $counter
       }
+      lassign [location $from] from_x from_y
+      lassign [location $to] to_x to_y
+      set $length [expr {[set $length] + abs($from_x - $to_x) + abs($from_y - $to_y)}]
     }
   }
   incr reordered [llength $order]
@@ -368,7 +384,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan order: $reordered flip-flops, links between leaves $links_before before, $links_after after"
+puts [format "scan order: %d flip-flops, links between leaves %d before and %d after, link length %.0f um before and %.0f um after" \
+  $reordered $links_before $links_after [expr {$wire_before / double($dbu)}] [expr {$wire_after / double($dbu)}]]
 
 # ============================================================================
 # Timing repair behind the tree
