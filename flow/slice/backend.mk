@@ -49,7 +49,7 @@ slice_final:  $(SLICE_PNR)/6_final.def
 slice_gds:    $(SLICE_PNR)/6_final.gds
 slice_views:  $(SLICE_VIEWS)/mix_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mix_slice_$(corner).lib)
 
-SLICE_BACKEND_COMMON := $(SLICE_FLOW)/corners.tcl $(SLICE_VIEWS_SDC)
+SLICE_BACKEND_COMMON := $(SLICE_FLOW)/corners.tcl $(SLICE_VIEWS_SDC) flow/common/extraction.tcl
 
 $(SLICE_PNR)/.5_stitch.inputs: $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))

@@ -35,9 +35,7 @@ set slice_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # for the mean clock arrival is the one nearest the FF mean. This session's,
 # chosen over both corners, can be later at FF, and inputs would then meet
 # hold here and miss there. The repair stages take the difference of the two
-# registers' early arrivals at FF off the inputs' hold budget, and 3 ps more,
-# since sign-off's reference came out up to 2.1 ps earlier than the nearest
-# one found here on the same layout.
+# registers' early arrivals at FF off the inputs' hold budget.
 proc ff_arrival {pin} {
   with_output_to_variable text {report_arrival -scene ff -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -61,7 +59,7 @@ proc add_input_hold_margin {} {
       set nearest [list $gap $early [get_full_name $register]]
     }
   }
-  set margin [expr {max(0.0, [lindex [ff_arrival $pin] 0] - [lindex $nearest 1]) + 3.0}]
+  set margin [expr {max(0.0, [lindex [ff_arrival $pin] 0] - [lindex $nearest 1])}]
   puts [format "input hold margin: %.1f ps, %s against %s" $margin [get_full_name $pin] [lindex $nearest 2]]
   set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
   set_input_delay {*}$reference -min [expr {-$margin}] $inputs

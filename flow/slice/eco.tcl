@@ -2,6 +2,7 @@
 # eco.tcl : last repairs of the routed slice on extracted wires
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common extraction.tcl]
 source [file join [file dirname [info script]] .. common eco_checks.tcl]
 
 read_corners {SS FF}
@@ -10,15 +11,15 @@ set_wire_values
 set_dont_use $slice_dont_use
 
 # The port budgets follow the mean clock arrival on the extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics routed
 set ::clock_tree_built 1
 read_constraints
 add_input_hold_margin
 
-# The specification asks for 5 ps of hold at each level. Sign-off, on its own
-# extraction, has read up to 3.2 ps less than this session on scan paths
-# between two gated clock branches.
-set hold_floor 9.0
+# The specification asks for 5 ps of hold at each level, and 2 ps more are
+# kept for the reference registers of the port budgets, which sign-off
+# chooses one corner at a time
+set hold_floor 7.0
 
 set report $::env(REPORTS_DIR)/8_eco.rpt
 file delete $report
@@ -31,8 +32,8 @@ eco_report $report "routed" $counts
 
 # Only a routed layout that still misses is changed. The repaired cells are
 # placed and routed incrementally, and every other wire stays. A repaired
-# net's slack is estimated before it is routed, and came out up to 7 ps
-# short on the extracted wires, so the round is repeated up to three times.
+# net's slack is estimated before it is routed, so the round is repeated up
+# to three times.
 for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
@@ -54,7 +55,7 @@ for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
     -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
   check_antennas
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_extracted_parasitics round_$round
   read_constraints
   add_input_hold_margin
   set counts [eco_violations {ss} {ff} $hold_floor]

@@ -2,6 +2,7 @@
 # final.tcl : routed slice results, parasitics and reports
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common extraction.tcl]
 
 read_corners {SS FF}
 read_db $::env(RESULTS_DIR)/8_eco.odb
@@ -11,9 +12,7 @@ write_db      $::env(RESULTS_DIR)/6_final.odb
 write_def     $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef  $::env(RESULTS_DIR)/6_final.spef
+file copy -force [read_extracted_parasitics final] $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_constraints
 

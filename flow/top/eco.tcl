@@ -2,6 +2,7 @@
 # eco.tcl : last repairs of the routed engine on extracted wires
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] .. common extraction.tcl]
 source [file join [file dirname [info script]] .. common eco_checks.tcl]
 
 read_scenes
@@ -17,12 +18,13 @@ set_dont_use $top_dont_use
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 # The port budgets follow the mean clock arrival on the extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_parasitics routed
 read_constraints
 
-# The specification asks for 5 ps of hold at each level, and sign-off read
-# up to 3.2 ps less than the flow on the slice's extraction
-set hold_floor 9.0
+# The specification asks for 5 ps of hold at each level, and 2 ps more are
+# kept for the reference registers of the port budgets, which sign-off
+# chooses one corner at a time
+set hold_floor 7.0
 
 set report $::env(REPORTS_DIR)/7_eco.rpt
 file delete $report
@@ -61,7 +63,7 @@ for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
     -verbose 1
   check_antennas
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_extracted_parasitics round_$round
   read_constraints
   set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
   eco_report $report "after round $round" $counts

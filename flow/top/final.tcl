@@ -2,6 +2,7 @@
 # final.tcl : routed engine results, parasitics and reports
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] .. common extraction.tcl]
 
 read_scenes
 read_db $::env(RESULTS_DIR)/7_eco.odb
@@ -15,9 +16,7 @@ write_db      $::env(RESULTS_DIR)/6_final.odb
 write_def     $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef  $::env(RESULTS_DIR)/6_final.spef
+file copy -force [read_extracted_parasitics final] $::env(RESULTS_DIR)/6_final.spef
 
 # The port budgets follow the mean clock arrival on the extracted wires
 read_constraints

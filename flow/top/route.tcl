@@ -2,6 +2,7 @@
 # route.tcl : engine global and detailed routing up to M7, fill
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] .. common extraction.tcl]
 
 read_scenes
 read_db $::env(RESULTS_DIR)/5_cts.odb
@@ -80,13 +81,12 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # The estimates put the clk tree some 70 ps later at SS than extraction
 # does, and its branches apart by up to 20 ps, so hold repaired on them
 # missed the crossings with reg_clk in shift and over-padded the ports.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_extracted_parasitics detailed_route
 report_worst_slack -min
-guard_crossing
 remove_fillers
 global_route -start_incremental
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 12 -hold_missed_only
+repair_timing -hold -hold_margin 7 -hold_missed_only
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt

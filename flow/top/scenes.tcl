@@ -219,17 +219,6 @@ proc slice_register_arrival {scene corner} {
   expr {$sum / [llength $slices]}
 }
 
-# Sign-off's own extraction puts reg_clk's tree about 20 ps later against
-# clk than the router's extraction does, which took the read data crossing
-# from clk to reg_clk in shift 11 ps short of hold at sign-off. Hold repair
-# on the extracted wires therefore keeps that much more in hand there, on
-# top of the constraints' 8 ps.
-proc guard_crossing {} {
-  set_mode shift
-  set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks reg_clk]
-  set_mode func
-}
-
 # Register clock pins of a set that sit below the slices, in the south band
 proc south_band_pins {pins} {
   set block  [ord::get_db_block]
