@@ -26,10 +26,25 @@ read_constraints
 # chooses one corner at a time
 set hold_floor 7.0
 
+# The bus output registers lead the spine's registers by 25 ps at SS. The
+# tree stage sets that lead on estimates, one pad buffer at a time, and the
+# extracted wires put it 10 to 30 ps off, where sign-off allows a port
+# register 50 ps from the mean. The lead is kept between 10 and 40 ps here.
+proc early_lead {} {
+  expr {[mean_latency [register_clock_pins [root_net clk_registers_buffer]] func_ss]
+        - [mean_latency [register_clock_pins [root_net clk_early_buffer]] func_ss]}
+}
+
+proc lead_change {lead} {
+  expr {$lead > 40 ? 1 : ($lead < 10 ? -1 : 0)}
+}
+
 set report $::env(REPORTS_DIR)/7_eco.rpt
 file delete $report
 set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
+set lead   [early_lead]
 eco_report $report "routed" $counts
+puts [format "eco: bus output registers %.1f ps ahead at SS" $lead]
 
 # ============================================================================
 # Repair
@@ -39,9 +54,23 @@ eco_report $report "routed" $counts
 # placed and routed incrementally, and every other wire stays. A repaired
 # net's slack is estimated before it is routed, so the round is repeated up
 # to three times.
-for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
+for {set round 1} {$round <= 3 && [eco_count $counts] + abs([lead_change $lead]) > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
+  set early_net [root_net clk_early_buffer]
+  if {[lead_change $lead] < 0} {
+    set pads [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[regexp {^clk_early_pad\d*$} [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $pads]} {
+      remove_buffers [get_cells [lindex $pads end]]
+    }
+  } elseif {[lead_change $lead] > 0} {
+    lassign [[[$early_net getFirstOutput] getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net [$early_net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clk_early_pad \
+      -net_name clk_early_padded -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
   repair_design
   if {[dict get $counts setup] > 0} {
     repair_timing -setup -setup_margin 2
@@ -66,7 +95,9 @@ for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
   read_extracted_parasitics round_$round
   read_constraints
   set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
+  set lead   [early_lead]
   eco_report $report "after round $round" $counts
+  puts [format "eco: bus output registers %.1f ps ahead at SS" $lead]
 }
 
 write_db $::env(RESULTS_DIR)/7_eco.odb
