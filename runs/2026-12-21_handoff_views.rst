@@ -2,7 +2,7 @@
 Run record: hand-off constraints and views (hand-2)
 ====================================================
 
-``make handoff`` ran at commit d35502a on the layouts of release 1.0, run
+``make handoff`` ran at commit 8fc75ab on the layouts of release 1.0, run
 clean-2 of commit 214a190, in a build folder copied from that run. No layout
 stage ran. The abstracts, netlists, parasitics and timing views were already
 up to date, and their checksums in the manifest are those of run hand-1. The

@@ -2,8 +2,8 @@
 Run record: the spine's clock tree by design
 =============================================
 
-The top's clock tree was rebuilt from the floorplan (commits db3269c,
-a1162e1 and 55cc89d) to cut the hold buffers of release 1.0. The stages
+The top's clock tree was rebuilt from the floorplan (commits 808d90b,
+13491cc and 7cb2d84) to cut the hold buffers of release 1.0. The stages
 from the tree to the GDS were run again on the release's placement, and
 sign-off timing (``--only timing``) judged the result. No other sign-off
 group was run.
