@@ -10,10 +10,6 @@ HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF
 ENGINE_VIEWS_SDC ?= constraints/mix_engine_views.sdc
-PARASITICS_TCL   := flow/common/parasitics.tcl
-
-# The flow's own extraction serves the slow corner
-FLOW_SPEF_CORNER := SS
 
 HANDOFF_SDC := $(addprefix $(HANDOFF)/sdc/,mix_engine.sdc mix_engine_shift.sdc mix_slice.sdc mix_slice_shift.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
@@ -66,26 +62,13 @@ $(HANDOFF)/netlist/mix_slice.v: $(SLICE_PNR)/6_final.v
 # Parasitics
 # ============================================================================
 
-ENGINE_SPEF_ENV = RESULTS_DIR=$(TOP_PNR) PLATFORM_DIR=$(TOP_PLATFORM)
-SLICE_SPEF_ENV  = RESULTS_DIR=$(SLICE_PNR) PLATFORM_DIR=$(SLICE_PLATFORM)
-
-$(HANDOFF)/spef/mix_engine/$(FLOW_SPEF_CORNER).spef: $(TOP_PNR)/6_final.spef
+# The kit's extraction rules hold one model, so every corner takes the final
+# stage's extraction, which OpenROAD makes as it does for sign-off
+$(HANDOFF)/spef/mix_engine/%.spef: $(TOP_PNR)/6_final.spef
 	@mkdir -p $(@D); cp $< $@
 
-$(HANDOFF)/spef/mix_slice/$(FLOW_SPEF_CORNER).spef: $(SLICE_PNR)/6_final.spef
+$(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.spef
 	@mkdir -p $(@D); cp $< $@
-
-$(HANDOFF)/spef/mix_engine/.spef.inputs: $(PARASITICS_TCL) FORCE
-	+@$(call inputs_signature,$(ENGINE_SPEF_ENV) PNR_THREADS=$(PNR_THREADS))
-
-$(HANDOFF)/spef/mix_engine/%.spef: $(TOP_PNR)/6_final.odb $(HANDOFF)/spef/mix_engine/.spef.inputs
-	$(call handoff_session,$(ENGINE_SPEF_ENV) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
-
-$(HANDOFF)/spef/mix_slice/.spef.inputs: $(PARASITICS_TCL) FORCE
-	+@$(call inputs_signature,$(SLICE_SPEF_ENV) PNR_THREADS=$(PNR_THREADS))
-
-$(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.odb $(HANDOFF)/spef/mix_slice/.spef.inputs
-	$(call handoff_session,$(SLICE_SPEF_ENV) CORNER=$* SPEF_FILE=$@,$(PARASITICS_TCL))
 
 # ============================================================================
 # Abstracts and timing views
