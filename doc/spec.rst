@@ -484,7 +484,13 @@ No port accepts a transfer while the logic behind it is in reset.
 Scan is full. Every slice has 32 chains and the spine has 16, because the
 first synthesis gave 8,532 flip-flops in a slice and 3,410 in the spine. Chains hold at
 most 300 flip-flops and are stitched by location after the first placement.
-Each slice chain reaches its own pair of top-level ports. Clock gates are
+Once a slice's clock tree is built, each of its chains keeps its flip-flops
+and ports and is reordered so that the flip-flops of one leaf buffer follow
+each other, because a shift path between two leaves loses about 10 ps of
+hold to the derate on the clock paths that the two do not share. The next
+leaf is the nearest one, and a leaf clocked later than the current one
+counts as 4 um farther for each ps. Each slice chain reaches its own pair
+of top-level ports. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on the test
 enable. In the mode ``shift`` both clocks run at 100 MHz.
 
@@ -604,9 +610,26 @@ under it, at three points along the pad. With every slice drawing the
 slice 2, and 1.97% on VSS, worst among the peak meter's cells at the
 spine's mid-height (run clean-2).
 
-``clk`` enters at the south edge and climbs the
-spine to mid-height, where it branches to the four slice rows and to the
-spine's registers. ``reg_clk`` serves only the south band.
+``clk`` enters at the south edge and climbs the middle of the spine strip
+to a junction midway between the clock pins of the first and the last
+slice row. From the junction an H of its own reaches the eight slice clock
+pins through the same cells, and separate branches feed the spine's
+registers, the peak meter's clock gates and the bus output registers. The
+registers' branch is padded at its root until they meet the slices'
+registers, whose arrival is the slice pin's plus the insertion delay of
+the slice's timing view at FF. The bus output registers lead the spine's
+registers by 25 ps at SS, held between 10 and 40 ps on the extracted
+wires, which keeps them within the 50 ps that a port register may stand
+from the mean arrival. ``reg_clk`` climbs beside ``clk`` and serves only
+the south band, matched at FF to that band's ``clk`` registers, since both
+clocks run in phase in the mode ``shift``.
+
+Inside a slice the tree builder clocks the registers, and each memory gets
+a buffer of its own beside its clock pin. A memory needs 50 ps of hold on
+every input, so its buffer is fed from the tree net that gives it the lead
+over its writing registers that hold at FF asks for (10 ps of slack),
+within the setup slack of its write paths at SS less 40 ps. The write paths
+lose what the read paths gain, and the read paths have the larger slack.
 
 10.4 Slice pins
 ---------------

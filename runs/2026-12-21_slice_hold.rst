@@ -5,13 +5,14 @@ Run record: hold buffers of the slice at their cause
 Release 1.0 (run clean-2) carried 2,823 hold buffers in the slice's final
 netlist, about a ninth of its cells. Run hold-1 sorted them by endpoint:
 1,703 on scan inputs, 598 on SRAM inputs and 496 behind input ports. The
-slice's flow was changed in five steps at the tree, route and ECO stages,
+slice's flow was changed in seven steps at the tree, route and ECO stages,
 each judged on the routed layout, and the RTL, floorplan and placement
-stayed as they were. The last layout (commit 863479c) was counted with
-``make hold-buffers`` (run hold-2) and timed by ``signoff run
-signoff/mix_slice.toml --only timing`` and by a whole sign-off run of the
-slice (run slice-5). Paths that touch an SRAM rest on its typical-only
-timing view and are estimates.
+stayed as they were. The layout after step 5 (commit 863479c) was timed by
+``signoff run signoff/mix_slice.toml --only timing`` and by a whole
+sign-off run of the slice (run slice-5). The layout of release 1.1 (steps
+6 and 7) is that of run clean-4, counted there with ``make hold-buffers``.
+Paths that touch an SRAM rest on its typical-only timing view and are
+estimates.
 
 Causes and fixes
 ================
@@ -63,6 +64,25 @@ Causes and fixes
    sign-off read up to 3.2 ps less than the flow on scan links between two
    gated branches. On this layout the second round ended at +9.0 ps.
 
+6. Scan wire. Ordering the leaves by their mean place in the old chain had
+   made the chains' links 37.2 mm long, against 13.5 mm as stitched, and
+   the slice's switching power rose by 0.03 mW. The next leaf is now the
+   one with the flip-flop nearest the last one placed, and a leaf clocked
+   later than the current one counts as 4 um farther for each ps, since
+   that ps comes off the link's hold. The links are 18.2 mm long, with the
+   same 1,158 links between leaves.
+
+7. Extraction. The router's own extraction and sign-off's disagreed: on
+   the layout of step 6 the ECO read routed hold at -30.9 ps where
+   OpenROAD's extraction of the same layout reads +2.1 ps, and hold that
+   the ECO had repaired to 9 ps read 4 to 7 ps at sign-off. The ECO and
+   final stages now write a DEF, extract it with OpenROAD, the kit's rules
+   and the platform's resistance per via, and read that SPEF, which the
+   timing views take too. The flow and sign-off then read the same worst
+   hold, +7.1 ps, and the floor was lowered to 7 ps, of which 2 ps stand
+   for the reference registers of the port budgets that sign-off chooses
+   one corner at a time. The 3 ps added on inputs went too.
+
 The clock gate ``u_crosspoint.u_sums_gate`` was examined. Its clock pin
 is at 50.7 ps at FF (97.6 ps at SS) because it gates all 1,536 registers
 of the bus sums, and the tree builder hung a 65-buffer tree of four levels
@@ -93,6 +113,9 @@ not kept.
    4. Scan order by clock leaf          213       n/a       246     72         170
    5. ECO floor of 9 ps, 3 ps on        n/a       n/a       346     106        234
       inputs (commit 863479c)
+   6. Nearest leaf next                 n/a       n/a       381     n/a        n/a
+   7. OpenROAD extraction, floor of     n/a       n/a       269     72         194
+      7 ps (release 1.1, clean-4)
    ===================================  ========  ========  ======  =========  ======
 
 Step 4 alone left sign-off hold at +0.4 ps, on ``scan_in`` paths, and a
@@ -103,37 +126,41 @@ Before and after
 ================
 
 Figures of the slice. Release 1.0 is run clean-2 (commit 214a190). The
-layout after is that of commit 863479c, timed by sign-off timing (run
-slice-5) and counted by run hold-2.
+layout of step 5 is that of commit 863479c, timed by sign-off (run
+slice-5). Release 1.1 is run clean-4 (commit 1caa8e5), counted there by
+``make hold-buffers``.
 
-.. table:: Slice, release 1.0 against commit 863479c
+.. table:: Slice, release 1.0, step 5 and release 1.1
 
-   ===================================  ============  ============
-   Figure                               Release 1.0   863479c
-   ===================================  ============  ============
-   Hold buffers, final netlist          2,823         346
-   Of which SRAM inputs                 598           6
-   Of which input ports                 496           234
-   Of which scan inputs                 1,703         106
-   Cell area, sign-off                  5,435 um2     5,250 um2
-   Wire length, sign-off                232,920 um    254,450 um
-   Setup at SS, sign-off                +46.3 ps      +58.5 ps
-   Hold at FF, sign-off                 +9.5 ps       +6.8 ps
-   Power, sign-off                      56.35 mW      56.38 mW
-   ===================================  ============  ============
+   ===================================  ============  ============  ============
+   Figure                               Release 1.0   863479c       Release 1.1
+   ===================================  ============  ============  ============
+   Hold buffers, final netlist          2,823         346           269
+   Of which SRAM inputs                 598           6             3
+   Of which input ports                 496           234           194
+   Of which scan inputs                 1,703         106           72
+   Cell area, sign-off                  5,435 um2     5,250 um2     5,236 um2
+   Wire length, sign-off                232,920 um    254,450 um    237,810 um
+   Setup at SS, sign-off                +46.3 ps      +58.5 ps      +61.4 ps
+   Hold at FF, sign-off                 +9.5 ps       +6.8 ps       +7.1 ps
+   Power, sign-off                      56.35 mW      56.38 mW      56.37 mW
+   ===================================  ============  ============  ============
 
-Power did not fall. The buffers that were removed sat mostly on scan and
-input paths, and the reordered chains added 21.5 mm of wire to flip-flop
-outputs, whose capacitance about equals that of the buffers removed. The
-whole sign-off run of this layout passed 28 checks and failed only
-``record``, because its wire length differed from the one recorded at
-clean-2, which is expected of a changed layout.
+Power did not fall. In sign-off's power report the 2,823 hold buffers of
+release 1.0 drew 0.011 mW between them, because they sat on scan and input
+paths that the workload hardly toggles. The reordered chains added wire to
+flip-flop outputs: 21.5 mm at step 5, and 4.9 mm at release 1.1 once the
+nearest leaf came next. The whole sign-off run of the step 5 layout passed
+28 checks and failed only ``record``, because its wire length differed from
+the one recorded at clean-2, which is expected of a changed layout.
 
 Not checked
 ===========
 
-The reordered chains' wire was not shortened beyond the nearest-neighbour
-path inside each leaf. The lead of the memories is measured on placement
-estimates at the tree stage and was not tuned after routing. Flat timing of
-this slice at the eight positions was not run here; it belongs to the
-release run.
+The reordered chains were not shortened beyond the nearest leaf and the
+nearest flip-flop inside it. The lead of the memories is measured on
+placement estimates at the tree stage and was not tuned after routing. A
+trial that gave the memories a BUFx4 in place of a BUFx12f, to save clock
+power, lost their lead (the gain memory went to -21.9 ps of hold before
+repair) and 622 hold buffers came back, so it was not kept. Flat timing at
+the eight positions belongs to the release run (clean-4).

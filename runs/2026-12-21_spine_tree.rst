@@ -191,3 +191,36 @@ of slack, clocks, electrical, corners, constrained, exceptions, sdc and
 parasitics passing. DRC, LVS, the drop, flat timing across the slices,
 the project's own checks and equivalence were not run. The router reported
 no DRC violation after the ECO stage. The slice was not changed.
+
+Later in release 1.1
+====================
+
+Three changes followed this record before the release run (clean-4), all
+judged by sign-off timing of the routed top:
+
+1. Hold repair takes the library's delay cells (``HB1xp67`` to
+   ``HB4xp67``), freed for the hold repair alone, since each gives the
+   hold of three or four buffers. A first trial that freed them for every
+   repair broke the slew limit at 28 pins, where the design repair had used
+   them as buffers on long wires. On the slice views of that day the hold
+   cells fell from 788 to 484.
+
+2. The repair stages take their parasitics from OpenROAD's extractor on a
+   DEF of the layout, as sign-off does, in place of the router's own
+   extraction, which had put ``reg_clk``'s tree 27 ps early. With the flow
+   and sign-off reading the same hold, the 20 ps guard on the ``clk`` to
+   ``reg_clk`` crossing and the 12 ps margin were no longer needed: the
+   routing stage repairs hold to 7 ps and the ECO keeps a floor of 7 ps.
+
+3. The bus output registers' lead was set on estimates at the tree stage,
+   one pad buffer at a time, and the extracted wires then put it at
+   49.8 ps at SS. Sign-off timing failed the port skew (53.3 ps against
+   50 ps, 30 of 167 port registers over). The ECO now measures the lead on
+   each extraction and adds or removes one pad buffer to keep it between
+   10 and 40 ps, and one pad took it to 17.7 ps.
+
+The release run's figures and the hold cells by class are in the record
+of release 1.1. The target of 300 hold cells stays missed (373), for the
+reason given above: the ports (207 cells) and the ``reg_clk`` to ``clk``
+crossing in shift (87) each need some 38 ps of hold from the derate on a
+clock latency of about 400 ps that no common path credits back.

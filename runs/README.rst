@@ -38,10 +38,21 @@ beside this file.
    flat-2     engine   214a190   flat timing  +25.4   0      +2.2    n/a       n/a   n/a            eight positions, both modes, clean
    hand-1     engine   214a190   hand-off     n/a     n/a    n/a     n/a       n/a   n/a            28 views from the clean-2 layouts
    ci-4       engine   ba46849   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 10 min 20 s
+   hold-1     engine   214a190   hold count   n/a     n/a    n/a     n/a       n/a   n/a            2,823 and 873 hold buffers by class
+   hand-2     engine   214a190   hand-off     +25.3   0      +6.7    n/a       n/a   n/a            plain SDC, views against flat timing
+   slice-5    slice    863479c   sign-off     +58.5   0      +6.8    0         0     5,250          346 hold buffers; record differs
+   top-7      top      7cb2d84   timing       +11.8   0      +5.4    n/a       n/a   n/a            spine tree by design, 674 hold buffers
+   clean-3    engine   33bf198   clean run    +22.0   0      +5.3    n/a       0     2,406          SIGNOFF PASS, 346 and 788 hold cells
+   ci-5       engine   1caa8e5   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 13 min 16 s
+   clean-4    engine   1caa8e5   clean run    +33.3   0      +7.4    n/a       0     2,382          release 1.1, 269 and 373 hold cells
+   flat-3     engine   1caa8e5   flat timing  +24.0   0      +7.1    n/a       n/a   n/a            eight positions, both modes, clean
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-2 is the sign-off of record: slice and top figures in the
-README come from it unless another run is named. The top runs top-1 and
+Run clean-4 is the sign-off of record (release 1.1): slice and top figures
+in the README come from it unless another run is named. Run clean-2 is
+that of release 1.0. The slice figures of clean-3 and clean-4 are +58.5
+and +61.4 ps of setup and +6.8 and +7.1 ps of hold, with cell areas of
+5,250 and 5,236 um2; the table gives the top's. The top runs top-1 and
 top-2 used the slice of commit fac3100
 (198.7 x 175.0 um). The slice of commit 5cd468d is 5 um narrower. The top
 was routed again with it at commit a58ca3b and judged by the partial runs
