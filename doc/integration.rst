@@ -41,11 +41,9 @@ from the one that the abstract gives. The files are listed below.
    ``manifest.txt``            Commit, layouts used and a checksum of every file above
    ==========================  =================================================================
 
-Figures come from the layouts of run clean-2 (commit 214a190), which
-passed sign-off at both levels, and from the hand-off views built from them
-(run hand-1). The constraint files, the flat timing read with them and the
-comparison of the views with flat timing come from run hand-2 on the same
-layouts.
+Figures come from the layouts of release 1.1, run clean-4 (commit
+1caa8e5), which passed sign-off at both levels, and from the hand-off views
+built from them (run hand-3).
 
 2. Outline and Keep-out
 =======================
@@ -62,7 +60,7 @@ and stay obstructed, and no supply bump of the engine lies over it.
 
 The abstracts carry no antenna values. The kit has no antenna rules, so
 there is nothing to check such values against, and sign-off found its
-antenna check not applicable at both levels. Its report of run clean-2
+antenna check not applicable at both levels. Its report of run clean-4
 gives, for each level::
 
    N/A   antenna      the kit has no antenna rules
@@ -74,7 +72,7 @@ Signal pins lie on the south and north edges only, all on M5. Samples, the
 register port, resets, clocks and scan enter and leave on the south edge
 between x = 20 um and 20 um short of the keep-out. The bus output leaves on
 the north edge over the spine strip. The table gives each group and the span
-of its pin centres in the abstract of the clean-2 layout, whose hand-off LEF
+of its pin centres in the abstract of the clean-4 layout, whose hand-off LEF
 holds every pin's exact place.
 
 .. table:: Engine pins by edge
@@ -129,17 +127,18 @@ over the block. Each bump is a 16 um pad that feeds every M9 strap of its
 net lying wholly under it, at three points along the pad. The chip's bumps
 must be at least as dense and lie over the same straps.
 
-.. table:: Static drop, every slice at its own sign-off power (run clean-2)
+.. table:: Static drop, every slice at its own sign-off power (run clean-4)
 
    =====  =======  =======  =========  =========
    Rail   Slice    Top      Sum        Limit
    =====  =======  =======  =========  =========
    VDD    0.29%    1.18%    1.47%      3%
-   VSS    0.29%    1.97%    2.26%      3%
+   VSS    0.29%    1.91%    2.20%      3%
    =====  =======  =======  =========  =========
 
 The top's worst ``VDD`` point lies over slice 2, and its worst ``VSS`` point
-among the peak meter's cells at the spine's mid-height.
+at the clock buffer of the south slice rows, at the junction of the clock
+tree in the spine's middle.
 
 4.3 Power
 ---------
@@ -159,7 +158,7 @@ These figures rest on the typical-only macro views and are estimates.
    ======================  =====  ==============  ==============
 
 On that basis a slice draws 56.4 mW, 48.1 mW of it in its macros, and the
-engine draws 457.1 mW (run clean-2).
+engine draws 457.3 mW (run clean-4).
 
 5. Clocks
 =========
@@ -181,27 +180,30 @@ the south band, where the register bridge sits. In the shift mode the tester
 drives both from one source and in phase, and the tree brings ``reg_clk`` to
 the latency of the spine.
 
-``clk`` enters on the south edge and climbs the spine to mid-height, where it
-branches to the four slice rows and to the spine's registers. The bus output
+``clk`` enters on the south edge and climbs the spine to a junction midway
+between the first and the last slice row, where an H takes it to the eight
+slice clock pins and separate branches to the spine's registers and to its
+clock gates (Mixing Engine Specification, section 10.3). The bus output
 registers, the last of the seven stages from a slice to ``out_data``, are
-clocked from an early branch. That branch is built to lead the spine's mean
-arrival by 25 ps, within 12 ps, so that the 400 ps output budget does not
-carry the spine's insertion delay.
+clocked from an early branch. That branch leads the spine's mean arrival by
+25 ps at SS as built, and the last layout stage keeps the lead between 10
+and 40 ps on the extracted wires (17.7 ps in run clean-4), so that the
+400 ps output budget does not carry the spine's insertion delay.
 
 Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin. The chip's clock must therefore reach the
 registers outside the engine at that mean arrival, within the port skew of
-31 ps. The mean arrivals of the clean-2 layout, as sign-off measured them,
+22 ps. The mean arrivals of the clean-4 layout, as sign-off measured them,
 are given below. The engine's timing views carry the tree's delays as their
 clock arcs.
 
-.. table:: Mean clock arrival at the engine's registers in ps, run clean-2
+.. table:: Mean clock arrival at the engine's registers in ps, run clean-4
 
    ===========  ==========  ==========  ==========
    Clock        SS          TT          FF
    ===========  ==========  ==========  ==========
-   ``clk``      687.7       500.2       392.3
-   ``reg_clk``  662.9       459.8       343.9
+   ``clk``      656.7       481.5       379.4
+   ``reg_clk``  654.0       487.7       388.7
    ===========  ==========  ==========  ==========
 
 6. Resets and Time Base
@@ -250,8 +252,11 @@ In the shift mode ``scan_en`` and ``scan_mode`` are both high, both clocks run
 at 100 MHz from one source and in phase, and the tester ports take 4 ns of
 each 10 ns cycle outside the engine. ``scan_mode`` alone puts resets and clock
 gates under test control and disables every macro. In the functional mode
-both are held low. A shift through every chain was simulated on the routed
-netlists (run clean-2). Capture was not.
+both are held low. Inside each slice the chains were reordered by clock
+leaf once the tree was built, so the order of the flip-flops along a chain
+is that of the final netlist, not of the first stitching. A shift through
+every chain was simulated on the routed netlists (run clean-4). Capture was
+not.
 
 8. Timing Views and Constraints
 ===============================
@@ -285,16 +290,16 @@ files are plain SDC instead, which any timer reads as it is. Each was written
 after the clock tree from its level's routed database, with the parasitics
 of SS, TT and FF read together and the clocks propagated, so every budget
 names as its reference pin the register nearest the mean at all three
-corners. These registers are listed below (run hand-2).
+corners. These registers are listed below (run hand-3).
 
 .. table:: Reference registers of the port budgets
 
    ============================  ===========  ==========================================================
    Files                         Clock        Register
    ============================  ===========  ==========================================================
-   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_reg_bridge.u_return_tree.row_data[94]$_DFF_P_``
-   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.u_busy_sync.stage2$_DFF_P_``
-   ``sdc/mix_slice*.sdc``        ``clk``      ``u_intake.g_entry[31].stored_stamp[17]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_input_port.u_tree.row_data[202]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.hold_offset[8]$_DFFE_PP_``
+   ``sdc/mix_slice*.sdc``        ``clk``      ``u_intake.g_entry[3].stored_stamp[4]$_DFF_P_``
    ============================  ===========  ==========================================================
 
 Read on the same database with the same three corners, each written file
@@ -302,9 +307,8 @@ gives every endpoint and port the slack that its original gives, which
 ``timing/sdc_check.txt`` requires for 48,154 to 109,168 slacks a file.
 Sign-off times one corner a session, where the helper picks the register
 nearest that corner's mean instead. Timed that way, the worst setup slack
-at SS moves by up to 0.8 ps in the functional modes and 12.1 ps in the shift
-modes, the worst hold slack at FF does not move, and the slack of a single
-port moves by up to 38.1 ps. The written files are the constraints of
+at SS moves by up to 1.0 ps, the worst hold slack at FF does not move, and
+the slack of a single port moves by up to 36.3 ps (run hand-3). The written files are the constraints of
 record for integration.
 
 8.2 Corners
@@ -334,32 +338,33 @@ that starts or ends at a macro, inside the slice views and the engine views
 too, is therefore an estimate.
 
 The kit's extraction rules hold one model, so the parasitics of the three
-corners are one extraction under three names. The SS files are the layout
-flow's own, and TT and FF are extracted again by the hand-off. Sign-off
-extracts afresh with its own extractor. The worst slacks of the clean-2
+corners are one extraction under three names: the final layout stage's,
+made by OpenROAD with the kit's rules and the platform's resistance per
+via, as sign-off makes its own. The worst slacks of the clean-4
 layouts are compared below.
 
-.. table:: Worst slack of the functional mode in ps, clean-2 layouts
+.. table:: Worst slack of the functional mode in ps, clean-4 layouts
 
    ======================================================  ==========  =========  ========
    Timing                                                  Setup, SS   Hold, FF   Run
    ======================================================  ==========  =========  ========
-   Flat, hand-off parasitics and constraints               +25.3       +6.7       hand-2
-   Flat, hand-off parasitics, the project's constraints    +27.9       +6.7       hand-1
-   Flat, sign-off's parasitics, the project's constraints  +25.4       +2.2       flat-2
-   Sign-off of the top level                               +18.7       +2.2       clean-2
+   Flat, hand-off parasitics and constraints               +32.4       +5.3       hand-3
+   Flat, sign-off's parasitics, the project's constraints  +24.0       +7.1       clean-4
+   Sign-off of the top level                               +33.3       +7.4       clean-4
    ======================================================  ==========  =========  ========
 
-Read on the flat netlists, the project's constraints measure their mean
-over the slices' registers too, so the sample inputs' budget counted from a
-register whose clock arrives 2.7 ps earlier at SS than the hand-off's
-reference, and the worst path gained that much.
+The hand-off's constraints refer every budget to one register over three
+corners, where sign-off picks the register nearest each corner's mean, so
+the worst hold at FF reads 1.8 ps less with them. Read on the flat netlists,
+the project's constraints measure their mean over the slices' registers
+too, which moves the sample inputs' reference and costs the worst setup
+path 8.4 ps against the hand-off's files.
 
 8.3 Views against Flat Timing
 -----------------------------
 
 ``timing/view_check.txt`` compares every arc of the engine's views with flat
-timing at the engine's ports, in both modes at SS, TT and FF (run hand-2).
+timing at the engine's ports, in both modes at SS, TT and FF (run hand-3).
 Both sides read the hand-off constraints of the mode with every port delay
 set to zero against its clock at the engine's own pin, so that the slack at
 a port is the value of its arc. The flat side reads the netlists and the
@@ -368,37 +373,35 @@ the same corner, derated as a cell. The table gives the view's slack less
 the flat slack over the bits of each group and the three corners, so a
 positive figure means that the view is optimistic.
 
-.. table:: View less flat slack at the engine's ports in ps, run hand-2
+.. table:: View less flat slack at the engine's ports in ps, run hand-3
 
    ====================================================  =====  ==================  ==================
    Arcs                                                  Mode   Setup               Hold
    ====================================================  =====  ==================  ==================
-   Sample and register inputs (``in_valid``,             both   0.0 to +0.2         -0.3 to 0.0
+   Sample and register inputs (``in_valid``,             both   +0.1 to +0.2        -0.3 to -0.2
    ``in_data``, ``reg_req``, ``reg_write``,
    ``reg_addr``, ``reg_wdata``)
-   Clock to output (``in_ready``, ``in_epoch``,          both   -1.1 to -0.3        -0.4 to +0.1
+   Clock to output (``in_ready``, ``in_epoch``,          both   -0.8 to -0.3        -0.4 to +0.1
    ``out_*``, ``reg_ack``, ``reg_rdata``)
-   ``rst_n``, bound to 1 ns                              func   +344.8 to +603.5    not timed
-   ``rst_n``                                             shift  +0.1 to +0.2        not timed
-   ``reg_rst_n``                                         func   -295.0 to -144.0    -5.9 to -1.0
-   ``reg_rst_n``                                         shift  -0.8 to -0.4        -0.6 to -0.2
-   ``scan_in[255:0]``, into the slices                   shift  -14.0 to +1.0       -1.3 to +12.6
-   ``scan_in[271:256]``, spine chains                    shift  +0.1 to +0.2        -0.3 to -0.2
-   ``scan_out``                                          shift  -4.5 to +0.9        -0.8 to +1.7
+   ``rst_n``, bound to 1 ns                              func   +323.8 to +601.6    not timed
+   ``rst_n``                                             shift  0.0 to +0.2         not timed
+   ``reg_rst_n``                                         func   -254.0 to -138.8    -5.2 to -0.2
+   ``reg_rst_n``                                         shift  -1.0 to -0.4        -0.8 to -0.2
+   ``scan_in``                                           shift  -17.7 to +1.6       -1.5 to +14.5
+   ``scan_out``                                          shift  -8.8 to +4.0        -5.5 to +4.9
    ====================================================  =====  ==================  ==================
 
 The bound on ``rst_n`` ignores the clock's latency, but the view counts the
 clock tree into the arc, so the bound applied at the block's pin leaves the
-tree's latency as room. The view is therefore optimistic by 603.5 ps at SS,
-439.3 ps at TT and 344.8 ps at FF, and the bound must be taken from flat
-timing, where the path leaves 200.5 ps at SS, 446.8 ps at TT and 585.4 ps at
+tree's latency as room. The view is therefore optimistic by 601.6 ps at SS,
+412.0 ps at TT and 323.8 ps at FF, and the bound must be taken from flat
+timing, where the path leaves 438.0 ps at SS, 584.7 ps at TT and 667.1 ps at
 FF outside the engine. The view of ``reg_rst_n`` holds the shift mode's
 paths, in which the resets act directly, so in the functional mode it is
 pessimistic by the figures above. The bits of ``scan_in`` that enter a slice
 spread both ways because the slices' own views stood for them when the
-engine's view was written. The worst bit of that group stays within 1.4 ps
-of flat timing. The clock crossings, whose exceptions with ``-to`` the views
-leave out, change no port arc. No arc of the views is combinational, and
+engine's view was written. The clock crossings, whose exceptions with
+``-to`` the views leave out, change no port arc. No arc of the views is combinational, and
 flat timing finds no path from an input to an output. The arcs of
 ``scan_en`` and ``scan_mode``, which case analysis holds in both modes, and
 the pulse width and period checks of the clock pins were not compared.
@@ -415,13 +418,18 @@ the rows of the pending list, ``signoff/pending``.
    ==========================================  =========================================  ==================
    Item                                        Figure                                     Source
    ==========================================  =========================================  ==================
-   Hold buffers at the top                     873 in the final netlist; the spine's      Run record
-                                               tree spreads its latency over 300 ps
+   Hold cells at the top                       373 in the final netlist against 300       Pending list
+                                               aimed at: 207 on the sample and register
+                                               inputs, 87 on the shift crossings
+   Register order in the spine's tree          Return tree and input port registers       Pending list
+                                               near the early end of the 30.7 ps spread
+   Slice power                                 56.37 mW, not lower than release 1.0's     Release record
+                                               56.35 mW
    Memory timing                               Typical views only, 10% derate             Slice constraints
    Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
-   Engine views against flat timing            ``rst_n`` optimistic by up to 603.5 ps,    Section 8.3
+   Engine views against flat timing            ``rst_n`` optimistic by up to 601.6 ps,    Section 8.3
                                                ``reg_rst_n`` pessimistic by up to
-                                               295.0 ps in the functional mode
+                                               254.0 ps in the functional mode
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
    Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
    ==========================================  =========================================  ==================
