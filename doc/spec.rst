@@ -533,13 +533,13 @@ The areas of the routed slice are listed below.
    ========================  ====================
    Cells, first synthesis                   4,315
    Cells, scan netlist                      4,937
-   Cells, routed                            5,460
+   Cells, routed                            5,236
    Taps                                       136
    Macros (ten)                            11,563
    Core                                    33,070
    ========================  ====================
 
-The routed slice is at 51.9%.
+The routed slice is at 51.2% (run clean-4).
 
 Macros sit in two rows along the edge away from the spine, and the logic
 between them and the pins. The four history banks form a 2 x 2 group around a
@@ -576,7 +576,7 @@ three times the cuts there. They keep the 0.12 um width of the other macro
 straps, because wider straps get generated M4 to M5 vias whose 96 nm M4
 landing breaks the kit's rule on even multiples of the M4 width. The routed
 slice has a static drop of 0.29% on each supply, worst at ``g_pong[0]``
-(run clean-2).
+(run clean-4).
 
 The specification's static IR drop of 3% is shared as 0.5% inside a slice
 and 2.5% at the top. The top's grid is listed below. M8 and M9 carry only
@@ -607,8 +607,8 @@ lattice offset by 25 um in both axes, and no bump reaches into the PLL
 keep-out. Each 16 um pad feeds the M9 straps of its net that lie wholly
 under it, at three points along the pad. With every slice drawing the
 56.4 mW of its own sign-off run, the top's drop is 1.18% on VDD, worst over
-slice 2, and 1.97% on VSS, worst among the peak meter's cells at the
-spine's mid-height (run clean-2).
+slice 2, and 1.91% on VSS, worst at the clock buffer of the south slice
+rows in the spine's middle (run clean-4).
 
 ``clk`` enters at the south edge and climbs the middle of the spine strip
 to a junction midway between the clock pins of the first and the last

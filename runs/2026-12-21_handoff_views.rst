@@ -124,3 +124,23 @@ compared. The slice's views were not compared with flat timing. The flat
 timing of the hand-off runs SS and FF only, while the comparisons cover TT
 as well. The written constraints were read by the place-and-route tool and
 not by any other timer.
+
+5. Run hand-3, Release 1.1
+==========================
+
+``make handoff`` ran again at commit 45e8a58 on the layouts of release 1.1
+(run clean-4, commit 1caa8e5) and wrote 30 files. Since that commit every
+corner's parasitics are the final stage's OpenROAD extraction, which
+sign-off repeats, in place of a second extraction in the router for TT and
+FF. Each written constraint file again gave every endpoint and port the
+slack of its original with the three corners loaded (48,154 to 109,168
+slacks a file, largest change 0.00 ps). Flat timing read from the written
+files gave +32.4 ps of setup at SS and +5.3 ps of hold at FF in the
+functional mode, against +24.0 ps and +7.1 ps from sign-off's parasitics
+with the project's constraints (clean-4); the difference lies in the
+reference registers, which the written files fix over three corners. The
+views agree with flat timing within 0.3 ps on the inputs and 0.8 ps on the
+clock-to-output arcs, and differ on ``rst_n`` by +601.6 ps, on
+``reg_rst_n`` by -254.0 ps in the functional mode and on ``scan_in`` by
+-17.7 to +14.5 ps in shift, for the reasons given above. The integration
+notes give the tables.
