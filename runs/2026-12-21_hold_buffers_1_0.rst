@@ -5,16 +5,17 @@ Run record: hold buffers by endpoint on 1.0 (hold-1)
 About a tenth of the cells of each level of release 1.0 (run clean-2,
 commit 214a190) are hold buffers. Run hold-1 counts them by the endpoint
 that each one serves and measures the clock arrivals at FF on the same
-layouts, as the reference for the next release. The command was::
+layouts, as the reference for the next release. The command was the
+following, with ``CHECKS_DIR`` set to a scratch folder outside the build::
 
-   make hold-buffers BUILD=/var/cache/mixeng/clean2_build CHECKS_DIR=/tmp/h1/checks PNR_THREADS=2
+   make hold-buffers BUILD=/var/cache/mixeng/clean2_build PNR_THREADS=2
 
 It read each level's final database with its FF libraries and the flow's
 own extraction (``6_final.spef``). The slice was timed with the constraints
 of its timing views, which leave ``scan_en`` free and so time shift and
 capture together. The top was timed in both modes with the slice's FF view.
-Both levels took 7 seconds. The reports are in ``/tmp/h1/checks/hold_buffers``,
-and their summaries are in ``excerpts/hold-1_hold_buffers.txt``.
+Both levels took 7 seconds. The reports were written to that scratch
+folder, and their summaries are in ``excerpts/hold-1_hold_buffers.txt``.
 
 Each buffer is put into the first class that fits the worst hold path
 through its output, tested in the order of the table below. The report's

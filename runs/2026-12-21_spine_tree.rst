@@ -107,7 +107,8 @@ Sign-off timing of the final layout ended as follows:
 Latencies below are midway between the early and the late arrival, at FF,
 over every register of the clock except the bus output registers. Flow
 figures come from ``6_final.rpt`` and the flow's own extraction, sign-off
-figures from ``build/signoff/h3_timing``.
+figures from a run of ``signoff run signoff/mix_engine.toml --only timing``
+into a folder of its own.
 
 .. table:: Release 1.0 (run clean-2) against this run
 
