@@ -47,6 +47,7 @@ beside this file.
    clean-4    engine   1caa8e5   clean run    +33.3   0      +7.4    n/a       0     2,382          release 1.1, 269 and 373 hold cells
    flat-3     engine   1caa8e5   flat timing  +24.0   0      +7.1    n/a       n/a   n/a            eight positions, both modes, clean
    hand-3     engine   1caa8e5   hand-off     +32.4   0      +5.3    n/a       n/a   n/a            30 views from the clean-4 layouts
+   ci-6       engine   e2e31ad   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 9 min 48 s
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-4 is the sign-off of record (release 1.1): slice and top figures
