@@ -105,6 +105,34 @@ signoff-slice: synth-slice slice_backend
 signoff-top: signoff-slice synth-top top_backend
 	signoff run signoff/mix_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine
 
+# ============================================================================
+# Release 1.2 sources
+# ============================================================================
+# The bus mute of release 1.2 is a patch on the frozen RTL, testbench and
+# cases. The patches in eco/ are applied to a copy, so that rtl/, tb/ and
+# tests/cases/ stay as release 1.1 has them and still rebuild its layouts.
+
+ECO_SRC     := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN  := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv tests/cases/*))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/.applied
+
+$(ECO_SRC)/.inputs: $(ECO_FROZEN) $(ECO_PATCHES) FORCE
+	+@$(call inputs_signature,ECO_PATCHES="$(ECO_PATCHES)")
+
+$(ECO_SRC)/.applied: $(ECO_SRC)/.inputs
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+	@echo "eco-sources: $(notdir $(ECO_PATCHES)) applied in $(ECO_SRC)"
+
 clean:
 	rm -rf $(BUILD)/*
 

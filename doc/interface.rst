@@ -107,6 +107,7 @@ other.
    0x000          ENGINE_ID   RO      0x4D495831
    0x001          STATUS      RO      [7:0] ready bit of slice 0 to 7, [8] all ready
    0x002          FRAMES      RO      Frames started since reset, 32 bits, wrapping
+   0x003          MUTE        RW      [*b*] mute of bus *b*, reset 0 (release 1.2)
    0x040 + *b*    SHIFT       RW      [2:0] right shift of bus *b*, reset 0
    0x080 + *b*    METER       RO/W    [3:0] latest code, [7:4] persistent code, [8] saturated;
                                       a write of any value sets [7:4] to 15 and clears [8]
@@ -136,8 +137,10 @@ other.
 
 The spine takes a slice as ready once its ``smp_full`` has been low after
 reset. CONTROL reads as zero, and unused bits of every register read as zero. An
-ENABLE write applies to beats taken after its acknowledge. SHIFT and METER
-are reset by ``rst_n`` alone. Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
+ENABLE write applies to beats taken after its acknowledge. SHIFT, METER and
+MUTE are reset by ``rst_n`` alone. MUTE was added in release 1.2, and a
+muted bus leaves with ``out_data`` zero in its slot (Engine Specification,
+section 7.3). Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
 acknowledged after all 512 coefficient words are zero.
 
 3. Requests That Meet
@@ -182,6 +185,23 @@ two requests can meet on one address or resource.
    Both resets overlapping a request                          A request cut by ``reg_rst_n`` while the engine restarts may
                                                               be dropped instead of completed.
    Beat in the first cycle after ``rst_n`` ends               Not accepted: ``in_ready`` is low until all slices are ready.
+   MUTE write and a transfer                                  A write acknowledged before a transfer's first cycle applies to
+                                                              the whole transfer, and one requested after it applies from a
+                                                              later transfer. For a write requested before and acknowledged
+                                                              after the first cycle, the transfer is free (Engine
+                                                              Specification, section 7.3). No transfer mixes two MUTE values.
+   Broadcast write (region 15) and MUTE                       MUTE is unchanged, since region 15 reaches only the slices.
+   MUTE write in flight when ``rst_n`` is asserted            The reset clears MUTE. A write that the engine has not yet
+                                                              performed is held and performed once all slices are ready,
+                                                              before the first transfer after the reset, so MUTE then holds
+                                                              its value. A write already performed before the reset reached
+                                                              the bridge may be acknowledged within four ``reg_clk`` cycles
+                                                              of the assertion, and is not performed again, so MUTE stays
+                                                              zero.
+   MUTE write in flight when ``reg_rst_n`` is asserted        The engine performs it and its acknowledge is discarded, so
+                                                              MUTE holds its value under the rule for a write and a transfer.
+   MUTE access in the first cycle after either reset ends     As for any request. After ``rst_n`` a read returns zero unless
+                                                              a held write was performed first.
    =========================================================  ==================================================================
 
 4. Slice Ports

@@ -453,6 +453,40 @@ last cleared (the persistent peak), and a saturation flag that is set when
 saturation changed the bus's output. Reset sets both codes to 15 and clears
 the flag.
 
+7.3 Bus mute
+------------
+
+The bus mute was added in release 1.2. Bit *b* of the spine register MUTE
+(Interface Specification, section 2.1) mutes bus *b*. A muted bus leaves with
+``out_data`` zero in its own slot, while ``out_valid`` and ``out_bus`` are
+unchanged and the partial-sum path keeps its seven cycles. The peak meter
+measures the bus ahead of the mute, so METER shows the level of a muted bus
+as of an unmuted one, saturation flag included. Only ``rst_n`` resets MUTE,
+to zero.
+
+The mute changes only between transfers, so all 32 buses of one transfer
+see one MUTE value. The spine copies MUTE into a transfer register at the
+rising edge of ``clk`` at which bus 0 enters cycle 5 of the partial-sum path,
+two edges before the edge that drives bus 0 onto ``out_data``. Each bus takes
+its bit of that copy into cycle 6, and the output register at cycle 7 clears
+the sample of a muted bus.
+
+A MUTE write takes effect at the rising edge of ``clk`` at which the bridge
+leaves decode, the same edge that raises its acknowledge toward the register
+port. Let *W* be that edge and *E* the edge at which bus 0 of a transfer is
+driven onto ``out_data``, so that the transfer's first cycle, with
+``out_valid`` high and ``out_bus`` 0, follows *E*. The write applies to that
+transfer when *E* comes at least three cycles after *W*, and otherwise from
+the next transfer on. The acknowledge needs at least two ``reg_clk`` cycles
+to cross, so seen from the register port:
+
+* a MUTE write acknowledged before a transfer's first cycle applies to that
+  transfer and every later one,
+* a write whose ``reg_req`` rises after a transfer's first cycle applies from
+  a later transfer,
+* for a write whose ``reg_req`` rises before a transfer's first cycle and
+  whose ``reg_ack`` rises after it, whether that transfer is muted is free.
+
 8. Resets
 =========
 

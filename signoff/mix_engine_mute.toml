@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# mix_engine_mute.toml : sign-off of the engine with the bus mute ECO
+# ----------------------------------------------------------------------------
+include = ["signoff/mix_engine.limits.toml", "signoff/mix_engine_supply.toml"]
+design  = "designs/mix_engine_mute.json"
+
+# Release 1.2: the patched RTL and bench (make eco-sources), their
+# synthesis, and the ECO on release 1.1's routed top. The slice is release
+# 1.1's. A trial layout is judged with -D layout=FOLDER.
+[vars]
+layout = "build/mix_engine_mute/pnr"
+
+[files]
+synth = "build/mix_engine_mute/synth/mix_engine.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mix_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mix_engine_shift.sdc"]
+
+# Drivers and loads at the top's ports
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Memories, inside the slices
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# The hardened slice
+[[macro]]
+name = "mix_slice"
+lef  = "build/mix_slice/views/mix_slice.lef"
+gds  = "build/mix_slice/pnr/6_final.gds"
+lib  = { slow = "build/mix_slice/views/mix_slice_SS.lib", typical = "build/mix_slice/views/mix_slice_TT.lib", fast = "build/mix_slice/views/mix_slice_FF.lib" }
+
+# Scan inputs into the slices, which are black boxes at this level
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs reach only the slices' scan flip-flops, whose scan enable is held low in the functional mode"
+
+# Scan-mode reset bypass
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spine.u_frame_timer.*", "u_spine.u_input_port.*", "u_spine.u_reg_bridge.*", "u_spine.u_reset_sync.u_slice_pipe.*", "u_spine.u_reset_sync.u_north_pipe.*"]
+modes  = ["func"]
+reason = "the raw reset reaches these flip-flops only through the scan_mode bypass, which synthesis merged into their reset gates; scan_mode is held low in the functional mode, so there the reset arrives through the two-stage synchronizer alone"
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_rst_n", "rst_n"]
+modes  = ["func"]
+reason = "reset ports, each through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_reg_bridge.req_level", "u_spine.u_reg_bridge.ack_level", "u_spine.u_reg_bridge.busy_level"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_reg_bridge.hold_*", "u_spine.u_reg_bridge.rdata_hold*"]
+reason = "address, data and read data are held stable while the handshake levels cross"
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location after the first global placement"
