@@ -4,6 +4,9 @@
 BUILD ?= build
 SHELL := /bin/bash
 
+# Patched copy of the sources for release 1.2, made by eco-sources below
+ECO_SRC := $(BUILD)/eco/src
+
 .PHONY: all ci signoff clean
 all: ci
 
@@ -28,6 +31,7 @@ include tools/tools.mk
 -include flow/slice/backend.mk
 -include flow/top/top.mk
 -include flow/top/backend.mk
+-include flow/top/mute.mk
 
 # ============================================================================
 # Continuous integration
@@ -112,7 +116,6 @@ signoff-top: signoff-slice synth-top top_backend
 # cases. The patches in eco/ are applied to a copy, so that rtl/, tb/ and
 # tests/cases/ stay as release 1.1 has them and still rebuild its layouts.
 
-ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FROZEN  := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv tests/cases/*))
 

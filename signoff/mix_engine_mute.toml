@@ -15,6 +15,34 @@ synth = "build/mix_engine_mute/synth/mix_engine.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
+# The ECO keeps release 1.1's top as it was, but for the new flip-flops on
+# the spine's clock leaves
+[frozen]
+start  = "build/mix_engine/pnr/6_final.def"
+keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_spine.u_reg_bridge.mute*", "u_spine.u_bus_adder.transfer_mute*", "u_spine.u_bus_adder.out_mute*"]
+reason = "the 65 flip-flops of the bus mute are new sinks on existing leaves of the spine's register tree"
+
+# Bounds written from the patched netlist before the first ECO run: 398
+# gates of input logic, 65 flip-flops and repair buffers added, the old
+# input logic of out_data and rdata_hold removed, and the nets whose pins
+# change routed again
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+[[goal]]
+figure = "cells_removed"
+max    = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
 # Modes
 [[mode]]
 name = "func"
