@@ -44,8 +44,8 @@ include tools/tools.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
 
-.PHONY: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
-ci: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-function ci-mute ci-slice ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-mute ci-slice ci-equivalence ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 ci-model:
@@ -55,6 +55,10 @@ ci-model:
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+# Release 1.2: the bench and mutants on the patched RTL
+ci-mute: eco-sources
+	signoff run signoff/mix_engine_mute.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_mute
 
 ci-slice: synth-slice slice_stitch_checks
 
@@ -95,10 +99,11 @@ $(SLICE_PNR)/flow_fault.log: $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/.flow_fault.
 # judges the slice's run), then the project's own checks. One whole
 # sign-off at a time, because each takes tens of gigabytes.
 
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-mute
+signoff: signoff-slice signoff-top signoff-mute
 	$(MAKE) checks
-	@echo "signoff: both levels and the project's checks have run"
+	$(MAKE) checks-mute
+	@echo "signoff: both levels, the bus mute ECO and the project's checks have run"
 
 # SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -108,6 +113,10 @@ signoff-slice: synth-slice slice_backend
 
 signoff-top: signoff-slice synth-top top_backend
 	signoff run signoff/mix_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine
+
+# Release 1.2: the bus mute ECO on release 1.1's routed top
+signoff-mute: signoff-top mute_layout
+	signoff run signoff/mix_engine_mute.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine_mute
 
 # ============================================================================
 # Release 1.2 sources

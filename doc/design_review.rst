@@ -61,3 +61,37 @@ The table lists every finding with its severity and outcome.
                     cycle in which it met the servo pass, so no model could       only when stamped before the frame's cutoff, 1,024 cycles
                     predict the output.                                           before the frame starts.
    =====  ========  ============================================================  ============================================================  =============================
+
+3. Bus Mute ECO
+===============
+
+The ECO plan of release 1.2 (Bus Mute ECO of Release 1.2) was reviewed with
+the specification's new sections before the ECO was run, by a reviewer who
+took part in neither. The table lists each finding with its failing case.
+
+.. table:: Review findings on the bus mute ECO
+
+   =====  ========  ============================================================  ============================================================  =============================
+   Item   Severity  Failing case                                                  Fix or reason for none                                        Covered by
+   =====  ========  ============================================================  ============================================================  =============================
+   M-1    Medium    The plan called the path from MUTE to the transfer copy the   The plan now names both long paths. No RTL change: in         ``slack`` of
+                    only long one, but ``out_mute`` sits at mid-height and its    release 1.1's layout the cycle 6 register stands at           ``mix_engine_mute``,
+                    gates reach the bus output registers 370 um north, which      mid-height and already reaches the output registers over      flat timing
+                    are clocked early.                                            350 um, and ``out_mute`` adds one gate beside it.
+   M-2    Medium    The nearest flip-flop's leaf could be a peak meter's gated    Leaves are taken below the register tree's root buffer        ECO stage report,
+                    leaf, the early branch or ``reg_clk``, and one leaf could     alone, without clock gates, and take at most eight new        ``frozen``, ``clocks``
+                    take all 32 new pins.                                         clock pins each.
+   M-3    Medium    A MUTE write in flight when ``reg_rst_n`` is asserted has     The interface gives the transfers it must apply to: those     ``+test=mute``
+                    no acknowledge, so the ack-based rule fixed no transfer.      that begin one ``reg_clk`` cycle after the request was
+                                                                                  taken.
+   M-4    Medium    A ``rst_n`` pulse of one to four cycles during a transfer     The interface requires ``rst_n`` low for at least 16          none (outside the
+                    lets the spine see the rest of the interrupted transfer       cycles. Release 1.1 behaves alike, and every bench reset      specification)
+                    after its own reset, as an extra unmuted burst.               holds it for 20.
+   M-5    Low       A write performed one cycle before the reset reached the      The row now goes by what the port sees: an acknowledge        ``+test=mute``
+                    bridge could still be performed again, where the row said     within four ``reg_clk`` cycles of the assertion leaves MUTE
+                    it would not be.                                              zero, else the write is performed after the clear.
+   M-6    Low       The chain figures 245 and 246 held only for chains of 213.    The plan bounds a chain at 214 + 65 = 279.                    ``check_scan_shift`` on the
+                                                                                                                                                ECO netlist
+   M-7    Low       The ECO bounds were not yet written, and the plan did not     Bounds written before the first ECO run. Start cells are      ``goals``, ``frozen``
+                    say whether repair may resize start cells.                    neither moved nor resized.
+   =====  ========  ============================================================  ============================================================  =============================

@@ -44,7 +44,9 @@ The ports of ``mix_engine`` are listed below by interface. All ``in_`` and
 a cycle in which both are high. Once ``in_valid`` is high, the beat must be
 held unchanged until it transfers. ``in_ready`` is low from the fourth rising
 edge of ``clk`` after ``rst_n`` is asserted until every slice has finished its
-clear. A beat accepted in the three cycles before is lost with the reset. Stamps must be values of the
+clear. ``rst_n`` must stay low for at least 16 cycles of ``clk``, because a
+shorter pulse during a transfer lets the spine see the rest of the
+interrupted transfer once its own reset has ended. A beat accepted in the three cycles before is lost with the reset. Stamps must be values of the
 engine time base (Engine Specification, section 2.1), so the receiver
 restarts its count at ``in_epoch`` and discards any beat that it stamped
 before. Beats of one input must arrive in stamp order, and each must reach
@@ -191,15 +193,16 @@ two requests can meet on one address or resource.
                                                               after the first cycle, the transfer is free (Engine
                                                               Specification, section 7.3). No transfer mixes two MUTE values.
    Broadcast write (region 15) and MUTE                       MUTE is unchanged, since region 15 reaches only the slices.
-   MUTE write in flight when ``rst_n`` is asserted            The reset clears MUTE. A write that the engine has not yet
-                                                              performed is held and performed once all slices are ready,
-                                                              before the first transfer after the reset, so MUTE then holds
-                                                              its value. A write already performed before the reset reached
-                                                              the bridge may be acknowledged within four ``reg_clk`` cycles
-                                                              of the assertion, and is not performed again, so MUTE stays
-                                                              zero.
-   MUTE write in flight when ``reg_rst_n`` is asserted        The engine performs it and its acknowledge is discarded, so
-                                                              MUTE holds its value under the rule for a write and a transfer.
+   MUTE write in flight when ``rst_n`` is asserted            The reset clears MUTE. If ``reg_ack`` rises within four
+                                                              ``reg_clk`` cycles of the assertion, the write was performed
+                                                              before the reset and MUTE stays zero. Otherwise the write is
+                                                              performed once all slices are ready, before the first transfer
+                                                              after the reset, and MUTE holds its value from that transfer on.
+   MUTE write in flight when ``reg_rst_n`` is asserted        The engine performs it and its acknowledge is discarded. The
+                                                              write applies to every transfer whose first cycle begins at
+                                                              least one ``reg_clk`` cycle after the ``reg_clk`` edge that
+                                                              took the request, and whether it applies to an earlier one is
+                                                              free.
    MUTE access in the first cycle after either reset ends     As for any request. After ``rst_n`` a read returns zero unless
                                                               a held write was performed first.
    =========================================================  ==================================================================

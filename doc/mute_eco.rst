@@ -48,12 +48,19 @@ table gives each group, where it is placed and why.
    ``u_reg_bridge.rdata_hold``     32     Unchanged, south band       Local read data gains MUTE at offset 0x003
    ==============================  =====  ==========================  ====================================================
 
-Each new register is placed at the centroid of the release 1.1 cells that
-its input logic reads, and its gates between their ends. MUTE to the
-transfer copy is then the only long path, about 400 um from the south band
-to mid-height in one cycle. The retiming registers already carry the
-partial sums 280 um in one cycle, and cycle 6 reaches the north edge over
-350 um.
+Each new register is placed at the centroid of the release 1.1 registers
+that its input logic reads, each weighted by the inverse of the number of new
+registers that read it, so that a bit lands by its own data rather than by
+the decode that all bits share. A gate that drives a changed register sits
+at that register, and the other gates between their own ends.
+
+Two new paths are long. MUTE reaches the transfer copy over about 400 um
+from the south band to mid-height in one cycle, and ``out_mute`` reaches the
+24 gates at the output registers over about 370 um. The second runs beside
+release 1.1's path from the cycle 6 register at mid-height to the bus output
+register, which meets timing although that register is clocked 10 to 40 ps
+early, and it adds one gate to it. The retiming registers already carry the
+partial sums 280 um in one cycle.
 
 3. Write Path and Transfer Rule
 ===============================
@@ -81,16 +88,20 @@ its first bus uses them. ``out_data`` has no reset, as in release 1.1.
 
 The new flip-flops are plain ``DFFHQN`` cells in synthesis and go into the
 layout as their scan twins ``SDFH``, as every spine flip-flop does. Each joins
-the existing leaf of the spine's register tree that clocks the nearest
-release 1.1 flip-flop, so no clock buffer is added, moved or resized. The
-leaf's load grows by one flip-flop's clock pin for each new one.
+the leaf of the nearest release 1.1 flip-flop that is clocked from the
+spine's register tree of ``clk``. Leaves behind the peak meter's clock gates,
+the early branch of the bus output registers and the ``reg_clk`` tree are
+not candidates, and at most eight new clock pins go to one leaf. No clock
+buffer is added, moved or resized.
 
 Each group joins a spine scan chain after the chain's flip-flop nearest to
-it. MUTE goes into the chain that passes nearest the bridge's capture
-registers, and the transfer copy with ``out_mute`` into the chain nearest the
-cycle 5 registers. The spine's 16 chains hold 213 or 214 flip-flops, so the
-two grow to 245 and 246, within the specification's 300. Scan enable comes
-from the net that feeds the nearest flip-flop's scan enable.
+it that is clocked from the same tree. MUTE goes into the chain that passes
+nearest the bridge's capture registers, and the transfer copy with
+``out_mute`` into the chain nearest the cycle 5 registers. Release 1.1's 16
+spine chains hold 213 or 214 flip-flops, so a chain that takes both groups
+would still hold at most 214 + 65 = 279, within the specification's 300.
+Scan enable comes from the net that feeds the nearest flip-flop's scan
+enable.
 
 5. Cells and Nets
 =================
@@ -98,11 +109,18 @@ from the net that feeds the nearest flip-flop's scan enable.
 The ECO stage synthesizes the patched RTL as release 1.1 is synthesized,
 and brings in the input logic of every new or changed register, traced back
 to flip-flops, macro pins and ports of the start database, whose names match.
-Gates and nets are new, and named after the ECO. The old input logic of the
-changed registers is removed where nothing else reads it, and every other
-cell stays where it is, fixed while the new cells are legalized. Only nets
-whose pins changed are routed again. Hold and setup are repaired in the same
-stage, then fill, GDS and extraction follow as in the final stage.
+A gate whose function and inputs equal those of a start gate is taken to be
+that gate, so the trace also stops at logic that the start netlist already
+has. Gates and nets are new, and named after the ECO. A new load of a start
+signal takes it from the repeater of that signal nearest to it, so that the
+old repeaters serve again. The old input logic of the changed registers is
+then removed where nothing else reads it.
+
+Every start cell stays where it is, locked while the new cells are
+legalized, and keeps its size, because repair may only add buffers and size
+new cells. Only nets whose pins changed are routed again. Hold and setup
+are repaired in the same stage, then fill, GDS and extraction follow as in
+the final stage.
 
 The bounds below are written from the patched netlist before the first ECO
 run and are the ECO configuration's goals.

@@ -76,6 +76,23 @@ flat-timing:
 	  --top-parasitics $(FLAT_TOP_PARASITICS) --slice-parasitics $(FLAT_SLICE_PARASITICS) $(FLAT_OPTIONS)
 
 # ============================================================================
+# The same checks on the bus mute ECO of release 1.2
+# ============================================================================
+
+# The patched RTL, the ECO layout with its chains, and its sign-off run; the
+# slice is release 1.1's
+MUTE_SPINE_RTL := rtl/spine/reg_bridge.sv rtl/spine/bus_adder.sv rtl/spine/mix_spine.sv
+
+.PHONY: checks-mute
+checks-mute: eco-sources
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_mute \
+	  UNKNOWNS_SWAP="$(foreach source,$(MUTE_SPINE_RTL),$(source)=$(ECO_SRC)/$(source))" \
+	  SCAN_TOP_NETLIST=$(MUTE_PNR)/6_final.v SCAN_TOP_REPORT=$(MUTE_PNR)/8_mute_chains.rpt \
+	  TARGETS_TOP=$(MUTE_PNR)/6_final FLOORPLAN_TOP_DEF=$(MUTE_PNR)/6_final.def \
+	  FLAT_TOP_NETLIST=$(BUILD)/signoff/mix_engine_mute/layout/final.v \
+	  FLAT_TOP_PARASITICS=$(BUILD)/signoff/mix_engine_mute/parasitics
+
+# ============================================================================
 # Hold buffers by endpoint and clock arrivals, on the final layouts
 # ============================================================================
 

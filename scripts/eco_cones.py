@@ -33,6 +33,15 @@ def clean(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def db_form(token):
+    """A net's name as the database keeps it: an escaped name has its
+    brackets escaped, a bit of a declared bus keeps them."""
+    token = token.strip()
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
+
+
 def read_netlist(path):
     """Instances as name -> (master, {pin: [nets]}), and the port directions."""
     with open(path) as handle:
@@ -41,6 +50,7 @@ def read_netlist(path):
     text = re.sub(r"//[^\n]*", "", text)
     instances = {}
     ports = {}
+    forms = {}
     statement_pattern = re.compile(r"(\\\S+\s|[^;])*;", re.S)
     for match in statement_pattern.finditer(text):
         statement = match.group(0)[:-1].strip()
@@ -71,10 +81,13 @@ def read_netlist(path):
         master, name, body = head.group(1), clean(head.group(2)), head.group(3)
         pins = {}
         for pin in re.finditer(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)", body, re.S):
-            nets = [clean(net) for net in split_nets(pin.group(2)) if net.strip()]
+            tokens = [net for net in split_nets(pin.group(2)) if net.strip()]
+            nets = [clean(net) for net in tokens]
+            for net, token in zip(nets, tokens):
+                forms[net] = db_form(token)
             pins[pin.group(1)] = nets
         instances[name] = (master, pins)
-    return instances, ports
+    return instances, ports, forms
 
 
 def read_directions(lef_paths):
@@ -116,8 +129,8 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl data file for the ECO stage")
     args = parser.parse_args()
 
-    instances, ports = read_netlist(args.netlist)
-    start_instances, _ = read_netlist(args.start_netlist)
+    instances, ports, _ = read_netlist(args.netlist)
+    start_instances, _, start_forms = read_netlist(args.start_netlist)
     directions, blocks = read_directions(args.lef)
 
     def is_output(master, pin):
@@ -154,8 +167,88 @@ def main():
     if missing:
         fail(f"{len(missing)} start registers are gone from the patched netlist, such as {missing[0]}")
 
-    # Backward from the D pin of each target to registers, macro pins, ports
-    # and constants
+    # ========================================================================
+    # Logic that the start netlist already has
+    # ========================================================================
+
+    # A gate of the patched netlist whose function and inputs equal those of
+    # a start gate is that gate: its output is the start gate's output, and
+    # the input logic stops there. Buffers and delay cells of the start
+    # netlist are seen through, and a gate's function is its cell without
+    # drive strength or threshold flavour.
+    def function(master):
+        match = re.match(r"^(.*?)x\d+(?:p\d+)?(?:f)?_ASAP7_75t_\w+$", master)
+        return match.group(1) if match else master
+
+    start_drivers = {}
+    for name, (master, pins) in start_instances.items():
+        if master not in directions:
+            continue
+        for pin, nets in pins.items():
+            if is_output(master, pin):
+                for net in nets:
+                    start_drivers[net] = (name, pin)
+
+    def through_buffers(net):
+        seen = set()
+        while net in start_drivers and net not in seen:
+            seen.add(net)
+            inst, pin = start_drivers[net]
+            master, pins = start_instances[inst]
+            if not re.match(r"^(BUF|HB)", master) or "A" not in pins:
+                break
+            net = pins["A"][0]
+        return net
+
+    start_gates = {}
+    for name, (master, pins) in start_instances.items():
+        if master not in directions or SEQUENTIAL.match(master) or master in blocks:
+            continue
+        if re.match(r"^(BUF|HB|TAP|FILL|DECAP)", master):
+            continue
+        outputs = [pin for pin in pins if is_output(master, pin)]
+        if len(outputs) != 1:
+            continue
+        inputs = tuple(sorted((pin, through_buffers(nets[0])) for pin, nets in pins.items()
+                              if not is_output(master, pin)))
+        start_gates.setdefault((function(master), inputs), pins[outputs[0]][0])
+
+    # Nets of the patched netlist known in the start netlist: the outputs of
+    # start registers, then every gate found there, until nothing changes
+    known = {}
+    for name in registers & start_registers:
+        master, pins = instances[name]
+        start_master, start_pins = start_instances[name]
+        if "QN" in pins and "QN" in start_pins:
+            known[pins["QN"][0]] = through_buffers(start_pins["QN"][0])
+    for port, direction in ports.items():
+        if direction == "input":
+            known[port] = port
+    gates = [name for name, (master, _) in instances.items()
+             if name not in registers and master not in blocks]
+    changed = True
+    while changed:
+        changed = False
+        for name in gates:
+            master, pins = instances[name]
+            outputs = [pin for pin in pins if is_output(master, pin)]
+            if len(outputs) != 1 or pins[outputs[0]][0] in known:
+                continue
+            inputs = []
+            for pin, nets in pins.items():
+                if not is_output(master, pin):
+                    if nets[0] not in known:
+                        break
+                    inputs.append((pin, known[nets[0]]))
+            else:
+                match = start_gates.get((function(master), tuple(sorted(inputs))))
+                if match is not None:
+                    known[pins[outputs[0]][0]] = through_buffers(match)
+                    changed = True
+    reused = sum(1 for net in known if net not in ports and drivers.get(net, ("", "", 0))[0] not in registers)
+
+    # Backward from the D pin of each target to registers, macro pins, ports,
+    # constants and logic that the start netlist has
     cone_cells = {}
     boundary = {}
     anchors = defaultdict(set)
@@ -179,6 +272,9 @@ def main():
             inst, pin, bit = drivers[net]
             if inst == "":
                 boundary[net] = ("port", pin)
+                continue
+            if inst not in registers and net in known:
+                boundary[net] = ("net", start_forms.get(known[net], known[net]))
                 continue
             inst_master, inst_pins = instances[inst]
             if inst in registers:
@@ -227,7 +323,7 @@ def main():
     for entry in boundary.values():
         kinds[entry[0]] += 1
     print(f"eco_cones: {len(new_registers)} new registers, {len(changed_registers)} changed, "
-          f"{len(cone_cells)} cells in their input logic")
+          f"{len(cone_cells)} cells in their input logic, {reused} gate outputs found in the start netlist")
     print("eco_cones: boundary " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     for kind in ("port", "macro", "constant"):
         for net, entry in sorted(boundary.items()):

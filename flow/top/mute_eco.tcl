@@ -144,6 +144,13 @@ proc boundary_net {entry} {
     macro {
       return [pin_net [find_inst $name] "$pin\[$bit\]"]
     }
+    net {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name in the start database"
+      }
+      return $net
+    }
     default {
       error "no net for a $kind at the boundary"
     }
@@ -229,56 +236,37 @@ foreach entry $changed_registers {
 note "added: $cell_count cells of input logic, [llength $new_flops] flip-flops, $net_count nets;\
  [llength $changed_registers] registers take new inputs"
 
-# Old input logic that nothing reads any more, back to its registers
-set removed {}
-set nets $old_inputs
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] > 0} {
-    continue
-  }
-  set inst [driver_inst $net]
-  if {$inst ne "NULL"} {
-    set cell [$inst getMaster]
-    if {[$cell isSequential] || [$cell isBlock] || [$cell getType] ne "CORE"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
-set handle [open $::env(RESULTS_DIR)/8_mute_removed.txt w]
-puts $handle [join [lsort $removed] \n]
-close $handle
-note "removed: [llength $removed] cells of old input logic"
 
 # ============================================================================
 # Placement from the data flow
 # ============================================================================
 
 # Each new flip-flop sits at the centroid of the start registers that its
-# input logic reads, and each gate of that logic between its own ends
+# input logic reads, each weighted by the inverse of the number of new
+# flip-flops that read it, so that a bit lands by its own data rather than
+# by the decode that all bits share. Each gate sits between its own ends.
+set readers {}
+foreach pair $new_flops {
+  foreach name [lindex $pair 1] {
+    dict incr readers $name
+  }
+}
 foreach pair $new_flops {
   lassign $pair inst reads
-  set points [lmap name $reads {center [find_inst $name]}]
-  if {![llength $points]} {
+  if {![llength $reads]} {
     error "[$inst getName] reads no start register"
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  set sx 0.0
+  set sy 0.0
+  set weights 0.0
+  foreach name $reads {
+    set weight [expr {1.0 / [dict get $readers $name]}]
+    lassign [center [find_inst $name]] x y
+    set sx [expr {$sx + $weight * $x}]
+    set sy [expr {$sy + $weight * $y}]
+    set weights [expr {$weights + $weight}]
+  }
+  $inst setLocation [expr {int($sx / $weights)}] [expr {int($sy / $weights)}]
   $inst setPlacementStatus PLACED
 }
 
@@ -328,16 +316,135 @@ for {set pass 0} {$pass < 40} {incr pass} {
     dict set gate_points $inst [list [expr {$sx / $count}] [expr {$sy / $count}]]
   }
 }
+# A gate that drives a changed start register sits at that register, so
+# that the register's own input stays short as it was
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set sink [$load getInst]
+      if {[$load isInputSignal] && [dict exists $start_status [$sink getName]] && [[$sink getMaster] isSequential]} {
+        dict set gate_points $inst [center $sink]
+      }
+    }
+  }
+}
 dict for {inst point} $gate_points {
   $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
   $inst setPlacementStatus PLACED
 }
+
+# Legal places first, since the clock leaf and the chain are chosen by them
+proc hold_start_cells {status} {
+  dict for {name was} $::start_status {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && $was in {PLACED LOCKED FIRM}} {
+      $inst setPlacementStatus [expr {$status eq "start" ? $was : "LOCKED"}]
+    }
+  }
+}
+hold_start_cells locked
+detailed_placement
+hold_start_cells start
 
 foreach pair $new_flops {
   set inst [lindex $pair 0]
   lassign [center $inst] x y
   note [format "flip-flop %-48s at (%6.1f, %6.1f) um" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
+
+# A start signal reaches its old loads through repeaters. A new load takes
+# the signal from the repeater nearest to it, so that no second run of
+# repeaters follows the first. Delay cells for hold are not used.
+proc repeater_tree {net} {
+  set found [list $net]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && [dict exists $::start_status [$inst getName]]} {
+        set out [pin_net $inst Y]
+        lappend found $out
+        lappend nets $out
+      }
+    }
+  }
+  return $found
+}
+
+set rehooked 0
+foreach inst [concat $new_cells [lmap pair $new_flops {lindex $pair 0}]] {
+  lassign [center $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [string match mute_eco_net_* [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    set best $net
+    set best_distance 1e30
+    foreach candidate [repeater_tree $net] {
+      set driver [driver_inst $candidate]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [center $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehooked
+    }
+  }
+}
+note "repeaters: $rehooked inputs of new cells take a start signal from a nearer repeater"
+
+# Old input logic that nothing reads any more, back to its registers. It
+# is swept after the new loads have taken their repeaters.
+set removed {}
+set gone {}
+set nets $old_inputs
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[dict exists $gone $net] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 0} {
+    continue
+  }
+  set inst [driver_inst $net]
+  if {$inst ne "NULL"} {
+    set cell [$inst getMaster]
+    if {[$cell isSequential] || [$cell isBlock] || [$cell getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict set gone $net 1
+    odb::dbNet_destroy $net
+  }
+}
+set handle [open $::env(RESULTS_DIR)/8_mute_removed.txt w]
+puts $handle [join [lsort $removed] \n]
+close $handle
+note "removed: [llength $removed] cells of old input logic"
 
 # ============================================================================
 # Clock, scan enable and chains
@@ -376,10 +483,20 @@ proc on_register_leaf {inst} {
 }
 
 # Each new flip-flop joins the leaf and takes the scan enable of the nearest
-# start flip-flop on the register tree
+# start flip-flop on the register tree. At most eight new clock pins go to
+# one leaf, so that no leaf's delay moves far from its neighbours.
+set leaf_added {}
+proc open_register_leaf {inst} {
+  if {![on_register_leaf $inst]} {
+    return 0
+  }
+  set net [[[$inst findITerm CLK] getNet] getName]
+  expr {![dict exists $::leaf_added $net] || [dict get $::leaf_added $net] < 8}
+}
 foreach pair $new_flops {
   set inst [lindex $pair 0]
-  set neighbour [nearest_flop [center $inst] on_register_leaf]
+  set neighbour [nearest_flop [center $inst] open_register_leaf]
+  dict incr leaf_added [[pin_net $neighbour CLK] getName]
   [$inst findITerm CLK] connect [pin_net $neighbour CLK]
   [$inst findITerm SE] connect [pin_net $neighbour SE]
   note [format "  %-48s clock %s from %s" [$inst getName] [[pin_net $neighbour CLK] getName] [$neighbour getName]]
@@ -440,8 +557,12 @@ proc insert_group {flops} {
   set best_index -1
   set best_distance 1e30
   dict for {chain members} $::spine_chains {
-    set index 0
+    set index -1
     foreach inst $members {
+      incr index
+      if {![on_register_leaf $inst]} {
+        continue
+      }
       lassign [center $inst] fx fy
       set distance [expr {abs($fx - $x) + abs($fy - $y)}]
       if {$distance < $best_distance} {
@@ -449,7 +570,6 @@ proc insert_group {flops} {
         set best_index $index
         set best_distance $distance
       }
-      incr index
     }
   }
   set members [dict get $::spine_chains $best_chain]
@@ -519,35 +639,34 @@ insert_group $adder_group
 # Legal placement and routing of what changed
 # ============================================================================
 
-# Start cells are locked while the new cells are legalized around them
-proc hold_start_cells {status} {
-  dict for {name was} $::start_status {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL" && $was in {PLACED LOCKED FIRM}} {
-      $inst setPlacementStatus [expr {$status eq "start" ? $was : "LOCKED"}]
-    }
+# Nets whose pins differ from an earlier state, and the new ones
+proc pin_state {} {
+  set state {}
+  foreach net [$::block getNets] {
+    dict set state [$net getName] [connections $net]
   }
+  return $state
 }
 
-# Nets whose pins differ from the start, and the new ones
-proc changed_nets {} {
+proc changed_nets {state} {
   set found {}
   foreach net [$::block getNets] {
     set name [$net getName]
-    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [connections $net]} {
+    if {![dict exists $state $name] || [dict get $state $name] ne [connections $net]} {
       lappend found $net
     }
   }
   return $found
 }
 
-proc place_and_route {stage} {
+# Only the nets that changed since the last routing lose their wires
+proc place_and_route {stage state} {
   hold_start_cells locked
   detailed_placement
   hold_start_cells start
   check_placement
 
-  foreach net [changed_nets] {
+  foreach net [changed_nets $state] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -579,10 +698,21 @@ proc moved_cells {} {
   return $moved
 }
 global_connect
-place_and_route placed
+place_and_route placed $start_pins
 
-set hold_floor 7.0
-set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
+# Hold keeps the 7 ps floor of release 1.1's ECO. The new logic comes from
+# synthesis without the repair that its neighbours had, so setup is repaired
+# until every scene keeps 10 ps, which flat timing may take back.
+set hold_floor  7.0
+set setup_floor 10.0
+proc mute_violations {} {
+  set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $::hold_floor]
+  if {[dict get $counts setup] == 0 && [dict get $counts setup_wns] < $::setup_floor} {
+    dict set counts setup 1
+  }
+  return $counts
+}
+set counts [mute_violations]
 eco_report $report "placed" $counts
 
 # ============================================================================
@@ -598,14 +728,19 @@ proc new_cell_names {} {
   }
 }
 
-for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
+for {set round 1} {$round <= 5 && [eco_count $counts] > 0} {incr round} {
+  set state [pin_state]
   remove_fillers
   global_route -start_incremental
   set_dont_touch [get_cells *]
   unset_dont_touch [get_cells [new_cell_names]]
-  repair_design
+
+  # New wires are estimated until they are routed, so slew and load keep a
+  # margin of a fifth
+  repair_design -slew_margin 20 -cap_margin 20
   if {[dict get $counts setup] > 0} {
-    repair_timing -setup -setup_margin 2 -skip_cell_moves -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin [expr {$setup_floor + 5}] -skip_cell_moves -skip_last_gasp \
+      -skip_pin_swap -skip_gate_cloning
   }
   if {[dict get $counts hold] > 0} {
     unset_dont_use $delay_cells
@@ -613,8 +748,8 @@ for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
     set_dont_use $delay_cells
   }
   unset_dont_touch [get_cells *]
-  place_and_route round_$round
-  set counts [eco_violations {func_ss shift_ss} {func_ff shift_ff} $hold_floor]
+  place_and_route round_$round $state
+  set counts [mute_violations]
   eco_report $report "after round $round" $counts
 }
 
@@ -628,7 +763,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-note "cells added [expr {$added}], start cells moved [moved_cells], nets with changed pins [llength [changed_nets]]"
+note "cells added [expr {$added}], start cells moved [moved_cells], nets with changed pins [llength [changed_nets $start_pins]]"
 
 set handle [open $::env(RESULTS_DIR)/8_mute_chains.rpt w]
 set longest 0
