@@ -7,6 +7,10 @@
 # rebuilds a layout.
 
 HANDOFF          ?= $(BUILD)/handoff
+
+# Release 1.2 hands off the engine with the bus mute ECO. Release 1.1's
+# engine is handed off with HANDOFF_TOP_PNR=$(TOP_PNR).
+HANDOFF_TOP_PNR  ?= $(MUTE_PNR)
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF
 ENGINE_VIEWS_SDC ?= constraints/mix_engine_views.sdc
@@ -46,13 +50,13 @@ copy_stream = @mkdir -p $(@D); test $(1)/6_final.gds -nt $(1)/6_final.odb \
               || { echo "$(1)/6_final.gds is missing or older than 6_final.odb"; exit 1; }; \
               cp $(1)/6_final.gds $@
 
-$(HANDOFF)/gds/mix_engine.gds: $(TOP_PNR)/6_final.odb
-	$(call copy_stream,$(TOP_PNR))
+$(HANDOFF)/gds/mix_engine.gds: $(HANDOFF_TOP_PNR)/6_final.odb
+	$(call copy_stream,$(HANDOFF_TOP_PNR))
 
 $(HANDOFF)/gds/mix_slice.gds: $(SLICE_PNR)/6_final.odb
 	$(call copy_stream,$(SLICE_PNR))
 
-$(HANDOFF)/netlist/mix_engine.v: $(TOP_PNR)/6_final.v
+$(HANDOFF)/netlist/mix_engine.v: $(HANDOFF_TOP_PNR)/6_final.v
 	@mkdir -p $(@D); cp $< $@
 
 $(HANDOFF)/netlist/mix_slice.v: $(SLICE_PNR)/6_final.v
@@ -64,7 +68,7 @@ $(HANDOFF)/netlist/mix_slice.v: $(SLICE_PNR)/6_final.v
 
 # The kit's extraction rules hold one model, so every corner takes the final
 # stage's extraction, which OpenROAD makes as it does for sign-off
-$(HANDOFF)/spef/mix_engine/%.spef: $(TOP_PNR)/6_final.spef
+$(HANDOFF)/spef/mix_engine/%.spef: $(HANDOFF_TOP_PNR)/6_final.spef
 	@mkdir -p $(@D); cp $< $@
 
 $(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.spef
@@ -75,7 +79,7 @@ $(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.spef
 # ============================================================================
 
 SLICE_LIB_ENV  = RESULTS_DIR=$(SLICE_PNR) FLOW_SDC=$(SLICE_VIEWS_SDC)
-ENGINE_LIB_ENV = RESULTS_DIR=$(TOP_PNR) FLOW_SDC=$(ENGINE_VIEWS_SDC)
+ENGINE_LIB_ENV = RESULTS_DIR=$(HANDOFF_TOP_PNR) FLOW_SDC=$(ENGINE_VIEWS_SDC)
 
 # The cell libraries of every corner, as settings of one signature
 handoff_corner_libs = $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(strip $(call $(1),$(corner)))")
@@ -99,15 +103,15 @@ $(HANDOFF)/lib/mix_slice_%.lib: $(SLICE_PNR)/6_final.odb $(HANDOFF)/lib/.mix_sli
 	  LIB_FILES_$*="$(strip $(call slice_corner_libs,$*))",$(SLICE_FLOW)/views.tcl)
 
 $(HANDOFF)/lef/.mix_engine.inputs: $(TOP_FLOW)/views.tcl FORCE
-	+@$(call inputs_signature,RESULTS_DIR=$(TOP_PNR) PNR_THREADS=$(PNR_THREADS))
+	+@$(call inputs_signature,RESULTS_DIR=$(HANDOFF_TOP_PNR) PNR_THREADS=$(PNR_THREADS))
 
-$(HANDOFF)/lef/mix_engine.lef: $(TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
-	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
+$(HANDOFF)/lef/mix_engine.lef: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
+	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
 
 $(HANDOFF)/lib/.mix_engine.inputs: $(TOP_FLOW)/views.tcl $(ENGINE_VIEWS_SDC) flow/common/flow_checks.tcl FORCE
 	+@$(call inputs_signature,$(ENGINE_LIB_ENV) $(call handoff_corner_libs,top_corner_libs) PNR_THREADS=$(PNR_THREADS))
 
-$(HANDOFF)/lib/mix_engine_%.lib: $(TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice_%.lib $(HANDOFF)/spef/mix_engine/%.spef \
+$(HANDOFF)/lib/mix_engine_%.lib: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice_%.lib $(HANDOFF)/spef/mix_engine/%.spef \
                                  $(HANDOFF)/lib/.mix_engine.inputs
 	$(call handoff_session,VIEW=$* VIEWS_DIR=$(@D) $(ENGINE_LIB_ENV) \
 	  SPEF_FILE=$(HANDOFF)/spef/mix_engine/$*.spef SLICE_TIMING_$*=$(HANDOFF)/lib/mix_slice_$*.lib \
@@ -132,7 +136,7 @@ HANDOFF_SDC_TCL := flow/common/handoff_sdc.tcl
 handoff_corner_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)/$(corner).spef)
 handoff_slice_timing = $(foreach corner,$(HANDOFF_CORNERS),SLICE_TIMING_$(corner)=$(HANDOFF)/lib/mix_slice_$(corner).lib)
 
-ENGINE_SDC_ENV = CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(TOP_PNR) SPEF_DIR=$(HANDOFF)/spef/mix_engine \
+ENGINE_SDC_ENV = CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(HANDOFF_TOP_PNR) SPEF_DIR=$(HANDOFF)/spef/mix_engine \
                  $(call handoff_corner_libs,top_corner_libs) $(handoff_slice_timing)
 SLICE_SDC_ENV  = CORNERS="$(HANDOFF_CORNERS)" RESULTS_DIR=$(SLICE_PNR) SPEF_DIR=$(HANDOFF)/spef/mix_slice \
                  $(call handoff_corner_libs,slice_corner_libs)
@@ -141,7 +145,7 @@ $(HANDOFF)/sdc/.mix_engine.inputs: $(HANDOFF_SDC_TCL) constraints/mix_engine.sdc
 	+@$(call inputs_signature,$(ENGINE_SDC_ENV) SDC_ACCEPTED_WARNINGS="$(SDC_ACCEPTED_WARNINGS)" PNR_THREADS=$(PNR_THREADS))
 
 $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc: $(HANDOFF)/sdc/%.sdc: \
-    $(TOP_PNR)/6_final.odb $(call handoff_corner_spef,mix_engine) \
+    $(HANDOFF_TOP_PNR)/6_final.odb $(call handoff_corner_spef,mix_engine) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mix_slice_$(corner).lib) $(HANDOFF)/sdc/.mix_engine.inputs
 	$(call handoff_session,$(ENGINE_SDC_ENV) FLOW_SDC=constraints/$*.sdc SDC_FILE=$@,$(HANDOFF_SDC_TCL))
 
@@ -249,6 +253,6 @@ slice-pins: $(HANDOFF)/lef/mix_slice.lef
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ' with changes')"; \
-	   echo "engine layout $(TOP_PNR)"; echo "slice layout $(SLICE_PNR)"; echo; \
+	   echo "engine layout $(HANDOFF_TOP_PNR)"; echo "slice layout $(SLICE_PNR)"; echo; \
 	   cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)); } > $@.tmp
 	@mv $@.tmp $@
