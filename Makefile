@@ -115,7 +115,7 @@ signoff-top: signoff-slice synth-top top_backend
 	signoff run signoff/mix_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine
 
 # Release 1.2: the bus mute ECO on release 1.1's routed top
-signoff-mute: signoff-top mute_layout
+signoff-mute: signoff-top mute_layout mute-frozen-check
 	signoff run signoff/mix_engine_mute.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine_mute
 
 # ============================================================================

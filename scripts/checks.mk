@@ -183,6 +183,14 @@ check-faults:
 	    > $(FAULTS_DIR)/hold_buffers_spef.log 2>&1 || { echo "hold_buffers passed a missing SPEF"; exit 1; }
 	@grep -q 'hold_buffers: FAIL  .*/no_such.spef does not exist' $(FAULTS_DIR)/hold_buffers_spef.log \
 	  && echo "hold_buffers: fails on a missing SPEF as it should"
+	@{ sed -n '/^# BEGIN exceptions/,/^# END exceptions/p' signoff/mix_engine_mute.toml \
+	     | grep -o '"[^"]*"' | tr -d '"' | grep -v '[*]' > $(FAULTS_DIR)/frozen_removed.txt; \
+	   echo u_spine.u_bus_adder.not_removed >> $(FAULTS_DIR)/frozen_removed.txt; }
+	@! $(PYTHON) scripts/frozen_except.py --check --removed $(FAULTS_DIR)/frozen_removed.txt \
+	    --toml signoff/mix_engine_mute.toml > $(FAULTS_DIR)/frozen_except.log 2>&1 \
+	  || { echo "frozen_except passed a list with a cell that the configuration lacks"; exit 1; }
+	@grep -q 'frozen_except: the exceptions in signoff/mix_engine_mute.toml differ' $(FAULTS_DIR)/frozen_except.log \
+	  && echo "frozen_except: fails on a removed cell that the configuration lacks, as it should"
 
 # The small slice of the hold count's fault, as a database with the
 # parasitics of its one served net

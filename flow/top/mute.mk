@@ -53,3 +53,13 @@ $(MUTE_PNR)/6_final.gds: $(MUTE_PNR)/6_final.def $(SLICE_GDS) $(MUTE_PNR)/.6_fin
 	   $(PYTHON_EXE) scripts/gds_merge_top.py --gds $(MUTE_PNR)/6_final_bare.gds \
 	     --block mix_slice=$(SLICE_GDS) --out $@; } > $(MUTE_PNR)/6_final_gds.log 2>&1 \
 	  || { tail -n 25 $(MUTE_PNR)/6_final_gds.log; exit 1; }
+
+# The frozen-layout check of the ECO's sign-off excepts the cells that the
+# ECO removed, by name. mute-frozen writes them into the configuration, and
+# mute-frozen-check stops a sign-off whose layout removed others.
+.PHONY: mute-frozen mute-frozen-check
+mute-frozen: $(MUTE_PNR)/6_final.def
+	$(PYTHON_EXE) scripts/frozen_except.py --removed $(MUTE_PNR)/8_mute_removed.txt --toml signoff/mix_engine_mute.toml
+
+mute-frozen-check: $(MUTE_PNR)/6_final.def
+	$(PYTHON_EXE) scripts/frozen_except.py --check --removed $(MUTE_PNR)/8_mute_removed.txt --toml signoff/mix_engine_mute.toml
