@@ -259,6 +259,7 @@ class Engine:
         self.variant = variant
         self.slices = [Slice() for _ in range(NUM_SLICES)]
         self.outputs = []
+        self.levels = []
         self.reads = {}
         self.passes = []
         self.reset()
@@ -269,6 +270,8 @@ class Engine:
             unit.reset()
         self.shift = [0] * NUM_BUSES
         self.meters = [PeakMeter() for _ in range(NUM_BUSES)]
+        self.mute = 0
+        self.transfer_mute = 0
         self.frames = 0
         self.pingpong = {}
         self.psums = {}
@@ -283,6 +286,8 @@ class Engine:
                 self.shift[offset - regmap.SPINE_SHIFT] = data & 7
             elif regmap.SPINE_METER <= offset < regmap.SPINE_METER + NUM_BUSES:
                 self.meters[offset - regmap.SPINE_METER].clear()
+            elif offset == regmap.SPINE_MUTE:
+                self.mute = data & 0xFFFFFFFF
         elif 1 <= region <= NUM_SLICES:
             self.slices[region - 1].write(offset, data)
         elif region == regmap.BROADCAST_REGION:
@@ -298,6 +303,8 @@ class Engine:
                 return 0x1FF
             if offset == regmap.SPINE_FRAMES:
                 return self.frames & 0xFFFFFFFF
+            if offset == regmap.SPINE_MUTE:
+                return self.mute
             if regmap.SPINE_SHIFT <= offset < regmap.SPINE_SHIFT + NUM_BUSES:
                 return self.shift[offset - regmap.SPINE_SHIFT]
             if regmap.SPINE_METER <= offset < regmap.SPINE_METER + NUM_BUSES:
@@ -368,10 +375,17 @@ class Engine:
                 sums.append([0] * NUM_BUSES)
         self.psums[k] = sums
 
+    # MUTE is taken once a transfer, at bus 0, and the meter sees the bus
+    # ahead of the mute
     def output(self, seg, k, bus, cycle):
         total = sum(self.psums[k][s][bus] for s in range(NUM_SLICES))
         value, saturated = bus_output(total, self.shift[bus])
         self.meters[bus].update(value, saturated)
+        self.levels.append((seg, cycle, bus, value, saturated))
+        if bus == 0:
+            self.transfer_mute = self.mute
+        if (self.transfer_mute >> bus) & 1:
+            value = 0
         self.outputs.append((seg, cycle, bus, value & 0xFFFFFF))
 
     # ------------------------------------------------------------------------

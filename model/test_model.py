@@ -6,7 +6,8 @@ import unittest
 
 import regmap
 from crosspoint import partial_sums, product
-from engine import LATE, Beat, RegOp, Scenario, busy_bound, run, within_rates
+from engine import (IMMEDIATE, LATE, VARIANTS, Beat, Engine, RegOp, Scenario,
+                    busy_bound, run, within_rates)
 from resampler import resample, saturate
 from servo import FIRST_SEEN, P_MAX, P_MIN, TRACKING, ServoWord
 from spine import PeakMeter, bus_output, meter_code
@@ -369,6 +370,110 @@ class WholeEngine(unittest.TestCase):
         self.assertEqual(len(result.outputs), 10 * NUM_BUSES)
         self.assertEqual(result.outputs[0][1], frame_start(0) + 11)
         self.assertEqual(result.outputs[NUM_BUSES + 31][1], frame_start(1) + 11 + 31)
+
+
+# One input of slice 2 on buses 6 and 7, with the gain word of its bus pair
+def tone_scenario(name, sample, gain_word):
+    scenario = Scenario(name)
+    broadcast = regmap.broadcast
+    scenario.write(0, 0, 1500, broadcast(regmap.SLICE_CONTROL), 1)
+    for p in range(64):
+        scenario.write(0, 0, 1500, broadcast(regmap.coef_offset(p, 0)), UNIT)
+    scenario.write(0, 0, 1500, regmap.address(3, regmap.gain_offset(7, 6)), gain_word)
+    scenario.write(0, 0, 1500, regmap.address(3, regmap.SLICE_ENABLE), 1 << 7)
+    for n in range(8):
+        stamp = 2000 + n * 5200
+        scenario.beats.append(Beat(0, stamp + 100, stamp + 900, stamp, 2 * 64 + 7, sample))
+    return scenario
+
+
+def transfer_start(k):
+    return output_cycle(k - 2, 0)
+
+
+class BusMute(unittest.TestCase):
+    mute = regmap.spine(regmap.SPINE_MUTE)
+
+    def test_reset_value_and_engine_reset(self):
+        engine = Engine(VARIANTS[0])
+        self.assertEqual(engine.read(self.mute), 0)
+        engine.write(self.mute, 0x8000_0041)
+        self.assertEqual(engine.read(self.mute), 0x8000_0041)
+        engine.reset()
+        self.assertEqual(engine.read(self.mute), 0)
+
+    def test_other_addresses_leave_mute(self):
+        engine = Engine(VARIANTS[0])
+        engine.write(self.mute, 0x0F0F_0F0F)
+        aliases = [regmap.spine(offset) for offset in (0x004, 0x043, 0x083, 0x103, 0x803)]
+        for addr in [regmap.broadcast(regmap.SPINE_MUTE), regmap.address(4, regmap.SPINE_MUTE)] + aliases:
+            engine.write(addr, 0xFFFF_FFFF)
+            self.assertEqual(engine.read(self.mute), 0x0F0F_0F0F)
+        for addr in aliases[3:]:
+            self.assertEqual(engine.read(addr), 0)
+
+    def test_port_reset_leaves_mute(self):
+        scenario = Scenario("port reset")
+        scenario.write(0, 2000, 3000, self.mute, 0x1234_5678)
+        scenario.ops.append(RegOp("write_regreset", 0, 3000, 0, regmap.spine(0x004), 0xFFFF_FFFF,
+                                  duration=4))
+        scenario.read(0, 3000, 4000, self.mute, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("write_regreset", 0, 4000, 0, self.mute, 0x0000_00FF, duration=4))
+        scenario.read(0, 4000, 5000, self.mute, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("end", 0, 6000))
+        result = run(scenario)
+        self.assertEqual([result.reads[2], result.reads[4]], [0x1234_5678, 0x0000_00FF])
+
+    def test_engine_reset_clears_mute(self):
+        scenario = Scenario("engine reset")
+        scenario.write(0, 2000, 3000, self.mute, 0xFFFF_FFFF)
+        scenario.read(0, 3000, 3900, self.mute)
+        scenario.ops.append(RegOp("reset", 0, 4000, duration=20))
+        scenario.read(1, 0, 2900, self.mute, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("reset", 1, 3000, duration=20))
+        scenario.ops.append(RegOp("write_reset", 2, 0, 3000, self.mute, 0x0000_0300, duration=20))
+        scenario.read(3, 3000, 4000, self.mute)
+        scenario.ops.append(RegOp("end", 3, 5000))
+        result = run(scenario)
+        self.assertEqual([result.reads[1], result.reads[3], result.reads[6]],
+                         [0xFFFF_FFFF, 0, 0x0000_0300])
+
+    def test_whole_transfers(self):
+        sample = 0x123456
+        scenario = tone_scenario("mute", sample, 0x2000 << 16 | 0x4000)
+        k = 6
+        scenario.write(0, transfer_start(k - 1) + 1, transfer_start(k) - 1, self.mute, 1 << 6)
+        scenario.write(0, transfer_start(k) + 1, transfer_start(k + 1) - 1, self.mute, 1 << 7)
+        scenario.write(0, transfer_start(k + 1) + 1, transfer_start(k + 2) - 1, self.mute, 0)
+        scenario.ops.append(RegOp("end", 0, frame_start(10)))
+        result = run(scenario)
+        heard = {}
+        for _, cycle, bus, value in result.outputs:
+            if bus in (6, 7) and cycle >= transfer_start(k - 1):
+                heard.setdefault((cycle - bus - transfer_start(0)) // 5208, []).append(value)
+        half = (sample + 1) >> 1
+        self.assertEqual(heard[k - 1], [sample, half])
+        self.assertEqual(heard[k], [0, half])
+        self.assertEqual(heard[k + 1], [sample, 0])
+        self.assertEqual(heard[k + 2], [sample, half])
+
+    def test_meter_ahead_of_mute(self):
+        registers = []
+        for muted in (0, 3 << 6):
+            scenario = tone_scenario("meter", 0x7FFFFF, 0x7FFF << 16 | 0x4000)
+            scenario.write(0, 2000, 3000, regmap.spine(regmap.SPINE_METER + 6), 0)
+            scenario.write(0, 2000, 3000, regmap.spine(regmap.SPINE_METER + 7), 0)
+            scenario.write(0, 3000, 4000, self.mute, muted)
+            first = len(scenario.ops)
+            scenario.read(0, frame_start(9), frame_start(9) + 1000, regmap.spine(regmap.SPINE_METER + 6))
+            scenario.read(0, frame_start(9), frame_start(9) + 1000, regmap.spine(regmap.SPINE_METER + 7))
+            scenario.ops.append(RegOp("end", 0, frame_start(10)))
+            result = run(scenario)
+            heard = [value for _, _, bus, value in result.outputs if bus in (6, 7) and value]
+            self.assertEqual(bool(heard), not muted)
+            registers.append((result.reads[first], result.reads[first + 1]))
+        self.assertEqual(registers[0], registers[1])
+        self.assertEqual(registers[1], (0x000, 0x100))
 
 
 if __name__ == "__main__":
