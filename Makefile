@@ -44,10 +44,13 @@ SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
 ci: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
+# The cases of release 1.2 are committed as eco/cases.patch
 ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 	python3 model/make_cases.py --out $(BUILD)/cases
 	diff -r -q $(BUILD)/cases tests/cases
+	python3 model/make_cases.py --release 1.2 --out $(BUILD)/cases_1.2 --patch $(BUILD)/cases_1.2/cases.patch
+	diff -q $(BUILD)/cases_1.2/cases.patch eco/cases.patch
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function

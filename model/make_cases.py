@@ -83,6 +83,20 @@ class Plan:
                 return self.access(kind, seg, begin, end, addr, data, flags, cycles)
         raise CaseError(f"{self.scenario.name}: no window left for {addr:#06x}")
 
+    # Access whose start is the point of the test, so nothing may delay it
+    def on_time(self, kind, seg, time, deadline, addr, data=0):
+        if self.free_at(seg) > time:
+            raise CaseError(f"{self.scenario.name}: access to {addr:#06x} due at {time} "
+                            f"is held back to {self.free_at(seg)}")
+        return self.access(kind, seg, time, deadline, addr, data)
+
+    # Write cut short by reg_rst_n, four reg_clk cycles long
+    def port_reset(self, seg, time, addr, data):
+        self._slot(seg, time, ACCESS_CYCLES)
+        op = RegOp("write_regreset", seg, time, 0, addr, data, duration=4)
+        self.ops.append(op)
+        return op
+
     def end(self, seg, time):
         self.ops.append(RegOp("end", seg, time))
 
@@ -951,6 +965,172 @@ def case_scan():
     return plan
 
 
+# ============================================================================
+# Release 1.2: bus mute
+# ============================================================================
+
+# First cycle of the transfer that follows frame k's start
+def transfer_start(k):
+    return output_cycle(k - 2, 0)
+
+
+# A MUTE write applies from transfer k when it is requested after the first
+# cycle of transfer k - 1 and acknowledged before that of transfer k
+def mute_window(k):
+    return transfer_start(k - 1) + 1, transfer_start(k) - 1
+
+
+# Lead of a request over the transfer that it must reach. The acknowledge
+# then comes 7 cycles ahead of the transfer, the latest that reg_clk's phase
+# in the bench allows.
+LATE_REQUEST = 60
+
+SATURATING_BUSES = (0, 9, 22, 31)
+ALL_BUSES = (1 << NUM_BUSES) - 1
+
+
+def case_mute():
+    plan = Plan("mute", 111)
+    rng = plan.rng
+    reset_length = 20
+    locals_ = (3, 40)
+    mask = sum(1 << i for i in locals_)
+    mute = regmap.spine(regmap.SPINE_MUTE)
+    unmapped = regmap.spine(0x004)
+    quiet = output_quiet_windows
+
+    def meter(bus):
+        return regmap.spine(regmap.SPINE_METER + bus)
+
+    def traffic(seg, last):
+        for s in range(NUM_SLICES):
+            for local in locals_:
+                period = 1e9 / 192000 * (1 + rng.uniform(-3e-4, 3e-4))
+                stamps = periodic_stamps(rng.uniform(1800, 4800), period, last, jitter=16, rng=rng)
+                add_stream(plan, seg, s * SLICE_INPUTS + local, stamps, sine_source(rng))
+
+    # Both inputs of every slice on every bus. The saturating buses take the
+    # sum and the difference of the inputs at a gain near 2, so that bus 9 or
+    # bus 22 saturates whenever either input's sum passes half of full scale.
+    gains = {}
+    for bus in range(NUM_BUSES):
+        for local in locals_:
+            gains[(local, bus)] = rng.choice((1, -1)) * rng.randrange(0x0080, 0x0200)
+    for bus, signs in zip(SATURATING_BUSES, ((-1, 1), (1, 1), (1, -1), (-1, -1))):
+        for local, sign in zip(locals_, signs):
+            gains[(local, bus)] = 0x7FFF if sign > 0 else -0x8000
+
+    def configure(seg, coefficients):
+        enable_all(plan, seg, 0, traffic_start(plan, seg), mask)
+        if coefficients:
+            clear_coefficients(plan, seg, 0, frame_start(2))
+            load_coefficients(plan, seg, 0, frame_start(2), unit_filter())
+        load_gains(plan, seg, 0, frame_start(3), gains)
+
+    # MUTE of transfers 5 to 10 of segment 0, the first six that carry
+    # samples. Transfer 6 flips every bus and mutes two saturating buses,
+    # transfer 8 keeps transfer 7's value.
+    values = {5: rng.getrandbits(32) & ~0x0040_0200 | 0x8000_0001}
+    values[6] = ~values[5] & ALL_BUSES
+    values[7] = rng.getrandbits(32) | 0x8000_0000
+    values[8] = values[7]
+    values[9] = values[7] ^ rng.getrandbits(32) | 0x0000_0001
+    values[10] = ALL_BUSES
+    plan.mute_values = values
+
+    # Segment 0: configuration, and traffic until shortly before a reset late in frame 10
+    reset_at = frame_start(10) + 4000
+    traffic(0, reset_at - 1100)
+    configure(0, True)
+
+    # Transfer 5: a write and its read-back
+    plan.in_window("write", 0, [mute_window(5)], mute, values[5])
+    plan.in_window("read", 0, [mute_window(5)], mute)
+
+    # Transfer 6: requested in the first cycles of transfer 5, meters cleared
+    # after transfer 5 and read after transfer 6
+    first, last = mute_window(6)
+    plan.on_time("write", 0, first, last, mute, values[6])
+    plan.read(0, first, last, mute)
+    metered = [bus for bus in range(NUM_BUSES) if values[6] >> bus & 1]
+    metered += rng.sample([bus for bus in range(NUM_BUSES) if bus not in metered], 4)
+    for bus in metered:
+        plan.in_window("write", 0, quiet(5, 6), meter(bus), rng.getrandbits(32))
+    for bus in metered:
+        plan.in_window("read", 0, quiet(6, 7), meter(bus))
+
+    # Transfer 7: acknowledged in the last cycles before it
+    first, last = mute_window(7)
+    plan.on_time("write", 0, last + 1 - LATE_REQUEST, last, mute, values[7])
+
+    # Transfer 8: reg_rst_n across a write elsewhere, then a read in the first
+    # cycle after it, aliases of MUTE and a broadcast write to its offset
+    first, last = frame_start(7) + 100, transfer_start(8) - 1
+    plan.port_reset(0, first, unmapped, ALL_BUSES)
+    plan.read(0, first, last, mute, flags=IMMEDIATE)
+    for offset in (0x004, 0x103, 0x803):
+        plan.read(0, first, last, regmap.spine(offset))
+    plan.write(0, first, last, regmap.broadcast(regmap.SPINE_MUTE), ALL_BUSES)
+    plan.read(0, first, last, mute)
+
+    # Transfer 9: reg_rst_n across a MUTE write requested in the first cycles
+    # of transfer 8
+    first, last = mute_window(9)
+    plan.port_reset(0, first, mute, values[9])
+    plan.read(0, first, last, mute, flags=IMMEDIATE)
+
+    # Transfer 10: a write in the first cycle after reg_rst_n mutes every
+    # bus, whose meters are cleared before it and read after it
+    first, last = frame_start(9) + 100, transfer_start(10) - 1
+    plan.port_reset(0, first, unmapped, ALL_BUSES)
+    plan.write(0, first, last, mute, values[10], flags=IMMEDIATE)
+    plan.read(0, first, last, mute)
+    for bus in range(NUM_BUSES):
+        plan.in_window("write", 0, quiet(9, 10), meter(bus), rng.getrandbits(32))
+    for bus in range(NUM_BUSES):
+        plan.in_window("read", 0, [(frame_start(10) + 80, reset_at - 100)], meter(bus))
+    plan.ops.append(RegOp("reset", 0, reset_at, duration=reset_length))
+
+    # Segment 1: MUTE read as zero in the first cycle after rst_n, and every
+    # bus heard again in transfer 5
+    end = frame_start(5) + 200
+    plan.read(1, 0, 1500, mute, flags=IMMEDIATE)
+    traffic(1, end - 1100)
+    configure(1, False)
+    plan.ops.append(RegOp("reset", 1, end, duration=reset_length))
+
+    # Segment 2: a write in the first cycle after rst_n
+    plan.write(2, 0, 2000, mute, rng.getrandbits(32), flags=IMMEDIATE)
+    plan.read(2, 0, 2400, mute)
+    plan.ops.append(RegOp("reset", 2, 2500, duration=reset_length))
+
+    # Segment 3: rst_n across a write that the engine cannot have performed,
+    # because it holds requests until the slices have cleared
+    plan.ops.append(RegOp("write_reset", 3, 0, 2000, mute, rng.getrandbits(32),
+                          duration=reset_length))
+    plan.read(4, 2000, 3000, mute)
+    plan.end(4, 3100)
+    return plan
+
+
+# Every bus of the checked transfers carries signal, and the meter reads
+# after transfers 6 and 10 include a muted bus that saturated
+def check_mute(plan, result):
+    levels = {}
+    for seg, cycle, bus, value, saturated in result.levels:
+        k = frame_at(cycle)
+        levels[(seg, k, bus)] = (value, saturated)
+    for seg, frames in ((0, range(5, 11)), (1, (5,))):
+        for k in frames:
+            silent = [bus for bus in range(NUM_BUSES) if not levels[(seg, k, bus)][0]]
+            if silent:
+                raise CaseError(f"mute: buses {silent} silent in transfer {k} of segment {seg}")
+    for k in (6, 10):
+        muted = plan.mute_values[k]
+        if not any(levels[(0, k, bus)][1] for bus in SATURATING_BUSES if muted >> bus & 1):
+            raise CaseError(f"mute: no muted bus saturates in transfer {k}")
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -967,6 +1147,13 @@ CASES = {
 CHECKS = {
     "phase": check_phase,
     "history": check_history,
+    "mute": check_mute,
+}
+
+# Runs of release 1.2, which reach the bench as a patch on the frozen cases
+RELEASE_CASES = {
+    "1.1": CASES,
+    "1.2": {"mute": case_mute},
 }
 
 
@@ -1031,9 +1218,9 @@ def watchdog_cycles(scenario):
 #          a LOAD read's expect holds the least largest [31:16] and last [15:0],
 #          its mask the most that either may read
 #   output seg 8, cycle 32, bus 8, zero 8, out_data 24
-def write_case(scenario, result, directory):
+def write_case(scenario, result, directory, header=HEADER):
     name = scenario.name
-    command = f"{HEADER} (run {name})"
+    command = f"{header} (run {name})"
 
     beats = sorted(scenario.beats, key=lambda b: (b.seg, b.time))
     lines = [command, f"{len(beats):040x}"]
@@ -1065,21 +1252,58 @@ def summary(scenario, result):
             f"end {max(op.time for op in scenario.ops if op.kind == 'end')}")
 
 
+# Patch that adds the case files of later releases to the frozen ones.
+# patch skips the first line, which is not part of a hunk.
+PATCH_HEADER = ("# generated by python3 model/make_cases.py --release 1.2 --patch eco/cases.patch, "
+                "do not edit")
+
+
+def write_patch(names, directory, path):
+    lines = [PATCH_HEADER]
+    for name in names:
+        for kind in ("beats", "ops", "out"):
+            target = f"tests/cases/{name}.{kind}.hex"
+            with open(os.path.join(directory, f"{name}.{kind}.hex")) as case_file:
+                body = case_file.read().splitlines()
+            lines += ["--- /dev/null", f"+++ b/{target}", f"@@ -0,0 +1,{len(body)} @@"]
+            lines += ["+" + line for line in body]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", default=sorted(CASES))
-    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("runs", nargs="*")
+    parser.add_argument("--release", choices=sorted(RELEASE_CASES), default="1.1")
+    parser.add_argument("--out")
+    parser.add_argument("--patch")
     args = parser.parse_args()
 
-    os.makedirs(args.out, exist_ok=True)
-    for name in args.runs:
-        plan = CASES[name]()
+    # The frozen cases are release 1.1's, so later ones go elsewhere
+    cases = RELEASE_CASES[args.release]
+    header = HEADER
+    if args.release == "1.1":
+        out = args.out or CASE_DIR
+        if args.patch:
+            parser.error("release 1.1's cases are committed as files, not as a patch")
+    else:
+        out = args.out
+        header = HEADER.replace("make_cases.py", f"make_cases.py --release {args.release}")
+        if not out:
+            parser.error(f"release {args.release}'s cases need --out")
+    runs = args.runs or sorted(cases)
+
+    os.makedirs(out, exist_ok=True)
+    for name in runs:
+        plan = cases[name]()
         result = run(plan.scenario)
         if name in CHECKS:
             CHECKS[name](plan, result)
         fill_expectations(plan.scenario, result)
-        write_case(plan.scenario, result, args.out)
+        write_case(plan.scenario, result, out, header)
         print(summary(plan.scenario, result))
+    if args.patch:
+        write_patch(runs, out, args.patch)
 
 
 if __name__ == "__main__":
