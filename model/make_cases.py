@@ -1092,16 +1092,23 @@ def case_mute():
     plan.ops.append(RegOp("reset", 0, reset_at, duration=reset_length))
 
     # Segment 1: MUTE read as zero in the first cycle after rst_n, and every
-    # bus heard again in transfer 5
+    # bus heard again in transfer 5, each at a shift of 4 or more
     end = frame_start(5) + 200
     plan.read(1, 0, 1500, mute, flags=IMMEDIATE)
     traffic(1, end - 1100)
     configure(1, False)
+    for bus in range(NUM_BUSES):
+        plan.write(1, 0, frame_start(4), regmap.spine(regmap.SPINE_SHIFT + bus), 4 + rng.randrange(4))
     plan.ops.append(RegOp("reset", 1, end, duration=reset_length))
 
-    # Segment 2: a write in the first cycle after rst_n
-    plan.write(2, 0, 2000, mute, rng.getrandbits(32), flags=IMMEDIATE)
-    plan.read(2, 0, 2400, mute)
+    # Segment 2: a write in the first cycle after rst_n, and one in the first
+    # cycle after reg_rst_n cuts a coefficient clear, which keeps the engine
+    # busy for hundreds of cycles after reg_rst_n ends
+    plan.write(2, 0, 1000, mute, rng.getrandbits(32), flags=IMMEDIATE)
+    plan.read(2, 0, 1000, mute)
+    plan.port_reset(2, 1000, regmap.broadcast(regmap.SLICE_CONTROL), regmap.CLEAR_COEF)
+    plan.write(2, 1000, 2300, mute, rng.getrandbits(32), flags=IMMEDIATE)
+    plan.read(2, 1000, 2400, mute)
     plan.ops.append(RegOp("reset", 2, 2500, duration=reset_length))
 
     # Segment 3: rst_n across a write that the engine cannot have performed,
@@ -1150,7 +1157,8 @@ CHECKS = {
     "mute": check_mute,
 }
 
-# Runs of release 1.2, which reach the bench as a patch on the frozen cases
+# Runs of each release. Those of release 1.2 reach the bench as a patch on
+# the frozen cases.
 RELEASE_CASES = {
     "1.1": CASES,
     "1.2": {"mute": case_mute},
