@@ -67,17 +67,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=phase",
-      "+test=timing",
-      "+test=registers",
-      "+test=resets",
-      "+test=servo",
-      "+test=output",
-      "+test=scan",
-      "+test=history",
-      "+test=load",
-      "+test=../../build/eco/src/tests/cases/mute"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=phase +cases=build/eco/src/tests/cases",
+      "+test=timing +cases=build/eco/src/tests/cases",
+      "+test=registers +cases=build/eco/src/tests/cases",
+      "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=servo +cases=build/eco/src/tests/cases",
+      "+test=output +cases=build/eco/src/tests/cases",
+      "+test=scan +cases=build/eco/src/tests/cases",
+      "+test=history +cases=build/eco/src/tests/cases",
+      "+test=load +cases=build/eco/src/tests/cases",
+      "+test=mute +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
