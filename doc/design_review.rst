@@ -87,8 +87,8 @@ took part in neither. The table lists each finding with its failing case.
    M-4    Medium    A ``rst_n`` pulse of one to four cycles during a transfer     The interface requires ``rst_n`` low for at least 16          none (outside the
                     lets the spine see the rest of the interrupted transfer       cycles. Release 1.1 behaves alike, and every bench reset      specification)
                     after its own reset, as an extra unmuted burst.               holds it for 20.
-   M-5    Low       A write performed one cycle before the reset reached the      The row now goes by what the port sees: an acknowledge        ``+test=mute``
-                    bridge could still be performed again, where the row said     within four ``reg_clk`` cycles of the assertion leaves MUTE
+   M-5    Low       A write performed one cycle before the reset reached the      The row now goes by what the port sees: an acknowledge        ``+test=mute``, the held
+                    bridge could still be performed again, where the row said     within four ``reg_clk`` cycles of the assertion leaves MUTE   write only
                     it would not be.                                              zero, else the write is performed after the clear.
    M-6    Low       The chain figures 245 and 246 held only for chains of 213.    The plan bounds a chain at 214 + 65 = 279.                    ``check_scan_shift`` on the
                                                                                                                                                 ECO netlist
