@@ -23,45 +23,31 @@ keep   = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the 65 flip-flops of the bus mute are new sinks on existing leaves of the spine's register tree, and the other cells listed were the old input logic of out_data and rdata_hold, which the ECO removes because nothing reads it any more"
 # BEGIN exceptions, written by scripts/frozen_except.py from the ECO's removed cells
 except = [
-  "u_spine.u_reg_bridge.mute*", "u_spine.u_bus_adder.transfer_mute*", "u_spine.u_bus_adder.out_mute*", "load_slew4695",
-  "load_slew4696", "load_slew4697", "load_slew4698", "rebuffer3302",
-  "rebuffer3304", "rebuffer3305", "rebuffer3306", "rebuffer3307",
-  "rebuffer3308", "rebuffer3309", "rebuffer3310", "rebuffer3311",
-  "rebuffer3312", "rebuffer3313", "rebuffer3314", "rebuffer3316",
-  "rebuffer3329", "rebuffer3330", "rebuffer3331", "rebuffer3332",
-  "rebuffer3334", "rebuffer3335", "rebuffer3336", "rebuffer3337",
-  "rebuffer3338", "rebuffer3340", "rebuffer3347", "rebuffer3348",
-  "rebuffer3349", "rebuffer3350", "rebuffer3351", "rebuffer3352",
-  "rebuffer3353", "rebuffer3354", "rebuffer3355", "rebuffer3356",
-  "rebuffer3357", "rebuffer3358", "rebuffer3359", "rebuffer3360",
-  "rebuffer3361", "rebuffer3362", "rebuffer3363", "rebuffer3364",
-  "rebuffer3365", "rebuffer3366", "rebuffer3367", "rebuffer3368",
-  "rebuffer3369", "rebuffer3370", "rebuffer4082", "rebuffer4088",
-  "rebuffer4090", "u_spine.u_bus_adder._5336_", "u_spine.u_bus_adder._5337_", "u_spine.u_bus_adder._5338_",
-  "u_spine.u_bus_adder._5339_", "u_spine.u_bus_adder._5340_", "u_spine.u_bus_adder._5341_", "u_spine.u_bus_adder._5342_",
-  "u_spine.u_bus_adder._5343_", "u_spine.u_reg_bridge._0783_", "u_spine.u_reg_bridge._0785_", "u_spine.u_reg_bridge._0787_",
-  "u_spine.u_reg_bridge._0788_", "u_spine.u_reg_bridge._0791_", "u_spine.u_reg_bridge._0792_", "u_spine.u_reg_bridge._0796_",
-  "u_spine.u_reg_bridge._0797_", "u_spine.u_reg_bridge._0798_", "u_spine.u_reg_bridge._0799_", "u_spine.u_reg_bridge._0801_",
-  "u_spine.u_reg_bridge._0802_", "u_spine.u_reg_bridge._0804_", "u_spine.u_reg_bridge._1025_", "u_spine.u_reg_bridge._1026_",
-  "u_spine.u_reg_bridge._1109_", "u_spine.u_reg_bridge._1110_", "u_spine.u_reg_bridge._1113_", "u_spine.u_reg_bridge._1114_",
-  "u_spine.u_reg_bridge._1115_", "u_spine.u_reg_bridge._1117_", "u_spine.u_reg_bridge._1118_", "u_spine.u_reg_bridge._1119_",
-  "u_spine.u_reg_bridge._1121_", "u_spine.u_reg_bridge._1122_", "u_spine.u_reg_bridge._1123_", "u_spine.u_reg_bridge._1125_",
-  "u_spine.u_reg_bridge._1126_", "u_spine.u_reg_bridge._1127_", "u_spine.u_reg_bridge._1129_", "u_spine.u_reg_bridge._1130_",
-  "u_spine.u_reg_bridge._1131_", "u_spine.u_reg_bridge._1133_", "u_spine.u_reg_bridge._1134_", "u_spine.u_reg_bridge._1135_",
-  "u_spine.u_reg_bridge._1137_", "u_spine.u_reg_bridge._1138_", "u_spine.u_reg_bridge._1139_", "u_spine.u_reg_bridge._1141_",
-  "u_spine.u_reg_bridge._1142_", "u_spine.u_reg_bridge._1143_", "u_spine.u_reg_bridge._1145_", "u_spine.u_reg_bridge._1146_",
-  "u_spine.u_reg_bridge._1147_", "u_spine.u_reg_bridge._1149_", "u_spine.u_reg_bridge._1150_", "u_spine.u_reg_bridge._1152_",
-  "u_spine.u_reg_bridge._1153_", "u_spine.u_reg_bridge._1155_", "u_spine.u_reg_bridge._1156_", "u_spine.u_reg_bridge._1158_",
-  "u_spine.u_reg_bridge._1159_", "u_spine.u_reg_bridge._1161_", "u_spine.u_reg_bridge._1162_", "u_spine.u_reg_bridge._1164_",
-  "u_spine.u_reg_bridge._1165_", "u_spine.u_reg_bridge._1166_", "u_spine.u_reg_bridge._1168_", "u_spine.u_reg_bridge._1169_",
-  "u_spine.u_reg_bridge._1171_", "u_spine.u_reg_bridge._1172_", "u_spine.u_reg_bridge._1174_", "u_spine.u_reg_bridge._1175_",
-  "u_spine.u_reg_bridge._1176_", "u_spine.u_reg_bridge._1177_", "u_spine.u_reg_bridge._1179_", "u_spine.u_reg_bridge._1180_",
-  "u_spine.u_reg_bridge._1182_", "u_spine.u_reg_bridge._1183_", "u_spine.u_reg_bridge._1185_", "u_spine.u_reg_bridge._1186_",
-  "u_spine.u_reg_bridge._1187_", "u_spine.u_reg_bridge._1189_", "u_spine.u_reg_bridge._1190_", "u_spine.u_reg_bridge._1192_",
-  "u_spine.u_reg_bridge._1193_", "u_spine.u_reg_bridge._1194_", "u_spine.u_reg_bridge._1196_", "u_spine.u_reg_bridge._1197_",
-  "u_spine.u_reg_bridge._1198_", "u_spine.u_reg_bridge._1200_", "u_spine.u_reg_bridge._1201_", "u_spine.u_reg_bridge._1202_",
-  "u_spine.u_reg_bridge._1204_", "u_spine.u_reg_bridge._1205_", "u_spine.u_reg_bridge._1207_", "u_spine.u_reg_bridge._1208_",
-  "u_spine.u_reg_bridge._1209_", "u_spine.u_reg_bridge._1211_", "u_spine.u_reg_bridge._1212_"
+  "u_spine.u_reg_bridge.mute*", "u_spine.u_bus_adder.transfer_mute*", "u_spine.u_bus_adder.out_mute*", "rebuffer2903",
+  "rebuffer4082", "rebuffer4088", "rebuffer4090", "u_spine.u_reg_bridge._0783_",
+  "u_spine.u_reg_bridge._0785_", "u_spine.u_reg_bridge._0787_", "u_spine.u_reg_bridge._0788_", "u_spine.u_reg_bridge._0791_",
+  "u_spine.u_reg_bridge._0792_", "u_spine.u_reg_bridge._0796_", "u_spine.u_reg_bridge._0797_", "u_spine.u_reg_bridge._0798_",
+  "u_spine.u_reg_bridge._0799_", "u_spine.u_reg_bridge._0801_", "u_spine.u_reg_bridge._0802_", "u_spine.u_reg_bridge._0804_",
+  "u_spine.u_reg_bridge._1025_", "u_spine.u_reg_bridge._1026_", "u_spine.u_reg_bridge._1109_", "u_spine.u_reg_bridge._1110_",
+  "u_spine.u_reg_bridge._1113_", "u_spine.u_reg_bridge._1114_", "u_spine.u_reg_bridge._1115_", "u_spine.u_reg_bridge._1117_",
+  "u_spine.u_reg_bridge._1118_", "u_spine.u_reg_bridge._1119_", "u_spine.u_reg_bridge._1121_", "u_spine.u_reg_bridge._1122_",
+  "u_spine.u_reg_bridge._1123_", "u_spine.u_reg_bridge._1125_", "u_spine.u_reg_bridge._1126_", "u_spine.u_reg_bridge._1127_",
+  "u_spine.u_reg_bridge._1129_", "u_spine.u_reg_bridge._1130_", "u_spine.u_reg_bridge._1131_", "u_spine.u_reg_bridge._1133_",
+  "u_spine.u_reg_bridge._1134_", "u_spine.u_reg_bridge._1135_", "u_spine.u_reg_bridge._1137_", "u_spine.u_reg_bridge._1138_",
+  "u_spine.u_reg_bridge._1139_", "u_spine.u_reg_bridge._1141_", "u_spine.u_reg_bridge._1142_", "u_spine.u_reg_bridge._1143_",
+  "u_spine.u_reg_bridge._1145_", "u_spine.u_reg_bridge._1146_", "u_spine.u_reg_bridge._1147_", "u_spine.u_reg_bridge._1149_",
+  "u_spine.u_reg_bridge._1150_", "u_spine.u_reg_bridge._1152_", "u_spine.u_reg_bridge._1153_", "u_spine.u_reg_bridge._1155_",
+  "u_spine.u_reg_bridge._1156_", "u_spine.u_reg_bridge._1158_", "u_spine.u_reg_bridge._1159_", "u_spine.u_reg_bridge._1161_",
+  "u_spine.u_reg_bridge._1162_", "u_spine.u_reg_bridge._1164_", "u_spine.u_reg_bridge._1165_", "u_spine.u_reg_bridge._1166_",
+  "u_spine.u_reg_bridge._1168_", "u_spine.u_reg_bridge._1169_", "u_spine.u_reg_bridge._1171_", "u_spine.u_reg_bridge._1172_",
+  "u_spine.u_reg_bridge._1174_", "u_spine.u_reg_bridge._1175_", "u_spine.u_reg_bridge._1176_", "u_spine.u_reg_bridge._1177_",
+  "u_spine.u_reg_bridge._1179_", "u_spine.u_reg_bridge._1180_", "u_spine.u_reg_bridge._1182_", "u_spine.u_reg_bridge._1183_",
+  "u_spine.u_reg_bridge._1185_", "u_spine.u_reg_bridge._1186_", "u_spine.u_reg_bridge._1187_", "u_spine.u_reg_bridge._1189_",
+  "u_spine.u_reg_bridge._1190_", "u_spine.u_reg_bridge._1192_", "u_spine.u_reg_bridge._1193_", "u_spine.u_reg_bridge._1194_",
+  "u_spine.u_reg_bridge._1196_", "u_spine.u_reg_bridge._1197_", "u_spine.u_reg_bridge._1198_", "u_spine.u_reg_bridge._1200_",
+  "u_spine.u_reg_bridge._1201_", "u_spine.u_reg_bridge._1202_", "u_spine.u_reg_bridge._1204_", "u_spine.u_reg_bridge._1205_",
+  "u_spine.u_reg_bridge._1207_", "u_spine.u_reg_bridge._1208_", "u_spine.u_reg_bridge._1209_", "u_spine.u_reg_bridge._1211_",
+  "u_spine.u_reg_bridge._1212_"
 ]
 # END exceptions
 

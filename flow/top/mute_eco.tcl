@@ -357,7 +357,9 @@ foreach pair $new_flops {
 
 # A start signal reaches its old loads through repeaters. A new load takes
 # the signal from the repeater nearest to it, so that no second run of
-# repeaters follows the first. Delay cells for hold are not used.
+# repeaters follows the first. Where the old repeaters carry the signal
+# inverted, as the old input of out_data does, a new inverter at the load
+# takes it from them. Delay cells for hold are not used.
 proc repeater_tree {net} {
   set found [list $net]
   set nets [list $net]
@@ -376,7 +378,31 @@ proc repeater_tree {net} {
   return $found
 }
 
+proc inverted_trees {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]
+        && [dict exists $::start_status [$inst getName]]} {
+      lappend found {*}[repeater_tree [pin_net $inst Y]]
+    }
+  }
+  return $found
+}
+
+proc distance_to {net x y} {
+  set driver [driver_inst $net]
+  if {$driver eq "NULL"} {
+    return 1e30
+  }
+  lassign [center $driver] dx dy
+  expr {abs($dx - $x) + abs($dy - $y)}
+}
+
+# An inverter costs about what 20 um of wire does
+set inverter_cost [expr {20 * $dbu}]
 set rehooked 0
+set inverters 0
 foreach inst [concat $new_cells [lmap pair $new_flops {lindex $pair 0}]] {
   lassign [center $inst] x y
   foreach iterm [$inst getITerms] {
@@ -386,27 +412,44 @@ foreach inst [concat $new_cells [lmap pair $new_flops {lindex $pair 0}]] {
       continue
     }
     set best $net
-    set best_distance 1e30
+    set best_cost [distance_to $net $x $y]
+    set invert 0
     foreach candidate [repeater_tree $net] {
-      set driver [driver_inst $candidate]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [center $driver] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} {
+      set cost [distance_to $candidate $x $y]
+      if {$cost < $best_cost} {
         set best $candidate
-        set best_distance $distance
+        set best_cost $cost
       }
     }
-    if {$best ne $net} {
-      $iterm disconnect
-      $iterm connect $best
-      incr rehooked
+    foreach candidate [inverted_trees $net] {
+      set cost [expr {[distance_to $candidate $x $y] + $inverter_cost}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+        set invert 1
+      }
     }
+    if {$best eq $net} {
+      continue
+    }
+    $iterm disconnect
+    if {$invert} {
+      set inverter [odb::dbInst_create $block [master INVx1_ASAP7_75t_R] mute_eco_[incr cell_count]]
+      [$inverter findITerm A] connect $best
+      set output [new_net]
+      [$inverter findITerm Y] connect $output
+      $inverter setLocation [expr {int($x)}] [expr {int($y)}]
+      $inverter setPlacementStatus PLACED
+      lappend new_cells $inverter
+      $iterm connect $output
+      incr inverters
+    } else {
+      $iterm connect $best
+    }
+    incr rehooked
   }
 }
-note "repeaters: $rehooked inputs of new cells take a start signal from a nearer repeater"
+note "repeaters: $rehooked inputs of new cells take a start signal from a nearer repeater, $inverters through a new inverter"
 
 # Old input logic that nothing reads any more, back to its registers. It
 # is swept after the new loads have taken their repeaters.
