@@ -84,8 +84,8 @@ An access takes about six ``reg_clk`` cycles from ``reg_req`` to
 Every request, region 0 included, waits until all slices are ready, so
 STATUS reads 0x1FF whenever it can be read. ``reg_addr`` is a word address. Bits 31 to 16 must be zero, bits 15 to 12
 select a region and bits 11 to 0 are the offset within it. An unmapped
-address reads as zero and ignores writes, and is acknowledged like any
-other.
+address, one with any of bits 31 to 16 set included, reads as zero and
+ignores writes, and is acknowledged like any other.
 
 .. table:: Regions
 

@@ -431,12 +431,15 @@ output register.
    2      Retiming                                Spine, mid-height
    3      Carry-save sum, two 51-bit vectors      Spine, mid-height
    4      Carry-propagate sum                     Spine, mid-height
-   5      Shifted and saturated bus               Spine, north of mid-height
-   6      Retiming                                Spine, at the north edge
+   5      Shifted and saturated bus               Spine, mid-height
+   6      Retiming                                Spine, mid-height
    7      Bus output register driving ``out_*``   Spine, at the north edge
    =====  ======================================  ==========================
 
-Cycle 7 is the specification's limit of seven cycles. The register at cycle 6
+Cycle 7 is the specification's limit of seven cycles. The registers of
+cycles 5 and 6 are placed at mid-height beside the adders (y 430 to 456 um
+in the layout of release 1.1), so the path from cycle 6 to the output
+register spans about 350 um. The register at cycle 6
 takes the bus from the spine's clock tree, and the register at cycle 7 is
 clocked from an early branch, so that the output budget of 400 ps does not
 carry the spine's insertion delay.

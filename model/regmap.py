@@ -54,5 +54,11 @@ def coef_offset(phase, tap):
     return SLICE_COEF + 32 * phase + tap
 
 
+# Region of an address whose bits 31 to 16 are not all zero: unmapped
+UNMAPPED_REGION = -1
+
+
 def split(addr):
+    if addr >> 16:
+        return UNMAPPED_REGION, addr & 0xFFF
     return (addr >> 12) & 0xF, addr & 0xFFF

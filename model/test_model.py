@@ -412,6 +412,14 @@ class BusMute(unittest.TestCase):
         for addr in aliases[3:]:
             self.assertEqual(engine.read(addr), 0)
 
+    def test_upper_address_bits_unmapped(self):
+        engine = Engine(VARIANTS[0])
+        engine.write(self.mute, 0x0F0F_0F0F)
+        for upper in (0x0001_0000, 0x8000_0000):
+            engine.write(upper | self.mute, 0xFFFF_FFFF)
+            self.assertEqual(engine.read(self.mute), 0x0F0F_0F0F)
+            self.assertEqual(engine.read(upper | self.mute), 0)
+
     def test_port_reset_leaves_mute(self):
         scenario = Scenario("port reset")
         scenario.write(0, 2000, 3000, self.mute, 0x1234_5678)
