@@ -48,6 +48,13 @@ beside this file.
    flat-3     engine   1caa8e5   flat timing  +24.0   0      +7.1    n/a       n/a   n/a            eight positions, both modes, clean
    hand-3     engine   1caa8e5   hand-off     +32.4   0      +5.3    n/a       n/a   n/a            30 views from the clean-4 layouts
    ci-6       engine   e2e31ad   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 9 min 48 s
+   eco-1      top      04f4a65   mute ECO     +32.0   0      +7.2    n/a       n/a   n/a            682 cells added, over the 600 bound
+   eco-2      top      04f4a65*  mute ECO     +32.4   0      +6.8    n/a       n/a   n/a            5 slew misses after three rounds
+   eco-3      top      04f4a65*  mute ECO     +14.2   0      +1.7    n/a       n/a   n/a            start logic reused, 603 added
+   eco-4      top      04f4a65*  mute ECO     +2.0    0      +7.3    n/a       n/a   n/a            old repeaters reused, 580 added
+   eco-5      top      575605f   mute ECO     +22.0   0      +7.3    n/a       n/a   n/a            setup kept 10 ps
+   mute-1     top      575605f   sign-off     +27.9   0      +7.3    0         0     2,438          frozen: removed cells; 1,093 nets
+   eco-6      top      92ec826   mute ECO     +31.1   0      +7.2    n/a       n/a   n/a            inverted repeaters, 541 added
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-4 is the sign-off of record (release 1.1): slice and top figures
@@ -60,3 +67,9 @@ top-2 used the slice of commit fac3100
 was routed again with it at commit a58ca3b and judged by the partial runs
 top-3 and top-4, not yet by a whole run. The figures of flat-1 come from
 the sign-off netlists and parasitics of slice-2 and top-2.
+
+The runs eco-1 to eco-6 are the bus mute ECO stage of release 1.2 on
+clean-4's routed top, with slack from its own extraction (record of the bus
+mute ECO stage). Runs marked with an asterisk ran uncommitted steps after
+the commit named, which the next commit keeps. Run mute-1 is the first
+whole sign-off of the ECO configuration, on eco-5.
