@@ -14,6 +14,21 @@ mix_engine,setup_slack_ns,0.033337
 mix_engine,synth_cells,9620
 mix_engine,timed_endpoints,16104
 mix_engine,wire_length_um,554237
+mix_engine_mute,bench_busy_cycles,2102
+mix_engine_mute,bench_overruns,0
+mix_engine_mute,cell_area_um2,2440.28
+mix_engine_mute,core_area_um2,346516
+mix_engine_mute,die_area_um2,346747
+mix_engine_mute,excepted_endpoints,1050
+mix_engine_mute,exceptions,12
+mix_engine_mute,hold_slack_ns,0.007448
+mix_engine_mute,max_delays_ns,1
+mix_engine_mute,period_ns,1
+mix_engine_mute,power_mw,457.422
+mix_engine_mute,setup_slack_ns,0.033606
+mix_engine_mute,synth_cells,9889
+mix_engine_mute,timed_endpoints,16364
+mix_engine_mute,wire_length_um,590124
 mix_slice,bench_busy_cycles,2102
 mix_slice,bench_overruns,0
 mix_slice,cell_area_um2,5235.69
