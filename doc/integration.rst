@@ -11,9 +11,21 @@ block. It holds the spine and eight hardened slices ``mix_slice`` with their
 runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
+Release 1.2 adds the bus mute, register MUTE at region 0, offset 0x003 of
+the register map (Mixing Engine Interface Specification, section 2.1, and
+Mixing Engine Specification, section 7.3). It was made as an ECO of the
+engine's routed layout, so the engine keeps release 1.1's outline, ports,
+pin shapes and pin order, and every cell of release 1.1 stays in place.
+Integration takes from release 1.2 the register map with MUTE and the
+engine's views (GDS, LEF, Liberty, netlist, SPEF and SDC) of the ECO
+layout. The slice's views are those of release 1.1. A register driver that
+wrote offset 0x003 under release 1.1, where it was unmapped, now mutes
+buses, and ``rst_n`` must stay low for at least 16 cycles of ``clk``.
+
 ``make handoff`` builds the hand-off views from the routed databases of both
-levels into ``build/handoff`` (``HANDOFF`` names another folder, and
-``TOP_PNR`` and ``SLICE_PNR`` other layouts). The views take each database as
+levels into ``build/handoff`` (``HANDOFF`` names another folder,
+``HANDOFF_TOP_PNR`` the engine's layout, which is the ECO's by default, and
+``SLICE_PNR`` the slice's). The views take each database as
 it stands and never rebuild a layout. The build stops if a stream is older
 than its database, if the slice abstract differs from the one that the engine
 was placed with, if a written constraint file gives any endpoint or port
@@ -41,9 +53,10 @@ from the one that the abstract gives. The files are listed below.
    ``manifest.txt``            Commit, layouts used and a checksum of every file above
    ==========================  =================================================================
 
-Figures come from the layouts of release 1.1, run clean-4 (commit
-1caa8e5), which passed sign-off at both levels, and from the hand-off views
-built from them (run hand-3).
+Figures come from the layouts of release 1.2, run clean-5 (commit
+92ec826), which passed sign-off at the slice, release 1.1's top and the
+ECO top, and from the hand-off views built from them (run hand-4). Where a
+figure comes from release 1.1 (run clean-4 or hand-3), the run is named.
 
 2. Outline and Keep-out
 =======================
@@ -127,14 +140,14 @@ over the block. Each bump is a 16 um pad that feeds every M9 strap of its
 net lying wholly under it, at three points along the pad. The chip's bumps
 must be at least as dense and lie over the same straps.
 
-.. table:: Static drop, every slice at its own sign-off power (run clean-4)
+.. table:: Static drop, every slice at its own sign-off power (run clean-5)
 
-   =====  =======  =======  =========  =========
-   Rail   Slice    Top      Sum        Limit
-   =====  =======  =======  =========  =========
-   VDD    0.29%    1.18%    1.47%      3%
-   VSS    0.29%    1.91%    2.20%      3%
-   =====  =======  =======  =========  =========
+   =====  =======  ===============  ===============  =========
+   Rail   Slice    Top, 1.2 (1.1)   Sum, 1.2 (1.1)   Limit
+   =====  =======  ===============  ===============  =========
+   VDD    0.29%    1.18% (1.18%)    1.47% (1.47%)    3%
+   VSS    0.29%    1.93% (1.91%)    2.22% (2.20%)    3%
+   =====  =======  ===============  ===============  =========
 
 The top's worst ``VDD`` point lies over slice 2, and its worst ``VSS`` point
 at the clock buffer of the south slice rows, at the junction of the clock
@@ -158,7 +171,8 @@ These figures rest on the typical-only macro views and are estimates.
    ======================  =====  ==============  ==============
 
 On that basis a slice draws 56.4 mW, 48.1 mW of it in its macros, and the
-engine draws 457.3 mW (run clean-4).
+engine draws 457.4 mW in release 1.2 and 457.3 mW in release 1.1 (run
+clean-5).
 
 5. Clocks
 =========
@@ -193,18 +207,22 @@ and 40 ps on the extracted wires (17.7 ps in run clean-4), so that the
 Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin. The chip's clock must therefore reach the
 registers outside the engine at that mean arrival, within the port skew of
-22 ps. The mean arrivals of the clean-4 layout, as sign-off measured them,
-are given below. The engine's timing views carry the tree's delays as their
-clock arcs.
+27 ps (22 ps in release 1.1). The mean arrivals of both releases, as
+sign-off measured them in run clean-5, are given below. The ECO's new
+flip-flops on the register tree's leaves, and the clock nets that it routed
+again, moved the means of release 1.2 by 5 to 16 ps. The engine's timing
+views carry the tree's delays as their clock arcs.
 
-.. table:: Mean clock arrival at the engine's registers in ps, run clean-4
+.. table:: Mean clock arrival at the engine's port registers in ps, run clean-5
 
-   ===========  ==========  ==========  ==========
-   Clock        SS          TT          FF
-   ===========  ==========  ==========  ==========
-   ``clk``      656.7       481.5       379.4
-   ``reg_clk``  654.0       487.7       388.7
-   ===========  ==========  ==========  ==========
+   ===========  =======  ==========  ==========  ==========
+   Clock        Release  SS          TT          FF
+   ===========  =======  ==========  ==========  ==========
+   ``clk``      1.2      663.2       487.2       384.5
+   ``reg_clk``  1.2      670.2       501.8       401.2
+   ``clk``      1.1      656.7       481.5       379.4
+   ``reg_clk``  1.1      654.0       487.7       388.7
+   ===========  =======  ==========  ==========  ==========
 
 6. Resets and Time Base
 =======================
@@ -235,7 +253,8 @@ with ``scan_mode`` low before the engine takes samples.
 =======
 
 Scan is full, with 272 chains of at most 267 flip-flops, each on its own
-pair of ports. The chains are listed below.
+pair of ports. The ECO of release 1.2 put its 65 new flip-flops on spine
+chains 0 and 10, which hold 245 and 246. The chains are listed below.
 
 .. table:: Scan chains
 
@@ -244,7 +263,7 @@ pair of ports. The chains are listed below.
    ======================  ======  ==========================  ============================
    Slice *k*, chain *c*    256     ``scan_in[32k+c]``,         8,532 a slice, longest 267
                                    ``scan_out[32k+c]``
-   Spine                   16      ``scan_in[271:256]``,       3,410, 213 or 214 a chain
+   Spine                   16      ``scan_in[271:256]``,       3,475, 213 to 246 a chain
                                    ``scan_out[271:256]``
    ======================  ======  ==========================  ============================
 
@@ -255,8 +274,8 @@ gates under test control and disables every macro. In the functional mode
 both are held low. Inside each slice the chains were reordered by clock
 leaf once the tree was built, so the order of the flip-flops along a chain
 is that of the final netlist, not of the first stitching. A shift through
-every chain was simulated on the routed netlists (run clean-4). Capture was
-not.
+every chain was simulated on the routed netlists of both releases (run
+clean-5). Capture was not.
 
 8. Timing Views and Constraints
 ===============================

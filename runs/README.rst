@@ -55,10 +55,14 @@ beside this file.
    eco-5      top      575605f   mute ECO     +22.0   0      +7.3    n/a       n/a   n/a            setup kept 10 ps
    mute-1     top      575605f   sign-off     +27.9   0      +7.3    0         0     2,438          frozen: removed cells; 1,093 nets
    eco-6      top      92ec826   mute ECO     +31.1   0      +7.2    n/a       n/a   n/a            inverted repeaters, 541 added
+   clean-5    engine   92ec826   clean run    +33.6   0      +7.4    n/a       0     2,440          release 1.2, PASS at three configs
+   flat-4     engine   92ec826   flat timing  +28.7   0      +7.1    n/a       n/a   n/a            ECO top, eight positions, both modes
+   ci-8       engine   b2b01bd   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed, 49 min 31 s on a loaded host
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-4 is the sign-off of record (release 1.1): slice and top figures
-in the README come from it unless another run is named. Run clean-2 is
+Run clean-5 is the sign-off of record (release 1.2): it rebuilt the
+slice and release 1.1's top exactly as clean-4 had, and its row gives the
+ECO top's figures. Run clean-4 is that of release 1.1. Run clean-2 is
 that of release 1.0. The slice figures of clean-3 and clean-4 are +58.5
 and +61.4 ps of setup and +6.8 and +7.1 ps of hold, with cell areas of
 5,250 and 5,236 um2; the table gives the top's. The top runs top-1 and
