@@ -309,25 +309,26 @@ files are plain SDC instead, which any timer reads as it is. Each was written
 after the clock tree from its level's routed database, with the parasitics
 of SS, TT and FF read together and the clocks propagated, so every budget
 names as its reference pin the register nearest the mean at all three
-corners. These registers are listed below (run hand-3).
+corners. These registers are listed below (run hand-4).
 
 .. table:: Reference registers of the port budgets
 
    ============================  ===========  ==========================================================
    Files                         Clock        Register
    ============================  ===========  ==========================================================
-   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_input_port.u_tree.row_data[202]$_DFF_P_``
-   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.hold_offset[8]$_DFFE_PP_``
-   ``sdc/mix_slice*.sdc``        ``clk``      ``u_intake.g_entry[3].stored_stamp[4]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_bus_adder.shift[46]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.hold_wdata[12]$_DFFE_PP_``
+   ``sdc/mix_slice*.sdc``        ``clk``      ``u_intake.g_entry[19].stored_stamp[2]$_DFF_P_``
    ============================  ===========  ==========================================================
 
 Read on the same database with the same three corners, each written file
 gives every endpoint and port the slack that its original gives, which
-``timing/sdc_check.txt`` requires for 48,154 to 109,168 slacks a file.
+``timing/sdc_check.txt`` requires for 48,934 to 109,168 slacks a file.
 Sign-off times one corner a session, where the helper picks the register
 nearest that corner's mean instead. Timed that way, the worst setup slack
-at SS moves by up to 1.0 ps, the worst hold slack at FF does not move, and
-the slack of a single port moves by up to 36.3 ps (run hand-3). The written files are the constraints of
+at SS moves by up to 3.3 ps (the slice's shift mode), the worst hold slack
+at FF does not move, and the slack of a single endpoint or port moves by up
+to 35.2 ps (run hand-4). The written files are the constraints of
 record for integration.
 
 8.2 Corners
@@ -359,18 +360,21 @@ too, is therefore an estimate.
 The kit's extraction rules hold one model, so the parasitics of the three
 corners are one extraction under three names: the final layout stage's,
 made by OpenROAD with the kit's rules and the platform's resistance per
-via, as sign-off makes its own. The worst slacks of the clean-4
-layouts are compared below.
+via, as sign-off makes its own. The worst slacks of both releases are
+compared below.
 
-.. table:: Worst slack of the functional mode in ps, clean-4 layouts
+.. table:: Worst slack of the functional mode in ps
 
-   ======================================================  ==========  =========  ========
-   Timing                                                  Setup, SS   Hold, FF   Run
-   ======================================================  ==========  =========  ========
-   Flat, hand-off parasitics and constraints               +32.4       +5.3       hand-3
-   Flat, sign-off's parasitics, the project's constraints  +24.0       +7.1       clean-4
-   Sign-off of the top level                               +33.3       +7.4       clean-4
-   ======================================================  ==========  =========  ========
+   ======================================================  =======  ==========  =========  ========
+   Timing                                                  Release  Setup, SS   Hold, FF   Run
+   ======================================================  =======  ==========  =========  ========
+   Flat, hand-off parasitics and constraints               1.2      +31.1       +7.1       hand-4
+   Flat, sign-off's parasitics, the project's constraints  1.2      +28.7       +7.1       clean-5
+   Sign-off of the ECO top                                 1.2      +33.6       +7.4       clean-5
+   Flat, hand-off parasitics and constraints               1.1      +32.4       +5.3       hand-3
+   Flat, sign-off's parasitics, the project's constraints  1.1      +24.0       +7.1       clean-4
+   Sign-off of the top level                               1.1      +33.3       +7.4       clean-4
+   ======================================================  =======  ==========  =========  ========
 
 The hand-off's constraints refer every budget to one register over three
 corners, where sign-off picks the register nearest each corner's mean, so
@@ -383,7 +387,8 @@ path 8.4 ps against the hand-off's files.
 -----------------------------
 
 ``timing/view_check.txt`` compares every arc of the engine's views with flat
-timing at the engine's ports, in both modes at SS, TT and FF (run hand-3).
+timing at the engine's ports, in both modes at SS, TT and FF (run hand-4,
+on the ECO layout).
 Both sides read the hand-off constraints of the mode with every port delay
 set to zero against its clock at the engine's own pin, so that the slack at
 a port is the value of its arc. The flat side reads the netlists and the
@@ -392,7 +397,7 @@ the same corner, derated as a cell. The table gives the view's slack less
 the flat slack over the bits of each group and the three corners, so a
 positive figure means that the view is optimistic.
 
-.. table:: View less flat slack at the engine's ports in ps, run hand-3
+.. table:: View less flat slack at the engine's ports in ps, run hand-4
 
    ====================================================  =====  ==================  ==================
    Arcs                                                  Mode   Setup               Hold
@@ -402,20 +407,20 @@ positive figure means that the view is optimistic.
    ``reg_addr``, ``reg_wdata``)
    Clock to output (``in_ready``, ``in_epoch``,          both   -0.8 to -0.3        -0.4 to +0.1
    ``out_*``, ``reg_ack``, ``reg_rdata``)
-   ``rst_n``, bound to 1 ns                              func   +323.8 to +601.6    not timed
-   ``rst_n``                                             shift  0.0 to +0.2         not timed
-   ``reg_rst_n``                                         func   -254.0 to -138.8    -5.2 to -0.2
-   ``reg_rst_n``                                         shift  -1.0 to -0.4        -0.8 to -0.2
-   ``scan_in``                                           shift  -17.7 to +1.6       -1.5 to +14.5
-   ``scan_out``                                          shift  -8.8 to +4.0        -5.5 to +4.9
+   ``rst_n``, bound to 1 ns                              func   +350.7 to +611.2    not timed
+   ``rst_n``                                             shift  -4.2 to +0.2        not timed
+   ``reg_rst_n``                                         func   -254.8 to -137.4    -5.1 to -0.2
+   ``reg_rst_n``                                         shift  -1.0 to -0.5        -0.8 to -0.2
+   ``scan_in``                                           shift  -17.7 to +0.9       -1.2 to +14.5
+   ``scan_out``                                          shift  -4.4 to -0.3        -0.9 to +1.5
    ====================================================  =====  ==================  ==================
 
 The bound on ``rst_n`` ignores the clock's latency, but the view counts the
 clock tree into the arc, so the bound applied at the block's pin leaves the
-tree's latency as room. The view is therefore optimistic by 601.6 ps at SS,
-412.0 ps at TT and 323.8 ps at FF, and the bound must be taken from flat
-timing, where the path leaves 438.0 ps at SS, 584.7 ps at TT and 667.1 ps at
-FF outside the engine. The view of ``reg_rst_n`` holds the shift mode's
+tree's latency as room. The view is therefore optimistic by 611.2 ps at SS,
+442.2 ps at TT and 350.7 ps at FF, and the bound must be taken from flat
+timing, where the path leaves 409.0 ps at SS, 578.9 ps at TT and 659.8 ps at
+FF outside the engine. In release 1.2 the path reaches MUTE's reset too. The view of ``reg_rst_n`` holds the shift mode's
 paths, in which the resets act directly, so in the functional mode it is
 pessimistic by the figures above. The bits of ``scan_in`` that enter a slice
 spread both ways because the slices' own views stood for them when the
@@ -437,18 +442,22 @@ the rows of the pending list, ``signoff/pending``.
    ==========================================  =========================================  ==================
    Item                                        Figure                                     Source
    ==========================================  =========================================  ==================
-   Hold cells at the top                       373 in the final netlist against 300       Pending list
-                                               aimed at: 207 on the sample and register
-                                               inputs, 87 on the shift crossings
+   Hold cells at the top                       373 in release 1.1's final netlist         Pending list
+                                               against 300 aimed at: 207 on the sample
+                                               and register inputs, 87 on the shift
+                                               crossings; not counted on the ECO top
    Register order in the spine's tree          Return tree and input port registers       Pending list
                                                near the early end of the 30.7 ps spread
    Slice power                                 56.37 mW, not lower than release 1.0's     Release record
                                                56.35 mW
    Memory timing                               Typical views only, 10% derate             Slice constraints
    Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
-   Engine views against flat timing            ``rst_n`` optimistic by up to 601.6 ps,    Section 8.3
+   Engine views against flat timing            ``rst_n`` optimistic by up to 611.2 ps,    Section 8.3
                                                ``reg_rst_n`` pessimistic by up to
-                                               254.0 ps in the functional mode
+                                               254.8 ps in the functional mode
+   Edge at which a MUTE write takes effect     Resolved by the bench to about 40 cycles   Pending list
+   MUTE write acknowledged during ``rst_n``    Not run                                    Pending list
+   ``rst_n`` pulses under 16 cycles            Outside the specification, not run         Interface, 1.1
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
    Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
    ==========================================  =========================================  ==================
