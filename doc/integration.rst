@@ -457,7 +457,7 @@ the rows of the pending list, ``signoff/pending``.
                                                254.8 ps in the functional mode
    Edge at which a MUTE write takes effect     Resolved by the bench to about 40 cycles   Pending list
    MUTE write acknowledged during ``rst_n``    Not run                                    Pending list
-   ``rst_n`` pulses under 16 cycles            Outside the specification, not run         Interface, 1.1
+   ``rst_n`` pulses under 16 cycles            Outside the specification, not run         Interface spec 1.1
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
    Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
    ==========================================  =========================================  ==================

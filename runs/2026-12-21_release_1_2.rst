@@ -15,7 +15,12 @@ seven-stage bound, the floorplan and scan targets, and flat timing at all
 eight slice positions in both modes. The rebuilt slice and top equal
 those of run clean-4 in every DEF line and every sign-off figure, and the
 ECO removed the same 94 cells as in the trial run eco-6. ``make handoff``
-then built the views with the engine from the ECO layout (run hand-4).
+then built the views with the engine from the ECO layout (run hand-4, 4 min
+on the same clone, whose manifest names commit 92ec826 "with changes"
+because ``--record`` had rewritten ``runs/signoff.csv`` there). Flat timing
+on the hand-off netlists, parasitics and constraints gave +31.1 ps of setup
+at SS and +7.1 ps of hold at FF, and the engine's views lie within 0.8 ps
+of flat timing at every sample, bus and register port.
 
 The plan
 ========

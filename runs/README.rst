@@ -57,6 +57,7 @@ beside this file.
    eco-6      top      92ec826   mute ECO     +31.1   0      +7.2    n/a       n/a   n/a            inverted repeaters, 541 added
    clean-5    engine   92ec826   clean run    +33.6   0      +7.4    n/a       0     2,440          release 1.2, PASS at three configs
    flat-4     engine   92ec826   flat timing  +28.7   0      +7.1    n/a       n/a   n/a            ECO top, eight positions, both modes
+   hand-4     engine   92ec826   hand-off     +31.1   0      +7.1    n/a       n/a   n/a            30 views, engine from the ECO layout
    ci-8       engine   b2b01bd   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed, 49 min 31 s on a loaded host
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
