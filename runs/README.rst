@@ -59,6 +59,7 @@ beside this file.
    flat-4     engine   92ec826   flat timing  +28.7   0      +7.1    n/a       n/a   n/a            ECO top, eight positions, both modes
    hand-4     engine   92ec826   hand-off     +31.1   0      +7.1    n/a       n/a   n/a            30 views, engine from the ECO layout
    ci-8       engine   b2b01bd   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed, 49 min 31 s on a loaded host
+   ci-9       engine   c64de6c   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 16 min 55 s, mute included
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-5 is the sign-off of record (release 1.2): it rebuilt the
