@@ -89,20 +89,6 @@ $(TOP_SYNTH_DIR)/.synth.inputs: $(TOP_RTL) constraints/mix_engine.sdc tools/synt
 $(TOP_SYNTH_DIR)/mix_engine.v: $(TOP_SYNTH_DIR)/.synth.inputs
 	$(call synthesize,mix_engine,$(TOP_SYNTH_ENV))
 
-# Release 1.2: the top from the patched copy of the RTL (make eco-sources)
-MUTE_SYNTH_DIR ?= build/mix_engine_mute/synth
-MUTE_TOP_RTL    = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-MUTE_SYNTH_ENV  = $(call synthesis_env,mix_engine,$(MUTE_TOP_RTL),constraints/mix_engine.sdc,,mix_slice,u_spine)
-
-.PHONY: synth-mute
-synth-mute: $(MUTE_SYNTH_DIR)/mix_engine.v
-
-$(MUTE_SYNTH_DIR)/.synth.inputs: $(ECO_SRC)/.applied constraints/mix_engine.sdc tools/synth.tcl FORCE
-	+@$(call inputs_signature,$(MUTE_SYNTH_ENV))
-
-$(MUTE_SYNTH_DIR)/mix_engine.v: $(MUTE_SYNTH_DIR)/.synth.inputs
-	$(call synthesize,mix_engine with the bus mute,$(MUTE_SYNTH_ENV))
-
 # ============================================================================
 # Equivalence
 # ============================================================================
