@@ -76,7 +76,8 @@
       "+test=output",
       "+test=scan",
       "+test=history",
-      "+test=load"
+      "+test=load",
+      "+test=mute"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,9 +8,7 @@
 
 HANDOFF          ?= $(BUILD)/handoff
 
-# Release 1.2 hands off the engine with the bus mute ECO. Release 1.1's
-# engine is handed off with HANDOFF_TOP_PNR=$(TOP_PNR).
-HANDOFF_TOP_PNR  ?= $(MUTE_PNR)
+HANDOFF_TOP_PNR  ?= $(TOP_PNR)
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF
 ENGINE_VIEWS_SDC ?= constraints/mix_engine_views.sdc

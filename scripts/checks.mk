@@ -76,23 +76,6 @@ flat-timing:
 	  --top-parasitics $(FLAT_TOP_PARASITICS) --slice-parasitics $(FLAT_SLICE_PARASITICS) $(FLAT_OPTIONS)
 
 # ============================================================================
-# The same checks on the bus mute ECO of release 1.2
-# ============================================================================
-
-# The patched RTL, the ECO layout with its chains, and its sign-off run; the
-# slice is release 1.1's
-MUTE_SPINE_RTL := rtl/spine/reg_bridge.sv rtl/spine/bus_adder.sv rtl/spine/mix_spine.sv
-
-.PHONY: checks-mute
-checks-mute: eco-sources
-	$(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_mute \
-	  UNKNOWNS_SWAP="$(foreach source,$(MUTE_SPINE_RTL),$(source)=$(ECO_SRC)/$(source))" \
-	  SCAN_TOP_NETLIST=$(MUTE_PNR)/6_final.v SCAN_TOP_REPORT=$(MUTE_PNR)/8_mute_chains.rpt \
-	  TARGETS_TOP=$(MUTE_PNR)/6_final FLOORPLAN_TOP_DEF=$(MUTE_PNR)/6_final.def \
-	  FLAT_TOP_NETLIST=$(BUILD)/signoff/mix_engine_mute/layout/final.v \
-	  FLAT_TOP_PARASITICS=$(BUILD)/signoff/mix_engine_mute/parasitics
-
-# ============================================================================
 # Hold buffers by endpoint and clock arrivals, on the final layouts
 # ============================================================================
 
@@ -183,14 +166,6 @@ check-faults:
 	    > $(FAULTS_DIR)/hold_buffers_spef.log 2>&1 || { echo "hold_buffers passed a missing SPEF"; exit 1; }
 	@grep -q 'hold_buffers: FAIL  .*/no_such.spef does not exist' $(FAULTS_DIR)/hold_buffers_spef.log \
 	  && echo "hold_buffers: fails on a missing SPEF as it should"
-	@{ sed -n '/^# BEGIN exceptions/,/^# END exceptions/p' signoff/mix_engine_mute.toml \
-	     | grep -o '"[^"]*"' | tr -d '"' | grep -v '[*]' > $(FAULTS_DIR)/frozen_removed.txt; \
-	   echo u_spine.u_bus_adder.not_removed >> $(FAULTS_DIR)/frozen_removed.txt; }
-	@! $(PYTHON) scripts/frozen_except.py --check --removed $(FAULTS_DIR)/frozen_removed.txt \
-	    --toml signoff/mix_engine_mute.toml > $(FAULTS_DIR)/frozen_except.log 2>&1 \
-	  || { echo "frozen_except passed a list with a cell that the configuration lacks"; exit 1; }
-	@grep -q 'frozen_except: the exceptions in signoff/mix_engine_mute.toml differ' $(FAULTS_DIR)/frozen_except.log \
-	  && echo "frozen_except: fails on a removed cell that the configuration lacks, as it should"
 
 # The small slice of the hold count's fault, as a database with the
 # parasitics of its one served net

@@ -17,6 +17,8 @@ module bus_adder
   output logic                     reg_ack,
   output logic [2:0]               reg_rdata,
 
+  input  logic [NUM_BUSES-1:0]     mute,
+
   output logic                     bus_valid,
   output logic [4:0]               bus_number,
   output logic [23:0]              bus_sample,
@@ -62,6 +64,10 @@ module bus_adder
   logic [4:0]                       limit_bus;
   logic [23:0]                      limit_data;
   logic                             limit_saturated;
+
+  // Mute of the transfer, taken as bus 0 enters cycle 5
+  logic [NUM_BUSES-1:0]             transfer_mute;
+  logic                             out_mute;
 
   // Shift of every bus
   logic [NUM_BUSES-1:0][2:0]        shift;
@@ -190,6 +196,13 @@ module bus_adder
     end
   end
 
+  // One MUTE value serves all 32 buses of a transfer
+  always_ff @(posedge clk) begin
+    if (total_valid && (total_bus == 5'd0)) begin
+      transfer_mute <= mute;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Cycle 6 (retiming) and cycle 7 (output register)
   // --------------------------------------------------------------------------
@@ -210,6 +223,12 @@ module bus_adder
     end
   end
 
+  // The mute follows the bus into cycle 6, so that cycle 7 adds only a gate
+  // to the long path north
+  always_ff @(posedge clk) begin
+    out_mute <= transfer_mute[limit_bus];
+  end
+
   // Bus number held between transfers, so that it is never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,7 +239,7 @@ module bus_adder
   end
 
   always_ff @(posedge clk) begin
-    out_data <= bus_sample;
+    out_data <= bus_sample & {24{~out_mute}};
   end
 
   // --------------------------------------------------------------------------

@@ -77,6 +77,7 @@ module mix_spine
   logic [4:0]            bus_number;
   logic [23:0]           bus_sample;
   logic                  bus_saturated;
+  logic [NUM_BUSES-1:0]  mute;
 
   // Chains are stitched in the layout
   assign scan_out = '0;
@@ -143,7 +144,8 @@ module mix_spine
     .unit_offset (unit_offset),
     .unit_wdata  (unit_wdata),
     .unit_ack    (shift_ack | meter_ack),
-    .unit_rdata  ({6'd0, shift_rdata} | meter_rdata)
+    .unit_rdata  ({6'd0, shift_rdata} | meter_rdata),
+    .mute        (mute)
   );
 
   bus_adder u_bus_adder (
@@ -157,6 +159,7 @@ module mix_spine
     .reg_wdata     (unit_wdata),
     .reg_ack       (shift_ack),
     .reg_rdata     (shift_rdata),
+    .mute          (mute),
     .bus_valid     (bus_valid),
     .bus_number    (bus_number),
     .bus_sample    (bus_sample),

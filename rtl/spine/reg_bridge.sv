@@ -35,7 +35,10 @@ module reg_bridge
   output logic [7:0]               unit_offset,
   output logic [2:0]               unit_wdata,
   input  logic                     unit_ack,
-  input  logic [8:0]               unit_rdata
+  input  logic [8:0]               unit_rdata,
+
+  // Bus mute, to the bus adder
+  output logic [NUM_BUSES-1:0]     mute
 );
 
   localparam int CFG_WIDTH        = 45;
@@ -87,6 +90,7 @@ module reg_bridge
   logic [NUM_SLICES-1:0] pending_next;
   logic [31:0]           gathered;
   logic [31:0]           rdata_hold;
+  logic                  mute_write;
 
   logic [NUM_SLICES-1:0] issue_valid;
   logic                  issue_unit;
@@ -187,6 +191,7 @@ module reg_bridge
           12'h000: local_rdata = ENGINE_ID;
           12'h001: local_rdata = {23'd0, all_ready, slice_ready};
           12'h002: local_rdata = frame_count;
+          12'h003: local_rdata = mute;
           default: local_rdata = '0;
         endcase
       end else if ((capture_region >= 4'd1) && (capture_region <= 4'd8)) begin
@@ -252,6 +257,18 @@ module reg_bridge
           end
         end
       endcase
+    end
+  end
+
+  // MUTE, written as the request leaves decode, the edge that raises ack_level
+  assign mute_write = (engine_state == ENG_DECODE) & capture_write & capture_mapped
+                    & (capture_region == 4'd0) & (capture_offset == 12'h003);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mute <= '0;
+    end else if (mute_write) begin
+      mute <= capture_wdata;
     end
   end
 
