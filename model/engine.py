@@ -76,10 +76,20 @@ OP_CODES = {
     "write_regreset": 6,
     "end": 7,
     "scan_reset": 8,
+    "write_edge": 9,
+    "write_reset_done": 10,
+    "write_reset_held": 11,
 }
 
 # Operations that end a segment with an engine reset, or end the run
-SEGMENT_ENDS = ("reset", "write_reset", "read_reset", "scan_reset", "end")
+SEGMENT_ENDS = ("reset", "write_reset", "read_reset", "scan_reset", "end",
+                "write_reset_done", "write_reset_held")
+
+# Writes and reads that the bench completes within their segment
+ACCESSES = ("write", "read", "write_edge")
+
+# Accesses that rst_n cuts across and that are performed after it
+CARRIED = ("write_reset", "read_reset", "write_reset_held")
 
 # Bench check of a read whose value the model does not know
 UNCHECKED = None
@@ -465,7 +475,7 @@ def effect_times(scenario, variant):
         ends = {}
         soonest = None
         for n, op in reversed(members):
-            if op.kind in ("write", "read"):
+            if op.kind in ACCESSES:
                 if op.deadline <= 0:
                     raise CaseError(f"operation {n} has no deadline")
                 soonest = op.deadline if soonest is None else min(soonest, op.deadline)
@@ -488,7 +498,7 @@ def run_variant(scenario, variant):
             if op.seg in ends:
                 raise CaseError(f"segment {op.seg} ends twice")
             ends[op.seg] = op.time
-        if op.kind in ("write_reset", "read_reset"):
+        if op.kind in CARRIED:
             when = op.deadline if variant.register_late else 0
             carried[op.seg + 1] = (n, when, op)
 
@@ -497,13 +507,18 @@ def run_variant(scenario, variant):
         if seg in carried:
             seg_ops.append(carried[seg])
         for n, op in enumerate(ops):
-            if op.seg == seg and op.kind in ("write", "read", "write_regreset"):
+            if op.seg == seg and op.kind in ACCESSES + ("write_regreset",):
                 when = times.get(n, op.time)
                 if op.kind == "write_regreset" and variant.register_late:
                     when = ops[n + 1].deadline
                 seg_ops.append((n, when, op))
         seg_beats = [b for b in scenario.beats if b.seg == seg]
         engine.run_segment(seg, ends[seg], seg_beats, seg_ops)
+
+        # A write acknowledged just after rst_n was performed before it
+        final = [op for op in ops if op.seg == seg and op.kind in SEGMENT_ENDS][0]
+        if final.kind == "write_reset_done":
+            engine.write(final.addr, final.data)
         if seg != max(ends):
             engine.reset()
 

@@ -980,13 +980,19 @@ def mute_window(k):
     return transfer_start(k - 1) + 1, transfer_start(k) - 1
 
 
-# Lead of a request over the transfer that it must reach. The acknowledge
-# then comes 7 cycles ahead of the transfer, the latest that reg_clk's phase
-# in the bench allows.
-LATE_REQUEST = 60
-
 SATURATING_BUSES = (0, 9, 22, 31)
 ALL_BUSES = (1 << NUM_BUSES) - 1
+
+# rst_n across a write that the engine has performed lasts until the
+# handshake has closed, so that the next access can start in the first
+# cycle after it
+DONE_RESET_LENGTH = 80
+
+# Beats keep coming until this many cycles before a reset in mid-traffic
+TRAFFIC_LEAD = 750
+
+# Upper address bits of the unmapped accesses: the lowest, the highest and all
+UNMAPPED_UPPER = (0x0001_0000, 0x8000_0000, 0xFFFF_0000)
 
 
 def case_mute():
@@ -1009,6 +1015,17 @@ def case_mute():
                 stamps = periodic_stamps(rng.uniform(1800, 4800), period, last, jitter=16, rng=rng)
                 add_stream(plan, seg, s * SLICE_INPUTS + local, stamps, sine_source(rng))
 
+    # MUTE read whose handshake the bench times to place the access after it
+    def pilot(seg, time, deadline):
+        return plan.read(seg, time, deadline, mute)
+
+    # Write whose reg_ack the bench raises in the last reg_clk cycle before
+    # transfer k's first cycle
+    def edge_write(seg, k, value):
+        first, last = mute_window(k)
+        pilot(seg, first, last)
+        return plan.access("write_edge", seg, plan.free_at(seg), last, mute, value)
+
     # Both inputs of every slice on every bus. The saturating buses take the
     # sum and the difference of the inputs at a gain near 2, so that bus 9 or
     # bus 22 saturates whenever either input's sum passes half of full scale.
@@ -1027,20 +1044,22 @@ def case_mute():
             load_coefficients(plan, seg, 0, frame_start(2), unit_filter())
         load_gains(plan, seg, 0, frame_start(3), gains)
 
-    # MUTE of transfers 5 to 10 of segment 0, the first six that carry
+    # MUTE of transfers 5 to 11 of segment 0, the first seven that carry
     # samples. Transfer 6 flips every bus and mutes two saturating buses,
-    # transfer 8 keeps transfer 7's value.
+    # transfer 8 keeps transfer 7's value, transfer 10 mutes every bus and
+    # transfer 11 hears about half of them again.
     values = {5: rng.getrandbits(32) & ~0x0040_0200 | 0x8000_0001}
     values[6] = ~values[5] & ALL_BUSES
     values[7] = rng.getrandbits(32) | 0x8000_0000
     values[8] = values[7]
     values[9] = values[7] ^ rng.getrandbits(32) | 0x0000_0001
     values[10] = ALL_BUSES
+    values[11] = rng.getrandbits(32) & ~0x8000_0001
     plan.mute_values = values
 
-    # Segment 0: configuration, and traffic until shortly before a reset late in frame 10
-    reset_at = frame_start(10) + 4000
-    traffic(0, reset_at - 1100)
+    # Segment 0: configuration, and traffic up to a reset late in frame 11
+    reset_at = frame_start(11) + 2500
+    traffic(0, reset_at - TRAFFIC_LEAD)
     configure(0, True)
 
     # Transfer 5: a write and its read-back
@@ -1059,9 +1078,8 @@ def case_mute():
     for bus in metered:
         plan.in_window("read", 0, quiet(6, 7), meter(bus))
 
-    # Transfer 7: acknowledged in the last cycles before it
-    first, last = mute_window(7)
-    plan.on_time("write", 0, last + 1 - LATE_REQUEST, last, mute, values[7])
+    # Transfer 7: acknowledged in the last reg_clk cycle before it
+    edge_write(0, 7, values[7])
 
     # Transfer 8: reg_rst_n across a write elsewhere, then a read in the first
     # cycle after it, aliases of MUTE and a broadcast write to its offset
@@ -1072,6 +1090,23 @@ def case_mute():
         plan.read(0, first, last, regmap.spine(offset))
     plan.write(0, first, last, regmap.broadcast(regmap.SPINE_MUTE), ALL_BUSES)
     plan.read(0, first, last, mute)
+
+    # Unmapped addresses, with bits 31 to 16 set, over MUTE, the SHIFT and
+    # the gain of buses heard in transfer 9, and ENGINE_ID and ENABLE: writes
+    # leave MUTE and the buses as they are, and reads give zero
+    heard = [bus for bus in range(NUM_BUSES) if not values[9] >> bus & 1]
+    shifted, gained = heard[0], heard[-1]
+    for upper in UNMAPPED_UPPER:
+        plan.write(0, first, last, upper | mute, ~values[8] & ALL_BUSES)
+    plan.read(0, first, last, mute)
+    plan.write(0, first, last, UNMAPPED_UPPER[0] | regmap.spine(regmap.SPINE_SHIFT + shifted), 7)
+    plan.write(0, first, last,
+               UNMAPPED_UPPER[1] | regmap.address(1, regmap.gain_offset(locals_[0], gained)), 0x7FFF_7FFF)
+    for upper in UNMAPPED_UPPER:
+        plan.read(0, first, last, upper | mute)
+    plan.read(0, first, last, UNMAPPED_UPPER[2] | regmap.spine(regmap.SPINE_ID))
+    plan.read(0, first, last, UNMAPPED_UPPER[1] | regmap.address(1, regmap.SLICE_ENABLE))
+    plan.read(0, first, last, UNMAPPED_UPPER[0] | meter(gained))
 
     # Transfer 9: reg_rst_n across a MUTE write requested in the first cycles
     # of transfer 8
@@ -1088,35 +1123,54 @@ def case_mute():
     for bus in range(NUM_BUSES):
         plan.in_window("write", 0, quiet(9, 10), meter(bus), rng.getrandbits(32))
     for bus in range(NUM_BUSES):
-        plan.in_window("read", 0, [(frame_start(10) + 80, reset_at - 100)], meter(bus))
-    plan.ops.append(RegOp("reset", 0, reset_at, duration=reset_length))
+        plan.in_window("read", 0, [(frame_start(10) + 80, transfer_start(11) - 300)], meter(bus))
 
-    # Segment 1: MUTE read as zero in the first cycle after rst_n, and every
-    # bus heard again in transfer 5, each at a shift of 4 or more
+    # Transfer 11: acknowledged in the last reg_clk cycle before it
+    edge_write(0, 11, values[11])
+
+    # rst_n in mid-traffic across a MUTE write that the engine has performed,
+    # so reg_ack rises within four reg_clk cycles of the assertion and MUTE
+    # stays zero
+    pilot(0, reset_at - 400, reset_at - 50)
+    plan.ops.append(RegOp("write_reset_done", 0, reset_at, addr=mute, data=rng.getrandbits(32),
+                          duration=DONE_RESET_LENGTH))
+
+    # Segment 1: MUTE read as zero in the first cycle after rst_n, the write
+    # cut by it lost, and every bus heard again in transfer 5, each at a
+    # shift of 4 or more
     end = frame_start(5) + 200
     plan.read(1, 0, 1500, mute, flags=IMMEDIATE)
-    traffic(1, end - 1100)
+    traffic(1, end - TRAFFIC_LEAD)
     configure(1, False)
     for bus in range(NUM_BUSES):
         plan.write(1, 0, frame_start(4), regmap.spine(regmap.SPINE_SHIFT + bus), 4 + rng.randrange(4))
-    plan.ops.append(RegOp("reset", 1, end, duration=reset_length))
 
-    # Segment 2: a write in the first cycle after rst_n, and one in the first
+    # rst_n in mid-traffic across a MUTE write before the port has taken it,
+    # which is then held until the slices are ready and performed before the
+    # first transfer
+    plan.ops.append(RegOp("write_reset_held", 1, end, transfer_start(0) - 1, mute,
+                          rng.getrandbits(32), duration=reset_length))
+
+    # Segment 2: the held write read back
+    plan.read(2, 0, 1500, mute, flags=IMMEDIATE)
+    plan.ops.append(RegOp("reset", 2, 1600, duration=reset_length))
+
+    # Segment 3: a write in the first cycle after rst_n, and one in the first
     # cycle after reg_rst_n cuts a coefficient clear, which keeps the engine
     # busy for hundreds of cycles after reg_rst_n ends
-    plan.write(2, 0, 1000, mute, rng.getrandbits(32), flags=IMMEDIATE)
-    plan.read(2, 0, 1000, mute)
-    plan.port_reset(2, 1000, regmap.broadcast(regmap.SLICE_CONTROL), regmap.CLEAR_COEF)
-    plan.write(2, 1000, 2300, mute, rng.getrandbits(32), flags=IMMEDIATE)
-    plan.read(2, 1000, 2400, mute)
-    plan.ops.append(RegOp("reset", 2, 2500, duration=reset_length))
+    plan.write(3, 0, 1000, mute, rng.getrandbits(32), flags=IMMEDIATE)
+    plan.read(3, 0, 1000, mute)
+    plan.port_reset(3, 1000, regmap.broadcast(regmap.SLICE_CONTROL), regmap.CLEAR_COEF)
+    plan.write(3, 1000, 2300, mute, rng.getrandbits(32), flags=IMMEDIATE)
+    plan.read(3, 1000, 2400, mute)
+    plan.ops.append(RegOp("reset", 3, 2500, duration=reset_length))
 
-    # Segment 3: rst_n across a write that the engine cannot have performed,
+    # Segment 4: rst_n across a write that the engine cannot have performed,
     # because it holds requests until the slices have cleared
-    plan.ops.append(RegOp("write_reset", 3, 0, 2000, mute, rng.getrandbits(32),
+    plan.ops.append(RegOp("write_reset", 4, 0, 2000, mute, rng.getrandbits(32),
                           duration=reset_length))
-    plan.read(4, 2000, 3000, mute)
-    plan.end(4, 3100)
+    plan.read(5, 2000, 3000, mute)
+    plan.end(5, 3100)
     return plan
 
 
@@ -1127,7 +1181,7 @@ def check_mute(plan, result):
     for seg, cycle, bus, value, saturated in result.levels:
         k = frame_at(cycle)
         levels[(seg, k, bus)] = (value, saturated)
-    for seg, frames in ((0, range(5, 11)), (1, (5,))):
+    for seg, frames in ((0, range(5, 12)), (1, (5,))):
         for k in frames:
             silent = [bus for bus in range(NUM_BUSES) if not levels[(seg, k, bus)][0]]
             if silent:
@@ -1215,7 +1269,7 @@ def watchdog_cycles(scenario):
 
 # Word layouts, first word a count
 #   beat   seg 8, flags 8, time 32, deadline 32, zero 16, in_data 64
-#   access code 8, seg 8, flags 8, time 32, deadline 32, addr 16, length 16,
+#   access code 8, seg 8, flags 8, time 32, deadline 32, addr 32, length 16,
 #          zero 8, data 32, expect 32, mask 32 (count word: watchdog 64, count 32);
 #          a LOAD read's expect holds the least largest [31:16] and last [15:0],
 #          its mask the most that either may read
@@ -1234,7 +1288,7 @@ def write_case(scenario, result, directory):
     lines = [command, f"{watchdog_cycles(scenario):024x}{len(scenario.ops):08x}"]
     for op in scenario.ops:
         lines.append(f"{OP_CODES[op.kind]:02x}{op.seg:02x}{op.flags:02x}{op.time:08x}"
-                     f"{op.deadline:08x}{op.addr:04x}{op.duration:04x}00"
+                     f"{op.deadline:08x}{op.addr:08x}{op.duration:04x}00"
                      f"{op.data:08x}{op.expect:08x}{op.mask:08x}")
     with open(os.path.join(directory, f"{name}.ops.hex"), "w") as out:
         out.write("\n".join(lines) + "\n")

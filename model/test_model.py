@@ -446,6 +446,45 @@ class BusMute(unittest.TestCase):
         self.assertEqual([result.reads[1], result.reads[3], result.reads[6]],
                          [0xFFFF_FFFF, 0, 0x0000_0300])
 
+    def test_reset_after_performed_write(self):
+        coef = regmap.broadcast(regmap.coef_offset(5, 9))
+        scenario = Scenario("performed before rst_n")
+        scenario.write(0, 0, 1500, regmap.broadcast(regmap.SLICE_CONTROL), 1)
+        scenario.write(0, 2000, 3000, self.mute, 0x0000_FFFF)
+        scenario.ops.append(RegOp("write_reset_done", 0, 4000, addr=self.mute, data=0xFFFF_0000,
+                                  duration=80))
+        scenario.read(1, 0, 2900, self.mute, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("write_reset_done", 1, 3000, addr=coef, data=0x0012_3456,
+                                  duration=80))
+        scenario.read(2, 0, 2900, coef, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("end", 2, 3000))
+        result = run(scenario)
+        self.assertEqual([result.reads[3], result.reads[5]], [0, 0x0012_3456])
+
+    def test_held_write_after_reset(self):
+        scenario = Scenario("held over rst_n")
+        scenario.write(0, 2000, 3000, self.mute, 0x0000_FFFF)
+        scenario.ops.append(RegOp("write_reset_held", 0, 4000, transfer_start(0) - 1, self.mute,
+                                  0x00F0_0F00, duration=20))
+        scenario.read(1, 0, 1500, self.mute, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("end", 1, 3000))
+        result = run(scenario)
+        self.assertEqual(result.reads[2], 0x00F0_0F00)
+
+    def test_edge_write_reaches_next_transfer(self):
+        sample = 0x123456
+        heard = []
+        for kind in ("write", "write_edge"):
+            scenario = tone_scenario("edge", sample, 0x2000 << 16 | 0x4000)
+            scenario.ops.append(RegOp(kind, 0, transfer_start(5) + 1, transfer_start(6) - 1,
+                                      self.mute, 1 << 6))
+            scenario.ops.append(RegOp("end", 0, frame_start(8)))
+            result = run(scenario)
+            heard.append([value for _, cycle, bus, value in result.outputs
+                          if bus == 6 and cycle >= transfer_start(5)])
+        self.assertEqual(heard[0], heard[1])
+        self.assertEqual(heard[1][:2], [sample, 0])
+
     def test_whole_transfers(self):
         sample = 0x123456
         scenario = tone_scenario("mute", sample, 0x2000 << 16 | 0x4000)

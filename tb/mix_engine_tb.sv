@@ -15,25 +15,33 @@ module mix_engine_tb;
   localparam int MAX_REPORTS = 20;
 
   // Register operation codes and flags
-  localparam int OP_WRITE          = 1;
-  localparam int OP_READ           = 2;
-  localparam int OP_WRITE_RESET    = 3;
-  localparam int OP_READ_RESET     = 4;
-  localparam int OP_RESET          = 5;
-  localparam int OP_WRITE_REGRESET = 6;
-  localparam int OP_END            = 7;
-  localparam int OP_SCAN_RESET     = 8;
+  localparam int OP_WRITE            = 1;
+  localparam int OP_READ             = 2;
+  localparam int OP_WRITE_RESET      = 3;
+  localparam int OP_READ_RESET       = 4;
+  localparam int OP_RESET            = 5;
+  localparam int OP_WRITE_REGRESET   = 6;
+  localparam int OP_END              = 7;
+  localparam int OP_SCAN_RESET       = 8;
+  localparam int OP_WRITE_EDGE       = 9;
+  localparam int OP_WRITE_RESET_DONE = 10;
+  localparam int OP_WRITE_RESET_HELD = 11;
 
-  localparam int FLAG_IMMEDIATE    = 1;
-  localparam int FLAG_LOAD         = 2;
-  localparam int FLAG_OVERRUNS     = 4;
+  localparam int FLAG_IMMEDIATE      = 1;
+  localparam int FLAG_LOAD           = 2;
+  localparam int FLAG_OVERRUNS       = 4;
 
-  localparam int BEAT_HELD         = 1;
+  localparam int BEAT_HELD           = 1;
 
-  // Handshake limits, in reg_clk cycles
-  localparam int ACK_TIMEOUT       = 4000;
-  localparam int REGRESET_CAPTURE  = 2;
-  localparam int SCAN_PORT_HOLD    = 16;
+  // Handshake limits, in reg_clk cycles; a write that rst_n cuts across
+  // after the engine has performed it is acknowledged within DONE_ACK_CYCLES
+  localparam int ACK_TIMEOUT         = 4000;
+  localparam int REGRESET_CAPTURE    = 2;
+  localparam int SCAN_PORT_HOLD      = 16;
+  localparam int DONE_ACK_CYCLES     = 4;
+
+  // Register clock period in ns
+  localparam real REG_PERIOD         = 10.0;
 
   // First clk edge after the assertion of rst_n at which in_ready and
   // in_epoch must read low: through the synchronizer, and with scan_mode
@@ -46,7 +54,7 @@ module mix_engine_tb;
   // A LOAD read carries the lower bounds of its fields in place of a value,
   // and their upper bound in place of the mask.
   logic [159:0] beat_words [0:MAX_BEATS];
-  logic [223:0] op_words   [0:MAX_OPS];
+  logic [239:0] op_words   [0:MAX_OPS];
   logic [79:0]  out_words  [0:MAX_OUTPUTS];
 
   int beat_count;
@@ -118,11 +126,28 @@ module mix_engine_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The register clock is asynchronous; its phase is offset from clk
+  // The register clock is asynchronous; its phase is offset from clk.
+  // A stretch set while reg_clk is low delays its next rise, once.
+  real reg_stretch = 0.0;
+
   initial begin
     #3.3;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever begin
+      #(REG_PERIOD / 2.0);
+      if (reg_stretch > 0.0) begin
+        #(reg_stretch);
+        reg_stretch = 0.0;
+      end
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2.0) reg_clk = 1'b0;
+    end
   end
+
+  // Time of the latest rising edge of clk, which started cycle_now
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
 
   // ==========================================================================
   // Error reporting
@@ -301,13 +326,20 @@ module mix_engine_tb;
       fail("reg_ack high with no request");
 
   // Called at a falling edge of reg_clk
-  task automatic raise_request(input bit write, input logic [15:0] addr, input logic [31:0] data);
+  task automatic raise_request(input bit write, input logic [31:0] addr, input logic [31:0] data);
     reg_req   = 1'b1;
     reg_write = write;
-    reg_addr  = {16'h0000, addr};
+    reg_addr  = addr;
     reg_wdata = data;
     reg_phase = 1;
   endtask
+
+  // Latest acknowledge: the reg_clk edge at which reg_ack rose, and the
+  // reg_clk periods to it from the edge that first saw reg_req
+  int          rise_seg     = -1;
+  int unsigned rise_cycle   = 0;
+  realtime     rise_time    = 0.0;
+  int          ack_periods  = 0;
 
   task automatic finish_request(output logic [31:0] rdata, output int seg, output int unsigned cycle,
                                 output bit timed_out);
@@ -316,7 +348,13 @@ module mix_engine_tb;
     do begin
       @(posedge reg_clk);
       waited++;
+      if (reg_ack !== 1'b1) begin
+        rise_seg   = seg_now;
+        rise_cycle = cycle_now;
+        rise_time  = $realtime;
+      end
     end while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT);
+    ack_periods = waited - 2;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for address %h", reg_addr));
       timed_out = 1'b1;
@@ -343,10 +381,13 @@ module mix_engine_tb;
       @(negedge clk);
   endtask
 
+  realtime reset_time = 0.0;
+
   // Engine reset of the given length; the beat player sees the release coming
   task automatic pulse_engine_reset(input int seg, input int length);
     @(negedge clk);
     rst_n = 1'b0;
+    reset_time = $realtime;
     repeat (length)
       @(negedge clk);
     release_seg = seg + 1;
@@ -409,25 +450,25 @@ module mix_engine_tb;
     bit at_reg_edge = 1'b0;
 
     for (int n = 0; n < op_count; n++) begin
-      logic [223:0] word;
+      logic [239:0] word;
       int           code;
       int           seg;
       int           flags;
       int unsigned  start;
       int unsigned  deadline;
-      logic [15:0]  addr;
+      logic [31:0]  addr;
       int           length;
       logic [31:0]  data;
       logic [31:0]  expect_value;
       logic [31:0]  mask;
 
       word         = op_words[n + 1];
-      code         = int'(word[223:216]);
-      seg          = int'(word[215:208]);
-      flags        = int'(word[207:200]);
-      start        = word[199:168];
-      deadline     = word[167:136];
-      addr         = word[135:120];
+      code         = int'(word[239:232]);
+      seg          = int'(word[231:224]);
+      flags        = int'(word[223:216]);
+      start        = word[215:184];
+      deadline     = word[183:152];
+      addr         = word[151:120];
       length       = int'(word[119:104]);
       data         = word[95:64];
       expect_value = word[63:32];
@@ -435,7 +476,7 @@ module mix_engine_tb;
 
       // Start time
       if ((flags & FLAG_IMMEDIATE) == 0) begin
-        if (code == OP_WRITE || code == OP_READ) begin
+        if (code == OP_WRITE || code == OP_READ || code == OP_WRITE_EDGE) begin
           if (!at_reg_edge)
             @(negedge reg_clk);
           while (!(seg_now == seg && checking && cycle_now >= start))
@@ -463,9 +504,88 @@ module mix_engine_tb;
             figure_overruns = (figure_overruns < 0 ? 0 : figure_overruns) + longint'(rdata[15:0]);
         end
 
+        OP_WRITE_EDGE: begin
+          realtime first_time;
+          realtime expected;
+          realtime rest;
+          int      periods;
+          real     stretch;
+
+          // The acknowledge is expected as many reg_clk periods after the
+          // request as that of the access before. reg_clk is then held low
+          // for whole clk cycles once, which keeps its phase to clk, so that
+          // reg_ack rises in the clk cycle before cycle deadline + 1.
+          first_time = clk_rise + real'(deadline + 1 - cycle_now) * period_ns;
+          expected   = $realtime + REG_PERIOD / 2.0 + real'(ack_periods) * REG_PERIOD;
+          if (expected >= first_time) begin
+            fail($sformatf("write %0d to %h due at T %0d cannot be acknowledged before T %0d",
+                           n, addr, start, deadline + 1));
+            periods = 0;
+            stretch = 0.0;
+          end else begin
+            periods = int'($floor((first_time - expected - 0.001) / REG_PERIOD));
+            rest    = first_time - expected - real'(periods) * REG_PERIOD;
+            stretch = $floor((rest - 0.001) / period_ns) * period_ns;
+          end
+          repeat (periods)
+            @(negedge reg_clk);
+          reg_stretch = stretch;
+          raise_request(1'b1, addr, data);
+          finish_request(rdata, ack_seg, ack_cycle, timed_out);
+          if (rise_seg != seg || ack_seg != seg || rise_cycle > deadline || ack_cycle <= deadline)
+            fail($sformatf("write %0d to %h: reg_ack rose at T %0d and was seen at T %0d, not in the last reg_clk cycle before T %0d",
+                           n, addr, rise_cycle, ack_cycle, deadline + 1));
+          else
+            $display("write %0d to %h: reg_ack rose %.1f ns before T %0d", n, addr,
+                     first_time - rise_time, deadline + 1);
+        end
+
         OP_RESET: begin
           checking = 1'b0;
           pulse_engine_reset(seg, length);
+        end
+
+        OP_WRITE_RESET_DONE: begin
+          // rst_n falls at the falling edge of reg_clk 1.5 periods ahead of the
+          // acknowledge expected from the access before. The acknowledge takes
+          // two reg_clk cycles to cross, so the engine has performed the write.
+          checking = 1'b0;
+          if (ack_periods < 2)
+            fail($sformatf("access %0d: the access before took %0d reg_clk periods", n, ack_periods));
+          @(negedge reg_clk);
+          raise_request(1'b1, addr, data);
+          repeat (ack_periods - 1)
+            @(negedge reg_clk);
+          fork
+            pulse_engine_reset(seg, length);
+            finish_request(rdata, ack_seg, ack_cycle, timed_out);
+          join
+          if (rise_time <= reset_time)
+            fail($sformatf("access %0d finished before rst_n could cut across it", n));
+          else if (rise_time - reset_time > real'(DONE_ACK_CYCLES) * REG_PERIOD)
+            fail($sformatf("access %0d performed before rst_n acknowledged %.1f ns after it",
+                           n, rise_time - reset_time));
+          else
+            $display("write %0d to %h: reg_ack rose %.1f ns after rst_n", n, addr, rise_time - reset_time);
+        end
+
+        OP_WRITE_RESET_HELD: begin
+          // rst_n falls before the port has taken the request
+          checking = 1'b0;
+          @(negedge reg_clk);
+          raise_request(1'b1, addr, data);
+          fork
+            pulse_engine_reset(seg, length);
+            finish_request(rdata, ack_seg, ack_cycle, timed_out);
+          join
+          if (rise_time - reset_time <= real'(DONE_ACK_CYCLES) * REG_PERIOD)
+            fail($sformatf("access %0d held over rst_n acknowledged %.1f ns after it",
+                           n, rise_time - reset_time));
+          if (ack_seg != seg + 1 || ack_cycle > deadline)
+            fail($sformatf("access %0d held over rst_n acknowledged at seg %0d T %0d",
+                           n, ack_seg, ack_cycle));
+          $display("write %0d to %h: reg_ack rose %.1f ns after rst_n, at T %0d", n, addr,
+                   rise_time - reset_time, rise_cycle);
         end
 
         OP_WRITE_RESET, OP_READ_RESET: begin
@@ -512,7 +632,7 @@ module mix_engine_tb;
           scan_mode = 1'b1;
           reg_rst_n = 1'b0;
           @(negedge reg_clk);
-          raise_request(1'b0, 16'h0000, 32'h0);
+          raise_request(1'b0, 32'h0, 32'h0);
           repeat (SCAN_PORT_HOLD) begin
             @(posedge reg_clk);
             if (reg_ack !== 1'b0)
@@ -551,7 +671,7 @@ module mix_engine_tb;
         default:
           fail($sformatf("unknown operation %0d", code));
       endcase
-      at_reg_edge = code != OP_RESET && code != OP_SCAN_RESET;
+      at_reg_edge = code != OP_RESET && code != OP_SCAN_RESET && code != OP_WRITE_RESET_DONE;
       ops_done++;
     end
   endtask
@@ -561,7 +681,7 @@ module mix_engine_tb;
   // ==========================================================================
 
   initial begin
-    logic [223:0] head;
+    logic [239:0] head;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -576,7 +696,7 @@ module mix_engine_tb;
     watchdog_cycles = longint'(head[95:32]);
     out_count       = int'(out_words[0][31:0]);
     if (beat_count > MAX_BEATS || op_count > MAX_OPS || out_count > MAX_OUTPUTS
-        || op_count == 0 || int'(op_words[op_count][223:216]) != OP_END) begin
+        || op_count == 0 || int'(op_words[op_count][239:232]) != OP_END) begin
       $display("BENCH FAIL: case files of run %s unreadable", test);
       $finish;
     end
