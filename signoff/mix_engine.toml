@@ -92,3 +92,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location after the first global placement"
+
+# A bridge that takes MUTE only once reg_ack has risen
+[[fault]]
+patch = "tests/faults/mute_after_ack.patch"
+fails = "bench"
