@@ -109,7 +109,7 @@ ignores writes, and is acknowledged like any other.
    0x000          ENGINE_ID   RO      0x4D495831
    0x001          STATUS      RO      [7:0] ready bit of slice 0 to 7, [8] all ready
    0x002          FRAMES      RO      Frames started since reset, 32 bits, wrapping
-   0x003          MUTE        RW      [*b*] mute of bus *b*, reset 0 (release 1.2)
+   0x003          MUTE        RW      [*b*] mute of bus *b*, reset 0
    0x040 + *b*    SHIFT       RW      [2:0] right shift of bus *b*, reset 0
    0x080 + *b*    METER       RO/W    [3:0] latest code, [7:4] persistent code, [8] saturated;
                                       a write of any value sets [7:4] to 15 and clears [8]
@@ -140,7 +140,7 @@ ignores writes, and is acknowledged like any other.
 The spine takes a slice as ready once its ``smp_full`` has been low after
 reset. CONTROL reads as zero, and unused bits of every register read as zero. An
 ENABLE write applies to beats taken after its acknowledge. SHIFT, METER and
-MUTE are reset by ``rst_n`` alone. MUTE was added in release 1.2, and a
+MUTE are reset by ``rst_n`` alone. A
 muted bus leaves with ``out_data`` zero in its slot (Engine Specification,
 section 7.3). Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
 acknowledged after all 512 coefficient words are zero.

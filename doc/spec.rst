@@ -438,7 +438,7 @@ output register.
 
 Cycle 7 is the specification's limit of seven cycles. The registers of
 cycles 5 and 6 are placed at mid-height beside the adders (y 430 to 456 um
-in the layout of release 1.1), so the path from cycle 6 to the output
+in the layout of run clean-4), so the path from cycle 6 to the output
 register spans about 350 um. The register at cycle 6
 takes the bus from the spine's clock tree, and the register at cycle 7 is
 clocked from an early branch, so that the output budget of 400 ps does not
@@ -459,7 +459,7 @@ the flag.
 7.3 Bus mute
 ------------
 
-The bus mute was added in release 1.2. Bit *b* of the spine register MUTE
+Bit *b* of the spine register MUTE
 (Interface Specification, section 2.1) mutes bus *b*. A muted bus leaves with
 ``out_data`` zero in its own slot, while ``out_valid`` and ``out_bus`` are
 unchanged and the partial-sum path keeps its seven cycles. The peak meter
@@ -515,12 +515,49 @@ time base and ``in_epoch`` (section 2.1).
 
 No port accepts a transfer while the logic behind it is in reset.
 
+``rst_n`` is asynchronous to ``clk``, and its synchronizer takes it at any
+phase. It is still timed as an input of ``clk`` with 250 ps outside the
+engine against the clock's mean arrival, the form of the sample inputs,
+with its hold check. The budget only keeps its paths short, and in this
+form the engine's timing view carries the clock latency to their registers,
+as flat timing does. A bound that ignored the clock latency left the view
+611.2 ps optimistic at SS (run hand-4).
+
+Synthesis merged the ``scan_mode`` bypass of each reset into the reset
+gates of its registers with a redundant term, so the timer cannot see that
+``scan_mode`` low blocks the raw reset there, and the functional mode still
+times ``rst_n`` into about 160 registers of the south band and the reset
+pipelines. These paths set the budget of 250 ps. Flat timing and the
+engine's views time them alike. The views are written for each mode and
+read both levels flat, so that the functional view holds none of the
+shift mode's paths and the slices' inputs are not judged by the slices'
+own views.
+
 9. Scan and Clock Gating
 ========================
 
 Scan is full. Every slice has 32 chains and the spine has 16, because the
 first synthesis gave 8,532 flip-flops in a slice and 3,410 in the spine. Chains hold at
 most 300 flip-flops and are stitched by location after the first placement.
+
+No chain passes between ``clk`` and ``reg_clk``. The spine's ``reg_clk``
+flip-flops form the chain of ``scan_in[256]`` and ``scan_out[256]`` alone,
+and its ``clk`` flip-flops fill the other 15 chains in bands by height.
+A lockup latch at each change of clock would add two latches to the chain
+that held both clocks, while a chain of each clock adds no cell, so no
+lockup latch is used. The ports of the ``reg_clk`` chain are timed on
+``reg_clk``.
+
+In the mode ``shift`` every flip-flop takes its scan input, so the paths
+between the clocks that end at a D pin carry no data there. They are the
+functional crossings, and they are bounded as in the mode ``func``, to one
+engine cycle without a hold check. Paths between the clocks into scan
+inputs keep their hold check, so that a shift link between the clocks
+would still be timed. Timed as paths of one clock, the crossings took 87
+of the top's 373 hold cells (run clean-4). A capture cycle of a scan test
+must pulse one of the two clocks at a time, because the crossings have no
+hold margin when both capture at one edge.
+
 Once a slice's clock tree is built, each of its chains keeps its flip-flops
 and ports and is reordered so that the flip-flops of one leaf buffer follow
 each other, because a shift path between two leaves loses about 10 ps of
@@ -676,3 +713,89 @@ spine-facing edge, with its place in both orientations and its budget in
 each mode.
 
 .. include:: slice_pins.rst
+
+11. Spare Cells
+===============
+
+Both levels carry spare cells for changes confined to the metal layers. A
+spare group holds the cells listed below, which cover inversion, buffering,
+the two-level gates of a decode or a condition, a comparison, and one
+flip-flop with the AND gate of the design's synchronous reset. The
+flip-flop is the scan twin that the design uses (``SDFHx1_ASAP7_75t_R``).
+No flip-flop of the design has an asynchronous reset.
+
+.. table:: Cells of one spare group
+
+   ======================  =====  ==============
+   Cell                    Count  Width (um)
+   ======================  =====  ==============
+   ``INVx2_ASAP7_75t_R``       2           0.216
+   ``BUFx4_ASAP7_75t_R``       1           0.378
+   ``NAND2x1_ASAP7_75t_R``     2           0.324
+   ``NOR2x1_ASAP7_75t_R``      2           0.324
+   ``AOI21x1_ASAP7_75t_R``     1           0.432
+   ``OAI21x1_ASAP7_75t_R``     1           0.432
+   ``XOR2x1_ASAP7_75t_R``      1           0.648
+   ``AND2x2_ASAP7_75t_R``      1           0.324
+   ``SDFHx1_ASAP7_75t_R``      1           1.350
+   ``TIELOx1_ASAP7_75t_R``     1           0.162
+   ======================  =====  ==============
+
+A group is 13 cells and 1.47 um\ :sup:`2`. Every input of the group,
+the flip-flop's clock, scan input and scan enable included, is tied to
+the group's own tie cell, and every output is left open.
+
+A late change is a fix to control logic, not to the datapath: a decode,
+a condition, a state bit or a gated enable, of some tens of gates and a
+few flip-flops beside one control unit. The control units are the
+register bridge, bus adder, peak meter, frame timer and input port in the
+spine, and the bank scheduler, frame control, slice registers and ratio
+servo in the slice. The groups are placed as follows.
+
+* The standard-cell area is cut into square tiles, 30 um in the slice
+  and 60 um at the top. Every tile with at least 40 logic cells in the
+  slice, or 5 at the top, gets a group at the centre of its cells. The
+  top's threshold is low because the port buffers along the south edge
+  stand in small clusters.
+* Every control unit gets one more group at the centre of its cells in
+  the tile that holds most of them, which is where its control registers
+  sit. A unit's whole centre can lie far from them, because trees and
+  pipelines carry some units' cells across the die (the register bridge's
+  read tree spans 750 um of height).
+
+This gives 38 groups in a slice (494 cells, 1.8% of its logic cells) and
+23 at the top (299 cells, 1.6%), and a control unit then has its own group
+and the groups of the tiles that it covers, enough for a fix of two dozen
+gates and two flip-flops. Every logic cell must lie within 60 um of a
+group in the slice and 80 um at the top, and 99% of them within 20 um and
+45 um. Isolated cells set the largest distance: the hold buffers at the
+macro pins in the slice, and the output buffers of the scan ports along
+the top's south edge.
+
+The groups are made after global placement, scan stitching and the port
+buffers, so that no spare flip-flop joins a chain and the groups follow
+the logic where it stays, by a query of the placed cells. No
+coordinate is typed in. The legalizer then gives each cell a site beside
+its group's centre. The combinational spares, the tie cells and the tie
+nets are marked so that repair and legalization keep them. The spare
+flip-flops are left unmarked, because the clock tree builder stops on a
+marked flip-flop, and nothing else removes an unloaded flip-flop.
+
+A spare flip-flop gets its clock from the nearest leaf net of the
+ungated tree of its clock, through a new wire from that net to its clock
+pin. A leaf behind a clock gate or on the early branch of the bus outputs
+would clock it only while that gate is enabled, or early. The hand-off
+lists the nearest ungated leaf of each clock for every spare flip-flop. It
+then stays off the scan chains, with scan enable and scan input tied low,
+unless the change also threads it into the nearest chain of its own clock:
+its scan input from one flip-flop's output and its output to the next
+flip-flop's scan input, with its scan enable on the nearest ``scan_en``
+buffer. The longest chain then holds one more flip-flop, still within 300.
+Its output is inverted like every chain flip-flop's, so the chain's length
+and polarity both change by one.
+
+The spares add about 50 um\ :sup:`2` to the slice, 0.15% of its core, so
+the routed slice stays within the utilization of 52%. They draw only
+leakage, so the static drop does not change. They take sites from the
+tiles with the most logic, and their effect on timing is judged at
+placement.
