@@ -73,10 +73,12 @@ set_output_delay {*}$sdc_register -min 0    [get_ports {reg_ack reg_rdata*}]
 # ============================================================================
 
 # rst_n may be asserted at any time and reaches only its two-stage
-# synchronizer while scan_mode is low. The bound keeps it within one cycle
-# of the first stage.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# synchronizer while scan_mode is low. Its budget only keeps the path to
+# the first stage short, and is given against the clock like a sample
+# input, so that the engine's timing view holds the clock latency as flat
+# timing does.
+set_input_delay  {*}$sdc_engine -max 250 [get_ports rst_n]
+set_input_delay  {*}$sdc_engine -min 0   [get_ports rst_n]
 
 # reg_clk to clk: the request level enters a synchronizer, and the held
 # request fields are captured only after it, so their skew is bounded to

@@ -16,6 +16,21 @@ SLICE_CHANNEL     = 12.0
 PLL_KEEPOUT       = 60.0
 SLICES_PER_COLUMN = 4
 
+# Spare groups of the specification: the cells of one group, the share of
+# the logic cells, the largest and 99th-percentile distance from a logic
+# cell to a group's centre, and the control units that have their own group
+SPARE_MIX   = {'INVx2_ASAP7_75t_R': 2, 'BUFx4_ASAP7_75t_R': 1, 'NAND2x1_ASAP7_75t_R': 2,
+               'NOR2x1_ASAP7_75t_R': 2, 'AOI21x1_ASAP7_75t_R': 1, 'OAI21x1_ASAP7_75t_R': 1,
+               'XOR2x1_ASAP7_75t_R': 1, 'AND2x2_ASAP7_75t_R': 1, 'SDFHx1_ASAP7_75t_R': 1,
+               'TIELOx1_ASAP7_75t_R': 1}
+SPARE_SHARE = (0.01, 0.02)
+SPARE_REACH = {'slice': (60.0, 20.0), 'top': (80.0, 45.0)}
+SPARE_UNITS = {'slice': ['u_scheduler.', 'u_frame.', 'u_regs.', 'u_servo.'],
+               'top': ['u_spine.u_reg_bridge.', 'u_spine.u_bus_adder.', 'u_spine.u_peak_meter.',
+                       'u_spine.u_frame_timer.', 'u_spine.u_input_port.']}
+SPARE_UNIT_GAP = 5.0
+SPARE_PITCH = {'slice': 30.0, 'top': 60.0}
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # DEF orientation to the names that the flow uses, and its transform
@@ -330,9 +345,10 @@ def check_macros(design, lef, plan, report):
 
 
 def check_scan(design, lef, report):
-    """Only scan flip-flops, and once stitched, chains of at most CHAIN_LENGTH."""
+    """Only scan flip-flops, and once stitched, chains of at most CHAIN_LENGTH.
+    Spare flip-flops stay off the chains."""
     flops = {name: component['master'] for name, component in design['components'].items()
-             if re.match(r'(DFF|SDF|DHL|DLL)', component['master'])}
+             if re.match(r'(DFF|SDF|DHL|DLL)', component['master']) and not name.startswith('spare_')}
     scan = {name for name, master in flops.items() if 'SI' in lef['macros'][master]['pins']}
     plain = sorted(set(name for name, master in flops.items() if master.startswith('DFF')))
     report.result(not plain, 'scan cells', f'{len(scan)} scan flip-flops'
@@ -399,6 +415,94 @@ def check_scan(design, lef, report):
                   f'{len(lengths)} chains, longest {longest} (limit {CHAIN_LENGTH}), '
                   f'{len(seen)} of {len(scan)} scan flip-flops on a chain'
                   + (f'; {len(broken)} broken or misnumbered, first {broken[0]}' if broken else ''))
+
+
+def check_spares(design, lef, level, report):
+    """Spare groups: their cells, tie nets, open outputs, share and reach."""
+    groups = {}
+    for name, component in design['components'].items():
+        match = re.match(r'spare_(\d+)_', name)
+        if match:
+            groups.setdefault(int(match.group(1)), {})[name] = component
+    if not groups:
+        report.result(False, 'spares', 'no spare cells (spare_N_*)')
+        return
+
+    # Cells and ties of each group
+    pins_on = {}
+    for net, pairs in design['nets'].items():
+        for instance, pin in pairs:
+            pins_on[(instance, pin)] = net
+    faults = []
+    centres = []
+    for group, members in sorted(groups.items()):
+        masters = {}
+        for component in members.values():
+            masters[component['master']] = masters.get(component['master'], 0) + 1
+        if masters != SPARE_MIX:
+            faults.append(f'group {group} holds {masters}')
+        low = f'spare_{group}_low'
+        for name, component in members.items():
+            if not component['place']:
+                faults.append(f'{name} is not placed')
+                continue
+            for pin, direction in lef['macros'][component['master']]['pins'].items():
+                net = pins_on.get((name, pin))
+                if direction == 'INPUT' and net != low:
+                    faults.append(f'{name}/{pin} is on {net}, not {low}')
+                elif direction == 'OUTPUT' and component['master'].startswith('TIELO') and net != low:
+                    faults.append(f'{name}/{pin} drives {net}, not {low}')
+                elif direction == 'OUTPUT' and not component['master'].startswith('TIELO') and net:
+                    faults.append(f'{name}/{pin} drives {net}')
+        if any(not instance.startswith(f'spare_{group}_') for instance, _ in design['nets'].get(low, [])):
+            faults.append(f'{low} reaches a cell outside its group')
+        places = [component['place'] for component in members.values() if component['place']]
+        if places:
+            centres.append((sum(x for x, _, _ in places) / len(places), sum(y for _, y, _ in places) / len(places)))
+    report.result(not faults, 'spare ties', f'{len(groups)} groups of {sum(SPARE_MIX.values())} cells, '
+                  'every input on its tie cell and every output open'
+                  + (f'; {len(faults)} faults, first: {faults[0]}' if faults else ''))
+
+    # Share of the logic cells, which are the placed core cells other than
+    # the spares, taps, ties and physical cells
+    logic = [(name, component) for name, component in design['components'].items()
+             if not name.startswith('spare_') and component['place']
+             and lef['macros'].get(component['master'], {}).get('class') == ['CORE']]
+    spares = sum(len(members) for members in groups.values())
+    share = spares / len(logic) if logic else 0.0
+    report.result(SPARE_SHARE[0] <= share <= SPARE_SHARE[1], 'spare count',
+                  f'{spares} spare cells, {100 * share:.2f}% of {len(logic)} logic cells '
+                  f'(planned {100 * SPARE_SHARE[0]:.0f}% to {100 * SPARE_SHARE[1]:.0f}%)')
+
+    # Reach from every logic cell, and the control units' own groups
+    def nearest(x, y):
+        return min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+    distances = sorted(nearest(component['place'][0], component['place'][1]) for _, component in logic)
+    largest, percentile = SPARE_REACH[level]
+    worst = distances[-1] if distances else 0.0
+    p99 = distances[min(len(distances) - 1, int(0.99 * len(distances)))] if distances else 0.0
+    misses = []
+    # A unit's own group stands at the centre of its cells in the tile that
+    # holds most of them
+    pitch = SPARE_PITCH[level]
+    for unit in SPARE_UNITS[level]:
+        tiles = {}
+        for name, component in logic:
+            if name.startswith(unit):
+                x, y, _ = component['place']
+                tiles.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y))
+        if not tiles:
+            misses.append(f'no cell of {unit}')
+            continue
+        places = max(tiles.values(), key=len)
+        gap = nearest(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        if gap > SPARE_UNIT_GAP:
+            misses.append(f'{unit} centre {gap:.1f} um from a group')
+    report.result(worst <= largest and p99 <= percentile and not misses, 'spare reach',
+                  f'logic cell to nearest group at most {worst:.1f} um (limit {largest:.0f}), 99% within '
+                  f'{p99:.1f} um (limit {percentile:.0f}); {len(SPARE_UNITS[level]) - len(misses)} of '
+                  f'{len(SPARE_UNITS[level])} control units within {SPARE_UNIT_GAP:.0f} um of a group'
+                  + (f'; {misses[0]}' if misses else ''))
 
 
 def check_slices(design, lef, report):
@@ -485,6 +589,7 @@ def main():
         else:
             check_slices(design, lef, report)
             check_keepout(design, lef, limits, report)
+        check_spares(design, lef, args.level, report)
     except (ParseError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f'ERROR {type(error).__name__}: {error}')
         return 2

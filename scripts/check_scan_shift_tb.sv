@@ -58,7 +58,12 @@ module scan_shift_engine_tb;
 
   localparam int CHAINS = 272;
 
-  logic              clk = 1'b1;
+  logic              tick = 1'b1;
+  logic              clk;
+  logic              reg_clk;
+  logic              run_clk = 1'b1;
+  logic              run_reg_clk = 1'b1;
+  string             clocks;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
@@ -72,7 +77,7 @@ module scan_shift_engine_tb;
     .out_valid (),
     .out_bus   (),
     .out_data  (),
-    .reg_clk   (clk),
+    .reg_clk   (reg_clk),
     .reg_rst_n (1'b1),
     .reg_req   (1'b0),
     .reg_write (1'b0),
@@ -86,11 +91,25 @@ module scan_shift_engine_tb;
     .scan_out  (scan_out)
   );
 
-  // Both clocks at 100 MHz from one source, as the tester drives them
-  always #5 clk = ~clk;
+  // Both clocks at 100 MHz from one source, as the tester drives them.
+  // +clocks=clk or +clocks=reg_clk holds the other clock high, to show
+  // which chains each clock shifts alone.
+  initial begin
+    if ($value$plusargs("clocks=%s", clocks)) begin
+      if (clocks != "clk" && clocks != "reg_clk")
+        $fatal(1, "scan shift: +clocks takes clk or reg_clk, not %s", clocks);
+      run_clk     = clocks == "clk";
+      run_reg_clk = clocks == "reg_clk";
+    end
+  end
+
+  always #5 tick = ~tick;
+
+  assign clk     = run_clk ? tick : 1'b1;
+  assign reg_clk = run_reg_clk ? tick : 1'b1;
 
   scan_shift_player #(.CHAINS(CHAINS)) u_player (
-    .clk      (clk),
+    .clk      (tick),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );

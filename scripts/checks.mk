@@ -166,6 +166,11 @@ check-faults:
 	    > $(FAULTS_DIR)/hold_buffers_spef.log 2>&1 || { echo "hold_buffers passed a missing SPEF"; exit 1; }
 	@grep -q 'hold_buffers: FAIL  .*/no_such.spef does not exist' $(FAULTS_DIR)/hold_buffers_spef.log \
 	  && echo "hold_buffers: fails on a missing SPEF as it should"
+	@sed '/^ *- spare_0_low /s/ ( spare_0_nand_0 A )//' $(SLICE_PNR)/5_stitch.def > $(FAULTS_DIR)/spare_open.def
+	@! $(PYTHON) scripts/check_floorplan.py slice $(FAULTS_DIR)/spare_open.def > $(FAULTS_DIR)/spare_open.log 2>&1 \
+	  || { echo "check_floorplan passed a spare input left open"; exit 1; }
+	@grep -q '^FAIL  spare ties .*spare_0_nand_0/A is on None' $(FAULTS_DIR)/spare_open.log \
+	  && echo "check_floorplan: fails on a spare input left open, as it should"
 
 # The small slice of the hold count's fault, as a database with the
 # parasitics of its one served net

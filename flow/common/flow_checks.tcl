@@ -19,11 +19,31 @@ proc flow_checks {} {
     }
   }
 
-  # Unconstrained endpoints
-  tee -variable setup_log {check_setup -unconstrained_endpoints -no_clock}
+  # Unconstrained endpoints and unclocked registers, pin by pin. A spare
+  # flip-flop's clock is on its group's tie net, and only that passes.
+  tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set heading ""
+  set listed  {}
   foreach line [split $setup_log "\n"] {
     if {[regexp -nocase {unconstrained|no clock|unclocked} $line]} {
-      lappend misses "timing: $line"
+      set heading $line
+      dict set listed $heading 0
+      continue
+    }
+    set pin [string trim $line]
+    if {$heading eq "" || $pin eq ""} {
+      continue
+    }
+    dict incr listed $heading
+    if {[regexp -nocase {unclocked} $heading] && [regexp {^spare_(\d+)_flop_\d+/CLK$} $pin -> group]
+        && [get_full_name [get_nets -of_objects [get_pins $pin]]] eq "spare_${group}_low"} {
+      continue
+    }
+    lappend misses "timing: $heading $pin"
+  }
+  dict for {heading count} $listed {
+    if {![regexp {There (?:is|are) (\d+) } $heading -> stated] || $stated != $count} {
+      lappend misses "timing: $heading, with $count pins listed"
     }
   }
 

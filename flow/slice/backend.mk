@@ -51,7 +51,7 @@ slice_views:  $(SLICE_VIEWS)/mix_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIE
 
 SLICE_BACKEND_COMMON := $(SLICE_FLOW)/corners.tcl $(SLICE_VIEWS_SDC) flow/common/extraction.tcl
 
-$(SLICE_PNR)/.5_stitch.inputs: $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_BACKEND_COMMON) FORCE
+$(SLICE_PNR)/.5_stitch.inputs: $(SLICE_FLOW)/scan_stitch.tcl flow/common/spares.tcl $(SLICE_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
 
 $(SLICE_PNR)/5_stitch.odb: $(SLICE_PNR)/4_place.odb $(SLICE_PNR)/.5_stitch.inputs

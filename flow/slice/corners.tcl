@@ -49,7 +49,7 @@ proc add_input_hold_margin {} {
   set pin  [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
   set mean [mean_clock_arrival clk ff]
   set nearest {}
-  foreach register [all_registers -edge_triggered -clock_pins] {
+  foreach register [all_registers -clock clk -edge_triggered -clock_pins] {
     if {![string match SDFH* [get_property [$register instance] ref_name]]} {
       continue
     }

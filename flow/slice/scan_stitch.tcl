@@ -244,6 +244,14 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 
 estimate_parasitics -placement
 repair_design
+
+# Spare cells, after the chains, so that no spare flip-flop joins one, and
+# after the port buffers, so that the groups follow the logic where it
+# stays
+source [file join [file dirname [info script]] .. common spares.tcl]
+add_spares 30 40 {u_scheduler. u_frame. u_regs. u_servo.}
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement

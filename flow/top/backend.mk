@@ -56,7 +56,7 @@ top_eco:    $(TOP_PNR)/7_eco.odb
 top_final:  $(TOP_PNR)/6_final.def
 top_gds:    $(TOP_PNR)/6_final.gds
 
-$(TOP_PNR)/.4_stitch.inputs: $(TOP_FLOW)/scan_stitch.tcl $(TOP_BACKEND_COMMON) FORCE
+$(TOP_PNR)/.4_stitch.inputs: $(TOP_FLOW)/scan_stitch.tcl flow/common/spares.tcl $(TOP_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(TOP_BACKEND_SETTINGS))
 
 $(TOP_PNR)/4_stitch.odb: $(TOP_PNR)/3_place.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.4_stitch.inputs

@@ -181,23 +181,31 @@ proc first_stage {inst} {
   regexp $::first_stage [string map {\\ {}} [$inst getName]]
 }
 
-# The chains take bands of clk flip-flops by height. The reg_clk flip-flops
-# sit in the middle of the lowest chain, beside them in the south band, so
-# that every chain starts and ends on clk, as its scan ports are timed. Inside
-# a chain, a step between the clocks is bounded like any other crossing.
+# No chain passes between the clocks. The reg_clk flip-flops form the chain
+# of the register port's scan ports alone, and the clk flip-flops fill the
+# other chains in bands by height.
+set register_port 256
+if {[lindex $chain_ports 0] != $register_port} {
+  error "the spine's first free chain is [lindex $chain_ports 0], not $register_port"
+}
+if {[dict size $domains] > 2 || ([dict size $domains] == 2 && ![dict exists $domains reg_clk])} {
+  error "flip-flops on clocks [dict keys $domains], where only clk and reg_clk are planned"
+}
+if {[llength $guests] > $chain_limit} {
+  error "[llength $guests] reg_clk flip-flops do not fit one chain of $chain_limit"
+}
 set hosts   [lsort -integer -index 1 [lsort -integer -index 0 $hosts]]
-set first   [expr {$flop_count / $chains - [llength $guests]}]
+set bands   [expr {$chains - 1}]
+if {[llength $hosts] > $bands * $chain_limit} {
+  error "[llength $hosts] clk flip-flops do not fit $bands chains of $chain_limit"
+}
 set longest 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain == 0} {
-    set order [snake [lrange $hosts 0 [expr {$first - 1}]]]
-    set half  [expr {[llength $order] / 2}]
-    if {[llength $guests]} {
-      set order [concat [lrange $order 0 [expr {$half - 1}]] [snake $guests] [lrange $order $half end]]
-    }
+    set order [snake $guests]
   } else {
-    set from  [expr {$first + ($chain - 1) * ([llength $hosts] - $first) / ($chains - 1)}]
-    set to    [expr {$first + $chain * ([llength $hosts] - $first) / ($chains - 1) - 1}]
+    set from  [expr {($chain - 1) * [llength $hosts] / $bands}]
+    set to    [expr {$chain * [llength $hosts] / $bands - 1}]
     set order [snake [lrange $hosts $from $to]]
   }
 
@@ -240,7 +248,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $tie
   }
 
-  puts [format "chain %2d on port %3d: %4d flip-flops" $chain $index [llength $order]]
+  puts [format "chain %2d on port %3d: %4d flip-flops on %s" $chain $index [llength $order] \
+    [expr {$chain == 0 ? "reg_clk" : "clk"}]]
   set longest [expr {max($longest, [llength $order])}]
 }
 puts "Chains: $chains, longest $longest"
@@ -328,6 +337,14 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # repair would otherwise leave unbuffered
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Spare cells, after the chains, so that no spare flip-flop joins one, and
+# after the port buffers, so that the groups follow the logic where it
+# stays
+source [file join [file dirname [info script]] .. common spares.tcl]
+add_spares 60 5 {u_spine.u_reg_bridge. u_spine.u_bus_adder. u_spine.u_peak_meter. u_spine.u_frame_timer. u_spine.u_input_port.}
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement

@@ -61,16 +61,40 @@ if {$view eq "LEF"} {
   exit
 }
 
-# Cells and slices of this corner alone
-foreach lib [concat $::env(LIB_FILES_$view) $::env(SLICE_TIMING_$view)] {
+# Cells and memories of this corner alone, and both levels' netlists and
+# parasitics. The slices are read flat rather than through their own views,
+# which left the arcs of the inputs into them up to 14.5 ps optimistic
+# (run hand-4).
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib $::env(LIB_FILES_$view) {
   read_liberty $lib
 }
-read_db   $::env(RESULTS_DIR)/6_final.odb
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_64x28} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(ENGINE_NETLIST)
+link_design -hier mix_engine
 read_spef $::env(SPEF_FILE)
+foreach slice [get_cells u_slice_*] {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF_FILE)
+}
+
+# The mode's constraints without the driving cell, which the view would
+# otherwise count into every arc
+set mode $::env(VIEW_MODE)
+set handle [open $::env(FLOW_SDC)]
+set constraints [regsub -all -line {^set_driving_cell .*$} [read $handle] {}]
+close $handle
+set view_sdc $::env(VIEWS_DIR)/mix_engine_${mode}_$view.sdc
+set handle [open $view_sdc w]
+puts -nonewline $handle $constraints
+close $handle
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common flow_checks.tcl]
-read_flow_sdc $::env(FLOW_SDC)
+read_flow_sdc $view_sdc
+file delete $view_sdc
 foreach line [split $::flow_sdc_log "\n"] {
   if {[regexp -nocase {warning|error} $line]} {
     error "views constraints: $line"
@@ -78,5 +102,5 @@ foreach line [split $::flow_sdc_log "\n"] {
 }
 
 report_checks -path_delay min_max -format end -group_path_count 3
-write_timing_model -library_name mix_engine_$view -cell_name mix_engine \
-  $::env(VIEWS_DIR)/mix_engine_$view.lib
+write_timing_model -library_name mix_engine_${mode}_$view -cell_name mix_engine \
+  $::env(VIEWS_DIR)/mix_engine_${mode}_$view.lib
