@@ -11,15 +11,15 @@ HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_TOP_PNR  ?= $(TOP_PNR)
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF
-ENGINE_VIEWS_SDC ?= constraints/mix_engine_views.sdc
 
 HANDOFF_SDC := $(addprefix $(HANDOFF)/sdc/,mix_engine.sdc mix_engine_shift.sdc mix_slice.sdc mix_slice_shift.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
                  $(HANDOFF)/lef/mix_engine.lef $(HANDOFF)/lef/mix_slice.lef \
                  $(foreach level,mix_engine mix_slice, \
-                   $(HANDOFF)/netlist/$(level).v \
-                   $(foreach corner,$(HANDOFF_CORNERS), \
-                     $(HANDOFF)/lib/$(level)_$(corner).lib $(HANDOFF)/spef/$(level)/$(corner).spef)) \
+                   $(HANDOFF)/netlist/$(level).v $(HANDOFF)/spares/$(level).csv \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)/$(corner).spef)) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mix_slice_$(corner).lib \
+                   $(foreach mode,$(ENGINE_VIEW_MODES),$(HANDOFF)/lib/mix_engine_$(mode)_$(corner).lib)) \
                  $(HANDOFF_SDC) $(HANDOFF)/timing/sdc_check.txt $(HANDOFF)/timing/summary.txt \
                  $(HANDOFF)/timing/view_check.txt $(HANDOFF)/doc/slice_pins.rst
 
@@ -77,7 +77,7 @@ $(HANDOFF)/spef/mix_slice/%.spef: $(SLICE_PNR)/6_final.spef
 # ============================================================================
 
 SLICE_LIB_ENV  = RESULTS_DIR=$(SLICE_PNR) FLOW_SDC=$(SLICE_VIEWS_SDC)
-ENGINE_LIB_ENV = RESULTS_DIR=$(HANDOFF_TOP_PNR) FLOW_SDC=$(ENGINE_VIEWS_SDC)
+ENGINE_LIB_ENV = RESULTS_DIR=$(HANDOFF_TOP_PNR)
 
 # The cell libraries of every corner, as settings of one signature
 handoff_corner_libs = $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(strip $(call $(1),$(corner)))")
@@ -106,14 +106,36 @@ $(HANDOFF)/lef/.mix_engine.inputs: $(TOP_FLOW)/views.tcl FORCE
 $(HANDOFF)/lef/mix_engine.lef: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
 	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
 
-$(HANDOFF)/lib/.mix_engine.inputs: $(TOP_FLOW)/views.tcl $(ENGINE_VIEWS_SDC) flow/common/flow_checks.tcl FORCE
+# The engine's views are written for each mode from its constraints, so
+# that the functional view holds no path that only scan_mode opens
+ENGINE_VIEW_MODES := func shift
+ENGINE_VIEW_SDC_func  := constraints/mix_engine.sdc
+ENGINE_VIEW_SDC_shift := constraints/mix_engine_shift.sdc
+
+$(HANDOFF)/lib/.mix_engine.inputs: $(TOP_FLOW)/views.tcl $(ENGINE_VIEW_SDC_func) $(ENGINE_VIEW_SDC_shift) \
+                                   flow/common/flow_checks.tcl FORCE
 	+@$(call inputs_signature,$(ENGINE_LIB_ENV) $(call handoff_corner_libs,top_corner_libs) PNR_THREADS=$(PNR_THREADS))
 
-$(HANDOFF)/lib/mix_engine_%.lib: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lib/mix_slice_%.lib $(HANDOFF)/spef/mix_engine/%.spef \
-                                 $(HANDOFF)/lib/.mix_engine.inputs
-	$(call handoff_session,VIEW=$* VIEWS_DIR=$(@D) $(ENGINE_LIB_ENV) \
-	  SPEF_FILE=$(HANDOFF)/spef/mix_engine/$*.spef SLICE_TIMING_$*=$(HANDOFF)/lib/mix_slice_$*.lib \
-	  LIB_FILES_$*="$(strip $(call top_corner_libs,$*))",$(TOP_FLOW)/views.tcl)
+define engine_view_rule
+$$(HANDOFF)/lib/mix_engine_$(1)_%.lib: $$(HANDOFF)/netlist/mix_engine.v $$(HANDOFF)/netlist/mix_slice.v \
+                                       $$(HANDOFF)/spef/mix_engine/%.spef $$(HANDOFF)/spef/mix_slice/%.spef \
+                                       $$(HANDOFF)/lib/.mix_engine.inputs
+	$$(call handoff_session,VIEW=$$* VIEW_MODE=$(1) FLOW_SDC=$$(ENGINE_VIEW_SDC_$(1)) VIEWS_DIR=$$(@D) $$(ENGINE_LIB_ENV) \
+	  ENGINE_NETLIST=$$(HANDOFF)/netlist/mix_engine.v SLICE_NETLIST=$$(HANDOFF)/netlist/mix_slice.v \
+	  SPEF_FILE=$$(HANDOFF)/spef/mix_engine/$$*.spef SLICE_SPEF_FILE=$$(HANDOFF)/spef/mix_slice/$$*.spef \
+	  LIB_FILES_$$*="$$(strip $$(call top_corner_libs,$$*))",$$(TOP_FLOW)/views.tcl)
+endef
+$(foreach mode,$(ENGINE_VIEW_MODES),$(eval $(call engine_view_rule,$(mode))))
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+$(HANDOFF)/spares/mix_engine.csv: $(HANDOFF_TOP_PNR)/6_final.def scripts/spare_table.py scripts/check_floorplan.py
+	@mkdir -p $(@D); $(PYTHON) scripts/spare_table.py --lef $(SLICE_ABSTRACT) --out $@ $<
+
+$(HANDOFF)/spares/mix_slice.csv: $(SLICE_PNR)/6_final.def scripts/spare_table.py scripts/check_floorplan.py
+	@mkdir -p $(@D); $(PYTHON) scripts/spare_table.py --out $@ $<
 
 # ============================================================================
 # Constraints
@@ -218,7 +240,8 @@ $(HANDOFF)/timing/.view_check.inputs: scripts/compare_views.py scripts/view_timi
 $(HANDOFF)/timing/view_check.txt: PNR_LOG = $(HANDOFF_LOGS)/view_check/run.log
 $(HANDOFF)/timing/view_check.txt: $(HANDOFF)/netlist/mix_engine.v $(HANDOFF)/netlist/mix_slice.v \
                                   $(call handoff_corner_spef,mix_engine) $(call handoff_corner_spef,mix_slice) \
-                                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/mix_engine_$(corner).lib) \
+                                  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(ENGINE_VIEW_MODES), \
+                                    $(HANDOFF)/lib/mix_engine_$(mode)_$(corner).lib)) \
                                   $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/sdc/mix_engine_shift.sdc \
                                   $(HANDOFF)/timing/.view_check.inputs
 	@mkdir -p $(@D) $(HANDOFF_LOGS)/view_check; echo "$(HANDOFF): engine views against flat timing"

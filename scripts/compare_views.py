@@ -58,7 +58,7 @@ def run_session(arguments, role, mode, corner, wrapper):
                            VIEW_TOP_SPEF=os.path.join(arguments.top_parasitics, f"{corner}.spef"),
                            VIEW_SLICE_SPEF=os.path.join(arguments.slice_parasitics, f"{corner}.spef"))
     else:
-        environment.update(VIEW_LIB=os.path.join(arguments.lib_dir, f"mix_engine_{corner}.lib"),
+        environment.update(VIEW_LIB=os.path.join(arguments.lib_dir, f"mix_engine_{mode}_{corner}.lib"),
                            VIEW_WRAPPER=wrapper)
     if os.path.exists(report):
         os.remove(report)
