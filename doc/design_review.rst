@@ -65,9 +65,10 @@ The table lists every finding with its severity and outcome.
 3. Bus Mute ECO
 ===============
 
-The ECO plan of release 1.2 (Bus Mute ECO of Release 1.2) was reviewed with
-the specification's new sections before the ECO was run, by a reviewer who
-took part in neither. The table lists each finding with its failing case.
+The ECO plan of release 1.2 (Bus Mute ECO of Release 1.2, kept with that
+release's commit) was reviewed with the specification's new sections before
+the ECO was run, by a reviewer who took part in neither. The mute has since
+joined the RTL. The table lists each finding with its failing case.
 
 .. table:: Review findings on the bus mute ECO
 
@@ -94,4 +95,42 @@ took part in neither. The table lists each finding with its failing case.
                                                                                                                                                 ECO netlist
    M-7    Low       The ECO bounds were not yet written, and the plan did not     Bounds written before the first ECO run. Start cells are      ``goals``, ``frozen``
                     say whether repair may resize start cells.                    neither moved nor resized.
+   =====  ========  ============================================================  ============================================================  =============================
+
+4. Base of Release 1.3
+======================
+
+The plan of release 1.3 (spare cells, scan chains by clock and the timing
+of ``rst_n``, Mixing Engine Specification, sections 8, 9 and 11) was
+reviewed before its layouts, by a reviewer who took part in neither the plan
+nor the design, from the requirements and the specification. The table
+lists each finding with its failing case.
+
+.. table:: Review findings on the base of release 1.3
+
+   =====  ========  ============================================================  ============================================================  =============================
+   Item   Severity  Failing case                                                  Fix or reason for none                                        Covered by
+   =====  ========  ============================================================  ============================================================  =============================
+   B-1    High      ``rst_n`` took an input delay against ``clk`` but kept a      The hold check stays, with a minimum input delay of zero.     ``constrained`` and ``sdc``
+                    hold false path, which breaks the rule that a clocked port                                                                  of ``mix_engine``
+                    keeps its hold check.
+   B-2    High      Synthesis merged the ``scan_mode`` bypass into the reset      The specification states it. The 250 ps budget is judged on   ``slack`` of ``mix_engine``,
+                    gates with a redundant term, so ``rst_n`` stays timed into    these paths, and flat timing and the views time them alike.   view check of the hand-off
+                    about 160 registers in the mode ``func``; the plan said the
+                    functional view held no such path.
+   B-3    Medium    The top's groups were made before the port buffers, while     The groups are made after the port buffers, and a top tile    ``check_floorplan.py``
+                    the fenced spine still held all logic, so a port buffer at    needs only 5 logic cells.                                     spare reach, top
+                    the south edge lay 196.9 um from the nearest group.
+   B-4    Medium    A unit's group at the centre of all its cells sat 248 um      A unit's group goes to its cells in the tile that holds most  ``check_floorplan.py``
+                    from the register bridge's control registers, because its     of them.                                                      spare reach, units
+                    read tree spans the spine's height.
+   B-5    Medium    The nearest leaf of a spare flip-flop could be a clock        The hand-off lists the nearest leaf of the ungated tree of    Spare tables of the hand-off
+                    gate's, the bus outputs' early branch, or the other clock's.  each clock.
+   B-6    Medium    With the crossings' hold waived in the mode ``shift``, a      The specification requires a capture cycle to pulse one       None: capture is not a mode
+                    capture cycle that pulses both clocks at one edge races on    clock at a time. Capture is not a signed-off mode.            of the sign-off
+                    78 crossing endpoints.
+   B-7    Medium    The waiver covered scan inputs too, so a spare threaded       The waiver covers only paths into D pins, and a spare joins   ``check_scan_shift`` chain
+                    into a chain of the other clock would go unchecked.           only a chain of its own clock.                                clocks, ``slack`` in ``shift``
+   B-8    Medium    The ``scan_in`` hold arcs of the views were up to 14.5 ps     The engine's views read both levels' netlists and             View check of the hand-off
+                    optimistic, because the slices' own views stood in for them.  parasitics.
    =====  ========  ============================================================  ============================================================  =============================
