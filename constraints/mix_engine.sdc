@@ -96,10 +96,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Scan ports
 # ============================================================================
 
-set_input_delay  {*}$sdc_engine -max 450 [get_ports scan_in*]
-set_input_delay  {*}$sdc_engine -min 0   [get_ports scan_in*]
-set_output_delay {*}$sdc_engine -max 450 [get_ports scan_out*]
-set_output_delay {*}$sdc_engine -min 0   [get_ports scan_out*]
+# The chain of scan_in[256] and scan_out[256] holds the reg_clk flip-flops
+set engine_chains_in  [lsearch -all -inline -not -exact [lmap port [get_ports scan_in*] { get_full_name $port }] {scan_in[256]}]
+set engine_chains_out [lsearch -all -inline -not -exact [lmap port [get_ports scan_out*] { get_full_name $port }] {scan_out[256]}]
+
+set_input_delay  {*}$sdc_engine -max 450 [get_ports $engine_chains_in]
+set_input_delay  {*}$sdc_engine -min 0   [get_ports $engine_chains_in]
+set_output_delay {*}$sdc_engine -max 450 [get_ports $engine_chains_out]
+set_output_delay {*}$sdc_engine -min 0   [get_ports $engine_chains_out]
+
+set_input_delay  {*}$sdc_register -max 450 [get_ports {scan_in[256]}]
+set_input_delay  {*}$sdc_register -min 0   [get_ports {scan_in[256]}]
+set_output_delay {*}$sdc_register -max 450 [get_ports {scan_out[256]}]
+set_output_delay {*}$sdc_register -min 0   [get_ports {scan_out[256]}]
 
 # The chains are read only while scan_en is high, which this mode holds
 # low, so scan data in and out carry nothing here. The mode shift times them.

@@ -34,6 +34,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# rst_n is timed against clk so that the views hold the clock latency;
+# its budget is the specification's (section 8)
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.25]
+
 # Memories, inside the slices
 [[macro]]
 name = "fakeram_256x128"
@@ -60,14 +67,6 @@ from   = ["scan_in"]
 to     = ["u_slice_*.scan_in"]
 modes  = ["func"]
 reason = "scan inputs reach only the slices' scan flip-flops, whose scan enable is held low in the functional mode"
-
-# Scan-mode reset bypass
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_spine.u_frame_timer.*", "u_spine.u_input_port.*", "u_spine.u_reg_bridge.*", "u_spine.u_reset_sync.u_slice_pipe.*", "u_spine.u_reset_sync.u_north_pipe.*"]
-modes  = ["func"]
-reason = "the raw reset reaches these flip-flops only through the scan_mode bypass, which synthesis merged into their reset gates; scan_mode is held low in the functional mode, so there the reset arrives through the two-stage synchronizer alone"
 
 # Register port crossings
 [[crossing]]
