@@ -425,7 +425,13 @@ def check_spares(design, lef, level, report):
         if match:
             groups.setdefault(int(match.group(1)), {})[name] = component
     if not groups:
-        report.result(False, 'spares', 'no spare cells (spare_N_*)')
+        # Spares are made with the chains, so a layout before stitching has none
+        stitched = any(pin == 'SI' and not instance.startswith('spare_')
+                       for pairs in design['nets'].values() for instance, pin in pairs)
+        if stitched:
+            report.result(False, 'spares', 'no spare cells (spare_N_*) in a stitched layout')
+        else:
+            report.skip('spares', 'not made yet: the stitch stage makes them with the chains')
         return
 
     # Cells and ties of each group

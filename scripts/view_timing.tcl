@@ -64,8 +64,22 @@ set delays [regsub -all -line {^(set_(input|output)_delay) \S+ (.*) -reference_p
 if {$delays == 0} {
   error "no port delay with a reference pin in $::env(VIEW_SDC)"
 }
+# The view has no inner pins, so exceptions between clocks that name them
+# go. They end inside the engine, where no path of a port arc passes.
 if {$role eq "view"} {
   regsub -all -line {^current_design .*$} $constraints {} constraints
+  set kept {}
+  set dropped 0
+  foreach command [split [string map [list "\\\n" " "] $constraints] "\n"] {
+    if {[regexp {^set_(false_path|max_delay|min_delay|multicycle_path) } $command] && [string match {*get_pins*} $command]
+        && ![string match {*get_ports*} $command]} {
+      incr dropped
+      continue
+    }
+    lappend kept $command
+  }
+  set constraints [join $kept "\n"]
+  puts "view constraints: $dropped exceptions on inner pins left out"
 }
 set zeroed $::env(VIEW_REPORT).sdc
 set handle [open $zeroed w]
