@@ -177,9 +177,13 @@ two requests can meet on one address or resource.
                                                               first, so the result does not depend on the order.
    Broadcast write and a slice's datapath                     Each slice applies the write under the rules above. The
                                                               acknowledge waits for the slowest slice.
-   Request in flight when ``rst_n`` is asserted               The request is held and performed once all slices are ready
-                                                              again. A write may be performed twice, and a read returns the
-                                                              value after the reset.
+   Request in flight when ``rst_n`` is asserted               If ``reg_ack`` rises within four ``reg_clk`` cycles of the
+                                                              assertion, the request was performed before the reset, and a
+                                                              write to state that ``rst_n`` resets (spine registers, gains) is
+                                                              lost, while one to coefficients stays. Otherwise the request is
+                                                              held and performed once all slices are ready again. A write may
+                                                              be performed twice, and a read returns the value after the
+                                                              reset.
    Request in flight when ``reg_rst_n`` is asserted           The engine completes it and its acknowledge is discarded. The
                                                               next request is taken once both sides are idle.
    Access in the first cycle after ``rst_n`` ends             Held until all slices are ready, then performed.

@@ -507,7 +507,9 @@ time base and ``in_epoch`` (section 2.1).
    ==============  ===========================================================================
    ``rst_n``       Engine state, time base, slices and memory clears restart. ``in_ready``
                    stays low and engine register requests are held until all eight slices are
-                   ready. A request in flight is completed after the clear.
+                   ready. A request in flight is completed after the clear, unless it was
+                   performed before the reset reached the bridge, when its acknowledge
+                   comes within four ``reg_clk`` cycles and the reset may undo a write.
    ``reg_rst_n``   The engine keeps mixing. A request in flight is completed by the engine,
                    its acknowledge is discarded, and both sides return to idle before the
                    next request is taken.
@@ -537,8 +539,8 @@ own views.
 ========================
 
 Scan is full. Every slice has 32 chains and the spine has 16, because the
-first synthesis gave 8,532 flip-flops in a slice and 3,410 in the spine. Chains hold at
-most 300 flip-flops and are stitched by location after the first placement.
+first synthesis gave 8,532 flip-flops in a slice and 3,410 in the spine (3,475 with
+the bus mute). Chains hold at most 300 flip-flops and are stitched by location after the first placement.
 
 No chain passes between ``clk`` and ``reg_clk``. The spine's ``reg_clk``
 flip-flops form the chain of ``scan_in[256]`` and ``scan_out[256]`` alone,
