@@ -73,11 +73,11 @@ for {set round 1} {$round <= 3 && [eco_count $counts] + abs([lead_change $lead])
   }
   repair_design
   if {[dict get $counts setup] > 0} {
-    repair_timing -setup -setup_margin 2
+    repair_timing -setup -setup_margin 10
   }
   if {[dict get $counts hold] > 0} {
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $hold_floor -hold_beyond 3 -hold_missed_only
+    repair_timing -hold -hold_margin $hold_floor -setup_margin 10 -hold_beyond 3 -hold_missed_only
     set_dont_use $delay_cells
   }
   detailed_placement

@@ -40,7 +40,7 @@ match_clock_roots -global_routing
 read_constraints
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 
@@ -86,7 +86,7 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 7 -hold_missed_only
+repair_timing -hold -hold_margin 7 -setup_margin 15 -hold_missed_only
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt

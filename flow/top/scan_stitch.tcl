@@ -333,6 +333,44 @@ global_connect
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# Repair at placement buffered the scan inputs of the slices beside the
+# slices, up to 130 um from their pins, and buffer_ports then leaves them,
+# since they already drive a buffer. The port's net carries that whole
+# wire, which the engine's view lumps onto its pin, so the view's drive
+# delay came out 17 ps long and its hold arcs optimistic. Every input whose
+# nearest load is more than 10 um from its pin gets a buffer at the pin.
+set port_buffers 0
+set reach [expr {10 * $dbu}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk} || $net eq "NULL"
+      || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "[$bterm getName] has no pin shape"
+  }
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] placed load_x load_y
+    if {!$placed} {
+      lassign [center [$iterm getInst]] load_x load_y
+    }
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest <= $reach} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer_$port_buffers \
+    -net_name port_buffered_$port_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr port_buffers
+}
+puts "Inputs buffered at their pins: $port_buffers"
+
 # scan_en and scan_mode are held by case analysis in both modes, which
 # repair would otherwise leave unbuffered
 estimate_parasitics -placement
