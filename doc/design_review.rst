@@ -131,6 +131,8 @@ lists each finding with its failing case.
                     78 crossing endpoints.
    B-7    Medium    The waiver covered scan inputs too, so a spare threaded       The waiver covers only paths into D pins, and a spare joins   ``check_scan_shift`` chain
                     into a chain of the other clock would go unchecked.           only a chain of its own clock.                                clocks, ``slack`` in ``shift``
-   B-8    Medium    The ``scan_in`` hold arcs of the views were up to 14.5 ps     The engine's views read both levels' netlists and             View check of the hand-off
-                    optimistic, because the slices' own views stood in for them.  parasitics.
+   B-8    Medium    The ``scan_in`` hold arcs of the views were up to 14.5 ps     The views now read both levels flat, which left the gap at    View check of the hand-off
+                    optimistic, which the reviewer put down to the slices' own    14.2 ps, so that was not the cause. The port nets ran up to
+                    views standing in for them.                                   130 um to their first buffer, and the view lumps that wire
+                                                                                  onto its pin. Every input now has a buffer at its pin.
    =====  ========  ============================================================  ============================================================  =============================

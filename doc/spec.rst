@@ -609,13 +609,14 @@ The areas of the routed slice are listed below.
    ========================  ====================
    Cells, first synthesis                   4,315
    Cells, scan netlist                      4,937
-   Cells, routed                            5,236
+   Cells, routed                            5,332
    Taps                                       136
    Macros (ten)                            11,563
    Core                                    33,070
    ========================  ====================
 
-The routed slice is at 51.2% (run clean-4).
+The routed cells include the 494 spare cells (section 11). The routed
+slice is at 51.5% (run clean-6).
 
 Macros sit in two rows along the edge away from the spine, and the logic
 between them and the pins. The four history banks form a 2 x 2 group around a
@@ -728,20 +729,20 @@ No flip-flop of the design has an asynchronous reset.
 
 .. table:: Cells of one spare group
 
-   ======================  =====  ==============
-   Cell                    Count  Width (um)
-   ======================  =====  ==============
-   ``INVx2_ASAP7_75t_R``       2           0.216
-   ``BUFx4_ASAP7_75t_R``       1           0.378
-   ``NAND2x1_ASAP7_75t_R``     2           0.324
-   ``NOR2x1_ASAP7_75t_R``      2           0.324
-   ``AOI21x1_ASAP7_75t_R``     1           0.432
-   ``OAI21x1_ASAP7_75t_R``     1           0.432
-   ``XOR2x1_ASAP7_75t_R``      1           0.648
-   ``AND2x2_ASAP7_75t_R``      1           0.324
-   ``SDFHx1_ASAP7_75t_R``      1           1.350
-   ``TIELOx1_ASAP7_75t_R``     1           0.162
-   ======================  =====  ==============
+   =========================  =====  ==========
+   Cell                       Count  Width (um)
+   =========================  =====  ==========
+   ``INVx2_ASAP7_75t_R``          2       0.216
+   ``BUFx4_ASAP7_75t_R``          1       0.378
+   ``NAND2x1_ASAP7_75t_R``        2       0.324
+   ``NOR2x1_ASAP7_75t_R``         2       0.324
+   ``AOI21x1_ASAP7_75t_R``        1       0.432
+   ``OAI21x1_ASAP7_75t_R``        1       0.432
+   ``XOR2x1_ASAP7_75t_R``         1       0.648
+   ``AND2x2_ASAP7_75t_R``         1       0.324
+   ``SDFHx1_ASAP7_75t_R``         1       1.350
+   ``TIELOx1_ASAP7_75t_R``        1       0.162
+   =========================  =====  ==========
 
 A group is 13 cells and 1.47 um\ :sup:`2`. Every input of the group,
 the flip-flop's clock, scan input and scan enable included, is tied to
