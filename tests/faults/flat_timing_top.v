@@ -24,8 +24,8 @@ module mix_engine(clk, rst_n, in_valid, in_data, in_ready, in_epoch, out_valid, 
   output [1:0] reg_rdata;
   input scan_en;
   input scan_mode;
-  input [1:0] scan_in;
-  output [1:0] scan_out;
+  input [256:0] scan_in;
+  output [256:0] scan_out;
   wire [7:0] psum;
   wire [7:0] near_n;
   wire request_n;
@@ -58,5 +58,5 @@ module mix_engine(clk, rst_n, in_valid, in_data, in_ready, in_epoch, out_valid, 
   assign out_bus = {tie, tie};
   assign out_data = {tie, tie};
   assign reg_rdata = {tie, tie};
-  assign scan_out = {tie, tie};
+  assign scan_out = {257{tie}};
 endmodule
