@@ -60,9 +60,29 @@ beside this file.
    hand-4     engine   92ec826   hand-off     +31.1   0      +7.1    n/a       n/a   n/a            30 views, engine from the ECO layout
    ci-8       engine   b2b01bd   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed, 49 min 31 s on a loaded host
    ci-9       engine   c64de6c   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 16 min 55 s, mute included
+   base-1     engine   b7cfd5c*  layout       +2.3    0      +7.2    n/a       n/a   n/a            spares, reg_clk chain, 282 hold cells
+   base-2     top      ec895a5   sign-off     +14.1   0      n/a     n/a       n/a   n/a            partial: sdc, constrained failed
+   base-3     top      de775f0   sign-off     +5.8    0      +7.4    0         n/a   n/a            crossings failed, then passed
+   slice-6    slice    de775f0   sign-off     n/a     n/a    n/a     0         0     n/a            SIGNOFF PASS, 29 checks
+   top-8      top      de775f0   sign-off     n/a     n/a    n/a     n/a       n/a   n/a            26 checks passed, stopped in DRC
+   view-1     engine   de775f0   hand-off     +30.2   0      +7.1    n/a       n/a   n/a            scan_in hold view 14.2 ps optimistic
+   base-4     top      e83999f*  layout       +1.0    0      n/a     n/a       n/a   n/a            port buffers, setup left thin
+   base-5     top      8204bc8   layout       +28.3   0      +7.5    n/a       n/a   n/a            276 hold cells
+   view-2     engine   8204bc8   hand-off     n/a     n/a    n/a     n/a       n/a   n/a            every view arc within 0.2 ps of flat
+   ci-10      engine   de775f0   CI           n/a     n/a    n/a     n/a       n/a   n/a            failed: spare check on pin fault
+   ci-11      engine   cbe5ca0   CI           n/a     n/a    n/a     n/a       n/a   n/a            failed: flat timing fault netlist
+   ci-12      engine   aadd520   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 13 min 9 s
+   clean-6    engine   8204bc8   clean run    +28.8   0      +7.5    n/a       0     2,475          SIGNOFF PASS, build lost before hand-off
+   clean-7    engine   aadd520   clean run    +28.8   0      +7.5    n/a       0     2,475          release 1.3, PASS at both levels
+   flat-5     engine   aadd520   flat timing  +27.7   0      +7.1    n/a       n/a   n/a            eight positions, both modes, clean
+   hold-2     engine   aadd520   hold count   n/a     n/a    n/a     n/a       n/a   n/a            500 and 276 hold cells by class
+   hand-5     engine   aadd520   hand-off     +28.3   0      +7.1    n/a       n/a   n/a            views, spare tables, view check
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-5 is the sign-off of record (release 1.2): it rebuilt the
+Run clean-7 is the sign-off of record (release 1.3). Its slice figures
+are +65.8 ps of setup and +7.1 ps of hold with 5,332 um2 of cells, and the
+table gives the top's. Run clean-6 gave the same figures at commit
+8204bc8. Run clean-5 is that of release 1.2: it rebuilt the
 slice and release 1.1's top exactly as clean-4 had, and its row gives the
 ECO top's figures. Run clean-4 is that of release 1.1. Run clean-2 is
 that of release 1.0. The slice figures of clean-3 and clean-4 are +58.5
