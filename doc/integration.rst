@@ -11,21 +11,23 @@ block. It holds the spine and eight hardened slices ``mix_slice`` with their
 runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
-Release 1.2 adds the bus mute, register MUTE at region 0, offset 0x003 of
-the register map (Mixing Engine Interface Specification, section 2.1, and
-Mixing Engine Specification, section 7.3). It was made as an ECO of the
-engine's routed layout, so the engine keeps release 1.1's outline, ports,
-pin shapes and pin order, and every cell of release 1.1 stays in place.
-Integration takes from release 1.2 the register map with MUTE and the
-engine's views (GDS, LEF, Liberty, netlist, SPEF and SDC) of the ECO
-layout. The slice's views are those of release 1.1. A register driver that
-wrote offset 0x003 under release 1.1, where it was unmapped, now mutes
-buses, and ``rst_n`` must stay low for at least 16 cycles of ``clk``.
+Release 1.3 is a new base for later changes confined to the metal layers.
+It takes release 1.2's bus mute into the RTL (register MUTE at region 0,
+offset 0x003, Mixing Engine Interface Specification, section 2.1, and
+Mixing Engine Specification, section 7.3) and lays out both levels again
+in full, with spare cells at both levels (section 9), scan chains that
+keep to one clock (section 7) and ``rst_n`` timed against ``clk`` (section
+6). Integration takes from release 1.3 every view of both levels, the
+spare tables, and the engine's timing views by mode. Against release 1.2
+the engine keeps its outline, ports and pin edges, and the slice keeps its
+outline and pins. Every cell and wire has moved, and the engine's pins lie
+elsewhere within their edge ranges, so no view of an earlier release may be
+mixed with these. ``rst_n`` must stay low for at
+least 16 cycles of ``clk``.
 
 ``make handoff`` builds the hand-off views from the routed databases of both
 levels into ``build/handoff`` (``HANDOFF`` names another folder,
-``HANDOFF_TOP_PNR`` the engine's layout, which is the ECO's by default, and
-``SLICE_PNR`` the slice's). The views take each database as
+``HANDOFF_TOP_PNR`` the engine's layout and ``SLICE_PNR`` the slice's). The views take each database as
 it stands and never rebuild a layout. The build stops if a stream is older
 than its database, if the slice abstract differs from the one that the engine
 was placed with, if a written constraint file gives any endpoint or port
@@ -34,29 +36,33 @@ from the one that the abstract gives. The files are listed below.
 
 .. table:: Hand-off views
 
-   ==========================  =================================================================
-   File                        Contents
-   ==========================  =================================================================
-   ``gds/mix_engine.gds``      Engine layout with the eight slices merged
-   ``gds/mix_slice.gds``       Slice layout
-   ``lef/mix_engine.lef``      Engine abstract, written from its routed database
-   ``lef/mix_slice.lef``       Slice abstract, the one that the engine was placed with
-   ``lib/LEVEL_CORNER.lib``    Timing model of each level at SS, TT and FF, one corner a session
-   ``netlist/LEVEL.v``         Final netlist of each level, scan chains included
-   ``spef/LEVEL/CORNER.spef``  Parasitics of each level at SS, TT and FF
-   ``sdc/*.sdc``               Constraints of both levels in both modes, plain SDC
-   ``timing/sdc_check.txt``    Each constraint file against its original, slack by slack
-   ``timing/*.rpt``            Flat timing of both levels, each mode at SS and FF
-   ``timing/summary.txt``      Worst slack of each mode, corner and slice position
-   ``timing/view_check.txt``   Engine views against flat timing at every port
-   ``doc/slice_pins.rst``      Slice pin table, as in the specification
-   ``manifest.txt``            Commit, layouts used and a checksum of every file above
-   ==========================  =================================================================
+   ====================================  ==================================================================
+   File                                  Contents
+   ====================================  ==================================================================
+   ``gds/mix_engine.gds``                Engine layout with the eight slices merged
+   ``gds/mix_slice.gds``                 Slice layout
+   ``lef/mix_engine.lef``                Engine abstract, written from its routed database
+   ``lef/mix_slice.lef``                 Slice abstract, the one that the engine was placed with
+   ``lib/mix_slice_CORNER.lib``          Timing model of the slice at SS, TT and FF, one corner a session
+   ``lib/mix_engine_MODE_CORNER.lib``    Timing model of the engine in each mode at SS, TT and FF, one
+                                         mode and corner a session, read from both levels flat
+   ``netlist/LEVEL.v``                   Final netlist of each level, scan chains included
+   ``spef/LEVEL/CORNER.spef``            Parasitics of each level at SS, TT and FF
+   ``sdc/*.sdc``                         Constraints of both levels in both modes, plain SDC
+   ``spares/LEVEL.csv``                  Spare cells of each level with their places, and the clock leaves
+                                         and ``scan_en`` buffer nearest each spare flip-flop
+   ``timing/sdc_check.txt``              Each constraint file against its original, slack by slack
+   ``timing/*.rpt``                      Flat timing of both levels, each mode at SS and FF
+   ``timing/summary.txt``                Worst slack of each mode, corner and slice position
+   ``timing/view_check.txt``             Engine views against flat timing at every port
+   ``doc/slice_pins.rst``                Slice pin table, as in the specification
+   ``manifest.txt``                      Commit, layouts used and a checksum of every file above
+   ====================================  ==================================================================
 
-Figures come from the layouts of release 1.2, run clean-5 (commit
-92ec826), which passed sign-off at the slice, release 1.1's top and the
-ECO top, and from the hand-off views built from them (run hand-4). Where a
-figure comes from release 1.1 (run clean-4 or hand-3), the run is named.
+Figures come from the layouts of release 1.3, run clean-7 (commit
+aadd520), which passed sign-off at both levels, and from the hand-off views
+built from them (run hand-5). Where a figure comes from an earlier release,
+the run is named.
 
 2. Outline and Keep-out
 =======================
@@ -73,7 +79,7 @@ and stay obstructed, and no supply bump of the engine lies over it.
 
 The abstracts carry no antenna values. The kit has no antenna rules, so
 there is nothing to check such values against, and sign-off found its
-antenna check not applicable at both levels. Its report of run clean-4
+antenna check not applicable at both levels. Its report of run clean-7
 gives, for each level::
 
    N/A   antenna      the kit has no antenna rules
@@ -85,8 +91,9 @@ Signal pins lie on the south and north edges only, all on M5. Samples, the
 register port, resets, clocks and scan enter and leave on the south edge
 between x = 20 um and 20 um short of the keep-out. The bus output leaves on
 the north edge over the spine strip. The table gives each group and the span
-of its pin centres in the abstract of the clean-4 layout, whose hand-off LEF
-holds every pin's exact place.
+of its pin centres in the hand-off abstract of run hand-5, which holds
+every pin's exact place. The pins are placed within these ranges by the
+layout flow, so their places change with each layout.
 
 .. table:: Engine pins by edge
 
@@ -94,12 +101,12 @@ holds every pin's exact place.
    Edge   Ports                                                Layer  Span of x (um)
    =====  ===================================================  =====  ====================
    South  ``scan_in[271:0]``                                   M5     20.1 to 347.1
-   South  ``scan_out[271:0]``                                  M5     177.7 to 249.5
-   South  ``reg_clk``, ``reg_rst_n`` and the register port     M5     182.7 to 214.2
-   South  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``       M5     210.8 to 214.3
-   South  ``in_valid``, ``in_data[63:0]``, ``in_ready``,       M5     213.9 to 224.7
+   South  ``scan_out[271:0]``                                  M5     178.2 to 250.0
+   South  ``reg_clk``, ``reg_rst_n`` and the register port     M5     213.6 to 225.1
+   South  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``       M5     212.3 to 214.6
+   South  ``in_valid``, ``in_data[63:0]``, ``in_ready``,       M5     201.3 to 215.8
           ``in_epoch``
-   North  ``out_valid``, ``out_bus[4:0]``, ``out_data[23:0]``  M5     209.0 to 217.6
+   North  ``out_valid``, ``out_bus[4:0]``, ``out_data[23:0]``  M5     213.9 to 219.9
    =====  ===================================================  =====  ====================
 
 Inside the block, the pins of each slice lie on its spine-facing edge. Their
@@ -140,13 +147,13 @@ over the block. Each bump is a 16 um pad that feeds every M9 strap of its
 net lying wholly under it, at three points along the pad. The chip's bumps
 must be at least as dense and lie over the same straps.
 
-.. table:: Static drop, every slice at its own sign-off power (run clean-5)
+.. table:: Static drop, every slice at its own sign-off power (run clean-7)
 
    =====  =======  ===============  ===============  =========
-   Rail   Slice    Top, 1.2 (1.1)   Sum, 1.2 (1.1)   Limit
+   Rail   Slice    Top, 1.3 (1.2)   Sum, 1.3 (1.2)   Limit
    =====  =======  ===============  ===============  =========
    VDD    0.29%    1.18% (1.18%)    1.47% (1.47%)    3%
-   VSS    0.29%    1.93% (1.91%)    2.22% (2.20%)    3%
+   VSS    0.29%    1.92% (1.93%)    2.21% (2.22%)    3%
    =====  =======  ===============  ===============  =========
 
 The top's worst ``VDD`` point lies over slice 2, and its worst ``VSS`` point
@@ -170,9 +177,9 @@ These figures rest on the typical-only macro views and are estimates.
    ``fakeram7_64x28``      2      0.4 mW          0.8 mW
    ======================  =====  ==============  ==============
 
-On that basis a slice draws 56.4 mW, 48.1 mW of it in its macros, and the
-engine draws 457.4 mW in release 1.2 and 457.3 mW in release 1.1 (run
-clean-5).
+On that basis a slice draws 56.7 mW, 48.1 mW of it in its macros, and the
+engine draws 460.2 mW in release 1.3 (run clean-7) and 457.4 mW in release
+1.2 (run clean-5).
 
 5. Clocks
 =========
@@ -199,39 +206,42 @@ between the first and the last slice row, where an H takes it to the eight
 slice clock pins and separate branches to the spine's registers and to its
 clock gates (Mixing Engine Specification, section 10.3). The bus output
 registers, the last of the seven stages from a slice to ``out_data``, are
-clocked from an early branch. That branch leads the spine's mean arrival by
-25 ps at SS as built, and the last layout stage keeps the lead between 10
-and 40 ps on the extracted wires (17.7 ps in run clean-4), so that the
-400 ps output budget does not carry the spine's insertion delay.
+clocked from an early branch. That branch leads the spine's mean arrival, so
+that the 400 ps output budget does not carry the spine's insertion delay.
+The ECO stage aims to keep the lead between 10 and 40 ps on the extracted
+wires. In run clean-7 its three rounds moved the lead between 41.3 and
+9.8 ps and left it at 9.8 ps, and the outputs meet their budget with
+286.9 ps to spare at SS.
 
 Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin. The chip's clock must therefore reach the
 registers outside the engine at that mean arrival, within the port skew of
-27 ps (22 ps in release 1.1). The mean arrivals of both releases, as
-sign-off measured them in run clean-5, are given below. The ECO's new
-flip-flops on the register tree's leaves, and the clock nets that it routed
-again, moved the means of release 1.2 by 5 to 16 ps. The engine's timing
-views carry the tree's delays as their clock arcs.
+16.2 ps in the functional mode (27 ps in release 1.2) and 42.8 ps in the
+shift mode, whose ports include the scan outputs. The mean arrivals, as
+sign-off measured them, are given below. The engine's timing views carry
+the tree's delays as their clock arcs.
 
-.. table:: Mean clock arrival at the engine's port registers in ps, run clean-5
+.. table:: Mean clock arrival at the engine's port registers in ps
 
-   ===========  =======  ==========  ==========  ==========
-   Clock        Release  SS          TT          FF
-   ===========  =======  ==========  ==========  ==========
-   ``clk``      1.2      663.2       487.2       384.5
-   ``reg_clk``  1.2      670.2       501.8       401.2
-   ``clk``      1.1      656.7       481.5       379.4
-   ``reg_clk``  1.1      654.0       487.7       388.7
-   ===========  =======  ==========  ==========  ==========
+   ===========  =======  ==========  ==========  ==========  ========
+   Clock        Release  SS          TT          FF          Run
+   ===========  =======  ==========  ==========  ==========  ========
+   ``clk``      1.3      669.7       488.7       383.4       clean-7
+   ``reg_clk``  1.3      632.7       476.0       382.3       clean-7
+   ``clk``      1.2      663.2       487.2       384.5       clean-5
+   ``reg_clk``  1.2      670.2       501.8       401.2       clean-5
+   ===========  =======  ==========  ==========  ==========  ========
 
 6. Resets and Time Base
 =======================
 
 ``rst_n`` resets the engine and ``reg_rst_n`` the register port, each through
 a two-stage synchronizer in its own clock's domain. ``rst_n`` may be asserted
-at any time, and its path to the synchronizer is bounded to 1 ns.
-``reg_rst_n`` is timed as an input of ``reg_clk`` with the register port's
-budget. The engine's time base starts at zero in the first cycle after the
+at any time. It is timed as an input of ``clk`` with 250 ps outside the
+engine against the clock's mean arrival, with its hold check, and
+``reg_rst_n`` as an input of ``reg_clk`` with the register port's budget
+(Mixing Engine Specification, section 8). The chip's reset source must
+meet these budgets. The engine's time base starts at zero in the first cycle after the
 synchronized ``rst_n`` is released, and ``in_epoch`` is high in exactly that
 cycle and again whenever the base wraps to zero. The sample receiver must
 restart its own count at ``in_epoch``, stamp every beat on that base and
@@ -253,8 +263,8 @@ with ``scan_mode`` low before the engine takes samples.
 =======
 
 Scan is full, with 272 chains of at most 267 flip-flops, each on its own
-pair of ports. The ECO of release 1.2 put its 65 new flip-flops on spine
-chains 0 and 10, which hold 245 and 246. The chains are listed below.
+pair of ports, and no chain passes between ``clk`` and ``reg_clk``. The
+chains are listed below.
 
 .. table:: Scan chains
 
@@ -263,19 +273,26 @@ chains 0 and 10, which hold 245 and 246. The chains are listed below.
    ======================  ======  ==========================  ============================
    Slice *k*, chain *c*    256     ``scan_in[32k+c]``,         8,532 a slice, longest 267
                                    ``scan_out[32k+c]``
-   Spine                   16      ``scan_in[271:256]``,       3,475, 213 to 246 a chain
-                                   ``scan_out[271:256]``
+   Spine, ``reg_clk``      1       ``scan_in[256]``,           95
+                                   ``scan_out[256]``
+   Spine, ``clk``          15      ``scan_in[271:257]``,       3,380, 225 to 226 a chain
+                                   ``scan_out[271:257]``
    ======================  ======  ==========================  ============================
 
 In the shift mode ``scan_en`` and ``scan_mode`` are both high, both clocks run
 at 100 MHz from one source and in phase, and the tester ports take 4 ns of
-each 10 ns cycle outside the engine. ``scan_mode`` alone puts resets and clock
+each 10 ns cycle outside the engine, those of chain 256 against
+``reg_clk``. A capture cycle must pulse one clock at a time, because the
+crossings between the clocks have no hold margin when both capture at one
+edge. ``scan_mode`` alone puts resets and clock
 gates under test control and disables every macro. In the functional mode
 both are held low. Inside each slice the chains were reordered by clock
 leaf once the tree was built, so the order of the flip-flops along a chain
 is that of the final netlist, not of the first stitching. A shift through
-every chain was simulated on the routed netlists of both releases (run
-clean-5). Capture was not.
+every chain was simulated on the routed netlists (run clean-7), with both
+clocks and with each clock alone, which shows chain 256 shifting on
+``reg_clk`` alone and every other chain on ``clk`` alone. Capture was not
+simulated.
 
 8. Timing Views and Constraints
 ===============================
@@ -292,10 +309,11 @@ mode are listed below.
    =======  ============================  ======================================  =============================
    Mode     Flat timing                   Block timing by the engine's views      Port budgets outside
    =======  ============================  ======================================  =============================
-   func     ``sdc/mix_engine.sdc``        ``scan_en`` and ``scan_mode`` held at   ``in_`` 450 ps, ``out_`` 400
-                                          0 at the block's pins                   ps, ``reg_`` 4 ns
-   shift    ``sdc/mix_engine_shift.sdc``  ``scan_en`` and ``scan_mode`` held at   4 ns on every port
-                                          1, both clocks at 10 ns
+   func     ``sdc/mix_engine.sdc``        ``lib/mix_engine_func_*.lib``, with     ``in_`` 450 ps, ``out_`` 400
+                                          ``scan_en`` and ``scan_mode`` at 0      ps, ``reg_`` 4 ns, ``rst_n``
+                                                                                  250 ps
+   shift    ``sdc/mix_engine_shift.sdc``  ``lib/mix_engine_shift_*.lib``, with    4 ns on every port
+                                          both at 1 and both clocks at 10 ns
    =======  ============================  ======================================  =============================
 
 The engine's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and
@@ -309,26 +327,26 @@ files are plain SDC instead, which any timer reads as it is. Each was written
 after the clock tree from its level's routed database, with the parasitics
 of SS, TT and FF read together and the clocks propagated, so every budget
 names as its reference pin the register nearest the mean at all three
-corners. These registers are listed below (run hand-4).
+corners. These registers are listed below (run hand-5).
 
 .. table:: Reference registers of the port budgets
 
    ============================  ===========  ==========================================================
    Files                         Clock        Register
    ============================  ===========  ==========================================================
-   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_bus_adder.shift[46]$_DFF_P_``
-   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.hold_wdata[12]$_DFFE_PP_``
-   ``sdc/mix_slice*.sdc``        ``clk``      ``u_intake.g_entry[19].stored_stamp[2]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_reg_bridge.u_return_tree.row_data[101]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.hold_wdata[27]$_DFFE_PP_``
+   ``sdc/mix_slice*.sdc``        ``clk``      ``u_resampler.g_lane[1].operand_coef[4]$_DFF_P_``
    ============================  ===========  ==========================================================
 
 Read on the same database with the same three corners, each written file
 gives every endpoint and port the slack that its original gives, which
-``timing/sdc_check.txt`` requires for 48,934 to 109,168 slacks a file.
+``timing/sdc_check.txt`` requires for 48,937 to 109,168 slacks a file.
 Sign-off times one corner a session, where the helper picks the register
 nearest that corner's mean instead. Timed that way, the worst setup slack
-at SS moves by up to 3.3 ps (the slice's shift mode), the worst hold slack
+at SS moves by up to 1.8 ps (the slice's shift mode), the worst hold slack
 at FF does not move, and the slack of a single endpoint or port moves by up
-to 35.2 ps (run hand-4). The written files are the constraints of
+to 22.2 ps (``scan_out[265]`` of the engine in the shift mode, run hand-5). The written files are the constraints of
 record for integration.
 
 8.2 Corners
@@ -342,14 +360,12 @@ hand-off's own flat timing does exactly this, and ``timing/summary.txt`` gives
 its result. The slack of the latest layouts is listed in section 2 of the
 project README (Targets and Results).
 
-The engine's timing views were written from constraints without a driving
-cell and with both test inputs free, so each view holds the arcs of both
-modes together. Case analysis at the block's pins does not choose a mode
-inside a view, because the timer cannot follow it through the view's arcs,
-so each arc is the worse of the two modes (section 8.3). The views were
-written with the corner's own slice views. Their delay arcs hold no derate,
-so the chip must derate the engine's instance early and late by 5% as it
-does its cells. Without that derate the clock-to-output arcs came out 38.5
+The engine's timing views are written for each mode from that mode's
+constraints without their driving cell, one mode and corner a session,
+with the netlists and parasitics of both levels read flat. A view serves
+only its own mode, because case analysis at the block's pins cannot choose
+a mode inside a view. Their delay arcs hold no derate, so the chip must
+derate the engine's instance early and late by 5% as it does its cells. Without that derate the clock-to-output arcs came out 38.5
 to 46.7 ps optimistic at SS in the functional mode.
 
 The memory macros have a typical view only, which every corner reads with a
@@ -368,36 +384,36 @@ compared below.
    ======================================================  =======  ==========  =========  ========
    Timing                                                  Release  Setup, SS   Hold, FF   Run
    ======================================================  =======  ==========  =========  ========
+   Flat, hand-off parasitics and constraints               1.3      +28.3       +7.1       hand-5
+   Flat, sign-off's parasitics, the project's constraints  1.3      +27.7       +7.1       clean-7
+   Sign-off of the top level                               1.3      +28.8       +7.5       clean-7
    Flat, hand-off parasitics and constraints               1.2      +31.1       +7.1       hand-4
    Flat, sign-off's parasitics, the project's constraints  1.2      +28.7       +7.1       clean-5
    Sign-off of the ECO top                                 1.2      +33.6       +7.4       clean-5
-   Flat, hand-off parasitics and constraints               1.1      +32.4       +5.3       hand-3
-   Flat, sign-off's parasitics, the project's constraints  1.1      +24.0       +7.1       clean-4
-   Sign-off of the top level                               1.1      +33.3       +7.4       clean-4
    ======================================================  =======  ==========  =========  ========
 
-The hand-off's constraints refer every budget to one register over three
-corners, where sign-off picks the register nearest each corner's mean, so
-the worst hold at FF reads 1.8 ps less with them. Read on the flat netlists,
-the project's constraints measure their mean over the slices' registers
-too, which moves the sample inputs' reference and costs the worst setup
-path 8.4 ps against the hand-off's files.
+In release 1.3 the worst setup path is ``in_data[32]`` into the input
+port's first registers in every row, and the worst flat hold path a scan
+link inside the slices' intake at +7.1 ps, which is the slice's own worst.
+Read on the flat netlists, the project's constraints measure their mean
+over the slices' registers too, which moves the sample inputs' reference
+and costs the worst setup path 0.6 ps against the hand-off's files.
 
 8.3 Views against Flat Timing
 -----------------------------
 
 ``timing/view_check.txt`` compares every arc of the engine's views with flat
-timing at the engine's ports, in both modes at SS, TT and FF (run hand-4,
-on the ECO layout).
+timing at the engine's ports, in both modes at SS, TT and FF (run hand-5).
 Both sides read the hand-off constraints of the mode with every port delay
 set to zero against its clock at the engine's own pin, so that the slack at
 a port is the value of its arc. The flat side reads the netlists and the
 hand-off parasitics of both levels. The view side reads the engine's view of
-the same corner, derated as a cell. The table gives the view's slack less
-the flat slack over the bits of each group and the three corners, so a
-positive figure means that the view is optimistic.
+the same mode and corner, derated as a cell, and leaves out the exceptions
+between the clocks that name the engine's inner pins. The table gives the
+view's slack less the flat slack over the bits of each group and the three
+corners, so a positive figure means that the view is optimistic.
 
-.. table:: View less flat slack at the engine's ports in ps, run hand-4
+.. table:: View less flat slack at the engine's ports in ps, run hand-5
 
    ====================================================  =====  ==================  ==================
    Arcs                                                  Mode   Setup               Hold
@@ -405,33 +421,63 @@ positive figure means that the view is optimistic.
    Sample and register inputs (``in_valid``,             both   +0.1 to +0.2        -0.3 to -0.2
    ``in_data``, ``reg_req``, ``reg_write``,
    ``reg_addr``, ``reg_wdata``)
-   Clock to output (``in_ready``, ``in_epoch``,          both   -0.8 to -0.3        -0.4 to +0.1
+   Clock to output (``in_ready``, ``in_epoch``,          both   -1.1 to -0.3        -0.6 to +0.1
    ``out_*``, ``reg_ack``, ``reg_rdata``)
-   ``rst_n``, bound to 1 ns                              func   +350.7 to +611.2    not timed
-   ``rst_n``                                             shift  -4.2 to +0.2        not timed
-   ``reg_rst_n``                                         func   -254.8 to -137.4    -5.1 to -0.2
-   ``reg_rst_n``                                         shift  -1.0 to -0.5        -0.8 to -0.2
-   ``scan_in``                                           shift  -17.7 to +0.9       -1.2 to +14.5
-   ``scan_out``                                          shift  -4.4 to -0.3        -0.9 to +1.5
+   ``rst_n`` and ``reg_rst_n``                           both   +0.1 to +0.2        -0.3 to -0.2
+   ``scan_in``                                           shift  +0.1 to +0.2        -0.3 to -0.2
+   ``scan_out``                                          shift  -2.2 to -0.3        -1.3 to 0.0
    ====================================================  =====  ==================  ==================
 
-The bound on ``rst_n`` ignores the clock's latency, but the view counts the
-clock tree into the arc, so the bound applied at the block's pin leaves the
-tree's latency as room. The view is therefore optimistic by 611.2 ps at SS,
-442.2 ps at TT and 350.7 ps at FF, and the bound must be taken from flat
-timing, where the path leaves 409.0 ps at SS, 578.9 ps at TT and 659.8 ps at
-FF outside the engine. In release 1.2 the path reaches MUTE's reset too. The view of ``reg_rst_n`` holds the shift mode's
-paths, in which the resets act directly, so in the functional mode it is
-pessimistic by the figures above. The bits of ``scan_in`` that enter a slice
-spread both ways because the slices' own views stood for them when the
-engine's view was written. The clock crossings, whose exceptions with
-``-to`` the views leave out, change no port arc. No arc of the views is combinational, and
-flat timing finds no path from an input to an output. The arcs of
-``scan_en`` and ``scan_mode``, which case analysis holds in both modes, and
-the pulse width and period checks of the clock pins were not compared.
+No arc of the views is more than 0.2 ps optimistic. In release 1.2 the
+bound on ``rst_n`` ignored the clock's latency while the view counted the
+tree into the arc, which left the view 611.2 ps optimistic at SS, and the
+view of ``reg_rst_n`` held the shift mode's paths, 254.8 ps pessimistic in
+the functional mode (run hand-4). The scan inputs' hold arcs were up to
+14.5 ps optimistic there because their port nets ran up to 130 um to the
+first buffer, and a view lumps that wire onto its pin, which lengthens the
+driving cell's delay. Every input now has a buffer at its pin. The scan
+ports are false paths in the functional mode and are timed in the mode
+shift only. No arc of the views is combinational, and flat timing finds no
+path from an input to an output. The arcs of ``scan_en`` and
+``scan_mode``, which case analysis holds in both modes, and the pulse width
+and period checks of the clock pins were not compared.
 
-9. Open and Unchecked Items
-===========================
+9. Spare Cells
+==============
+
+Both levels carry spare groups for changes confined to the metal layers
+(Mixing Engine Specification, section 11). A group holds two inverters, a
+buffer, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, an AND2 and a
+scan flip-flop ``SDFHx1_ASAP7_75t_R``, all with every input on the group's
+tie cell and every output open. ``spares/mix_slice.csv`` and
+``spares/mix_engine.csv`` list every spare cell with its group, instance,
+cell, place and orientation, and for each spare flip-flop the nearest leaf
+net of the ungated tree of each clock and the nearest ``scan_en`` buffer.
+The slice's table is in the slice's own coordinates, so a place inside the
+engine follows from the slice's origin and orientation (R0 in the west
+column, MY in the east).
+
+A change confined to the metal layers uses the spares as follows.
+
+1. The new logic is mapped onto the cells of the nearest groups. The AND2
+   gives a flip-flop the design's synchronous reset, and an inverter
+   restores the polarity of the flip-flop's inverting output.
+2. Each input that the change uses is taken off the group's tie net
+   (``spare_N_low``) and wired to its driver. Unused inputs stay tied, and
+   the tie cell stays.
+3. A used flip-flop's clock pin is wired to the leaf net that the table
+   gives for its clock. It stays off the scan chains, with scan input and
+   scan enable tied, unless the change threads it into a chain of its own
+   clock, which lengthens that chain by one flip-flop.
+4. Only the changed nets are routed again, on the level's own layers (M2 to
+   M6 in the slice, M2 to M7 at the top), with every cell in its place.
+5. The changed level is extracted and signed off again, and ``make
+   handoff`` writes its views and tables anew. A change in the slice keeps
+   its pins, so the engine's abstract of it stays, but the engine must be
+   timed again with the slice's new views.
+
+10. Open and Unchecked Items
+============================
 
 The items below are open, or were not checked, at the time of this hand-off.
 Each is given with its figure and its source. The open items of sign-off are
@@ -442,22 +488,18 @@ the rows of the pending list, ``signoff/pending``.
    ==========================================  =========================================  ==================
    Item                                        Figure                                     Source
    ==========================================  =========================================  ==================
-   Hold cells at the top                       373 in release 1.1's final netlist         Pending list
-                                               against 300 aimed at: 207 on the sample
-                                               and register inputs, 87 on the shift
-                                               crossings; not counted on the ECO top
    Register order in the spine's tree          Return tree and input port registers       Pending list
-                                               near the early end of the 30.7 ps spread
-   Slice power                                 56.37 mW, not lower than release 1.0's     Release record
-                                               56.35 mW
+                                               reach the early end of the spread,
+                                               396.6 to 427.5 ps at FF
+   Slice power                                 56.72 mW with spares, not lower than       Release record
+                                               release 1.0's 56.35 mW
+   Slice hold buffers                          500, of them 135 at memory inputs          Release record
+                                               (269 and 3 in release 1.2)
    Memory timing                               Typical views only, 10% derate             Slice constraints
    Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
-   Engine views against flat timing            ``rst_n`` optimistic by up to 611.2 ps,    Section 8.3
-                                               ``reg_rst_n`` pessimistic by up to
-                                               254.8 ps in the functional mode
-   Edge at which a MUTE write takes effect     Resolved by the bench to about 40 cycles   Pending list
-   MUTE write acknowledged during ``rst_n``    Not run                                    Pending list
+   Metal-only change with the spares           Not tried on this base                     Section 9
    ``rst_n`` pulses under 16 cycles            Outside the specification, not run         Interface spec 1.1
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
-   Scan capture and chains in the bench        Not exercised; shift checked separately    Pending list
+   Scan capture and chains in the bench        Not exercised; shift checked separately,   Pending list
+                                               capture must pulse one clock at a time
    ==========================================  =========================================  ==================
