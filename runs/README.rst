@@ -77,6 +77,7 @@ beside this file.
    flat-5     engine   aadd520   flat timing  +27.7   0      +7.1    n/a       n/a   n/a            eight positions, both modes, clean
    hold-2     engine   aadd520   hold count   n/a     n/a    n/a     n/a       n/a   n/a            500 and 276 hold cells by class
    hand-5     engine   aadd520   hand-off     +28.3   0      +7.1    n/a       n/a   n/a            views, spare tables, view check
+   ci-13      engine   8648acc   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 12 min 24 s
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-7 is the sign-off of record (release 1.3). Its slice figures
