@@ -142,7 +142,11 @@ reset. CONTROL reads as zero, and unused bits of every register read as zero. An
 ENABLE write applies to beats taken after its acknowledge. SHIFT, METER and
 MUTE are reset by ``rst_n`` alone. A
 muted bus leaves with ``out_data`` zero in its slot (Engine Specification,
-section 7.3). Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
+section 7.3). In release 1.3 METER measures a muted bus as if it were not
+muted. From release 1.4 a muted bus is metered as zero: its latest code
+reads 15, its persistent code is not lowered and its saturated bit is not
+set by a muted sample, and a MUTE write mutes a transfer's ``out_data`` and
+its metering together (Engine Specification, section 7.2). Other offsets below 0x400 read as zero. A write to CONTROL with bit 0 set is
 acknowledged after all 512 coefficient words are zero.
 
 3. Requests That Meet
@@ -196,6 +200,10 @@ two requests can meet on one address or resource.
                                                               later transfer. For a write requested before and acknowledged
                                                               after the first cycle, the transfer is free (Engine
                                                               Specification, section 7.3). No transfer mixes two MUTE values.
+                                                              From release 1.4 the transfer's metering follows its
+                                                              ``out_data`` in every case.
+   METER clear and a muted sample of that bus in one cycle    The clear goes first, and the muted sample then leaves the
+                                                              persistent code at 15 and the flag clear (release 1.4).
    Broadcast write (region 15) and MUTE                       MUTE is unchanged, since region 15 reaches only the slices.
    MUTE write in flight when ``rst_n`` is asserted            The reset clears MUTE. If ``reg_ack`` rises within four
                                                               ``reg_clk`` cycles of the assertion, the write was performed

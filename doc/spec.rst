@@ -456,23 +456,37 @@ last cleared (the persistent peak), and a saturation flag that is set when
 saturation changed the bus's output. Reset sets both codes to 15 and clears
 the flag.
 
+From release 1.4 the meter measures each bus as it leaves the engine. The
+sample *y* of a muted bus is metered as zero, so its latest code becomes
+15, its persistent code is not lowered and its saturation flag is not set
+by that sample. The meter of each bus takes the same mute bit as its
+``out_data`` in the same transfer (section 7.3). Unmuted buses, clears,
+reads and resets are unchanged. Release 1.3, which the RTL in ``rtl/``
+holds, meters each bus ahead of the mute. Release 1.4 is a change confined
+to the metal layers of release 1.3's top, whose patch to the RTL is kept
+apart from it.
+
 7.3 Bus mute
 ------------
 
 Bit *b* of the spine register MUTE
 (Interface Specification, section 2.1) mutes bus *b*. A muted bus leaves with
 ``out_data`` zero in its own slot, while ``out_valid`` and ``out_bus`` are
-unchanged and the partial-sum path keeps its seven cycles. The peak meter
-measures the bus ahead of the mute, so METER shows the level of a muted bus
-as of an unmuted one, saturation flag included. Only ``rst_n`` resets MUTE,
-to zero.
+unchanged and the partial-sum path keeps its seven cycles. In release 1.3
+the peak meter measures the bus ahead of the mute, so METER shows the
+level of a muted bus as of an unmuted one, saturation flag included. From
+release 1.4 it meters the muted bus as zero (section 7.2). Only ``rst_n``
+resets MUTE, to zero.
 
 The mute changes only between transfers, so all 32 buses of one transfer
 see one MUTE value. The spine copies MUTE into a transfer register at the
 rising edge of ``clk`` at which bus 0 enters cycle 5 of the partial-sum path,
 two edges before the edge that drives bus 0 onto ``out_data``. Each bus takes
 its bit of that copy into cycle 6, and the output register at cycle 7 clears
-the sample of a muted bus.
+the sample of a muted bus. From release 1.4 the meter's level registers,
+which take the bus at cycle 6 in the same edge as the output register,
+take that same bit, so a transfer's output and its metering are muted
+together, with the outcomes below.
 
 A MUTE write takes effect at the rising edge of ``clk`` at which the bridge
 leaves decode, the same edge that raises its acknowledge toward the register
