@@ -780,8 +780,9 @@ servo in the slice. The groups are placed as follows.
   pipelines carry some units' cells across the die (the register bridge's
   read tree spans 750 um of height).
 
-This gives 38 groups in a slice (494 cells, 1.8% of its logic cells) and
-23 at the top (299 cells, 1.6%), and a control unit then has its own group
+In release 1.3 (run clean-7) this gives 38 groups in a slice (494 cells,
+1.79% of its routed logic cells) and 24 at the top, 19 by tile and 5 by
+control unit (312 cells, 1.86%), and a control unit then has its own group
 and the groups of the tiles that it covers, enough for a fix of two dozen
 gates and two flip-flops. Every logic cell must lie within 60 um of a
 group in the slice and 80 um at the top, and 99% of them within 20 um and
