@@ -8,13 +8,16 @@
 
 HANDOFF          ?= $(BUILD)/handoff
 
-HANDOFF_TOP_PNR  ?= $(TOP_PNR)
+# Release 1.4 is the meter ECO on release 1.3's top, which
+# HANDOFF_TOP_PNR=$(TOP_PNR) hands off instead
+HANDOFF_TOP_PNR  ?= $(METER_PNR)
+HANDOFF_BASE_PNR ?= $(TOP_PNR)
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF
 
 HANDOFF_SDC := $(addprefix $(HANDOFF)/sdc/,mix_engine.sdc mix_engine_shift.sdc mix_slice.sdc mix_slice_shift.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/gds/mix_engine.gds $(HANDOFF)/gds/mix_slice.gds \
-                 $(HANDOFF)/lef/mix_engine.lef $(HANDOFF)/lef/mix_slice.lef \
+                 $(HANDOFF)/lef/mix_engine.lef $(HANDOFF)/lef/mix_slice.lef $(HANDOFF)/lef/base_check.txt \
                  $(foreach level,mix_engine mix_slice, \
                    $(HANDOFF)/netlist/$(level).v $(HANDOFF)/spares/$(level).csv \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)/$(corner).spef)) \
@@ -105,6 +108,16 @@ $(HANDOFF)/lef/.mix_engine.inputs: $(TOP_FLOW)/views.tcl FORCE
 
 $(HANDOFF)/lef/mix_engine.lef: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
 	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
+
+# A change confined to the metal layers keeps the abstract, pins and pin
+# order of the layout that it started from
+$(HANDOFF_LOGS)/base_lef/mix_engine.lef: $(HANDOFF_BASE_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
+	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_BASE_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
+
+$(HANDOFF)/lef/base_check.txt: $(HANDOFF)/lef/mix_engine.lef $(HANDOFF_LOGS)/base_lef/mix_engine.lef
+	@cmp $^ > $@.tmp 2>&1 || { cat $@.tmp; echo "the engine's abstract differs from that of $(HANDOFF_BASE_PNR)"; exit 1; }
+	@echo "$(HANDOFF)/lef/mix_engine.lef from $(HANDOFF_TOP_PNR) equals the abstract of $(HANDOFF_BASE_PNR), byte for byte" > $@
+	@rm -f $@.tmp; cat $@
 
 # The engine's views are written for each mode from its constraints, so
 # that the functional view holds no path that only scan_mode opens
