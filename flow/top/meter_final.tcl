@@ -58,6 +58,15 @@ foreach {scene kind} {func_ss max func_ff min} {
     -digits 1 >> $report
   report_checks -scenes $scene -path_delay $kind -group_path_count 5 -format end >> $report
 }
+
+# From the mute register, whose bit the new gates take beside out_data's
+set mute_flop [get_cells {u_spine.u_bus_adder.out_mute$_DFF_P_}]
+foreach {scene kind} {func_ss max func_ff min} {
+  report_checks -scenes $scene -path_delay $kind -from $mute_flop -through [get_pins $used] \
+    -group_path_count 5 -format end >> $report
+  report_checks -scenes $scene -path_delay $kind -from $mute_flop -through [get_pins $used] \
+    -digits 1 >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # ============================================================================
