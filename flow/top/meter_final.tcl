@@ -11,6 +11,69 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(RESULTS_DIR)/8_meter_spliced.def
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] meter_rules.tcl]
+
+# ============================================================================
+# Clock spacing
+# ============================================================================
+
+# The router of the ECO sees the clock wires as fixed shapes, so a rerouted
+# wire must be shown to keep their wider spacing. Each clock box is grown
+# by the layer's spacing too, and no rerouted shape may reach into it.
+set block [ord::get_db_block]
+set handle [open $::env(RESULTS_DIR)/8_meter_nets.txt]
+set rerouted [split [string trim [read $handle]] \n]
+close $handle
+
+set keepouts {}
+foreach net [$block getNets] {
+  foreach keepout [rule_keepouts $net {M2 M3 M4}] {
+    lassign $keepout layer x0 y0 x1 y1
+    set space [$layer getSpacing]
+    lappend keepouts [list [$layer getName] [expr {$x0 - $space}] [expr {$y0 - $space}] \
+      [expr {$x1 + $space}] [expr {$y1 + $space}] [$net getName]]
+  }
+}
+
+set too_close {}
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    error "rerouted net $name has no wires"
+  }
+  set walker [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+      set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+      set boxes [lmap box [$via getBoxes] {
+        list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+      }]
+    } else {
+      set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    foreach box $boxes {
+      lassign $box layer left bottom right top
+      foreach keepout $keepouts {
+        lassign $keepout keep_layer x0 y0 x1 y1 clock
+        if {$layer eq $keep_layer && $left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+          lappend too_close "$name on $layer near $clock"
+        }
+      }
+    }
+  }
+}
+if {[llength $too_close]} {
+  error "[llength $too_close] rerouted shapes within a clock wire's spacing: [join [lrange $too_close 0 9] {, }]"
+}
+puts "meter_final: [llength $rerouted] rerouted nets keep the spacing of [llength $keepouts] clock boxes"
 
 write_db      $::env(RESULTS_DIR)/6_final.odb
 write_def     $::env(RESULTS_DIR)/6_final.def
@@ -21,7 +84,6 @@ source $::env(SET_RC_TCL)
 file copy -force [read_extracted_parasitics final] $::env(RESULTS_DIR)/6_final.spef
 read_constraints
 
-set block  [ord::get_db_block]
 set report $::env(REPORTS_DIR)/8_meter_final.rpt
 file delete $report
 
