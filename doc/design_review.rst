@@ -136,3 +136,26 @@ lists each finding with its failing case.
                     views standing in for them.                                   130 um to their first buffer, and the view lumps that wire
                                                                                   onto its pin. Every input now has a buffer at its pin.
    =====  ========  ============================================================  ============================================================  =============================
+
+5. Meter ECO of Release 1.4
+===========================
+
+The plan of release 1.4 (Meter ECO of Release 1.4, and the Mixing Engine
+Specification, sections 7 and 11) was reviewed on the trial layout meter-2,
+before the release run, by a reviewer who wrote neither the patch nor the
+ECO. The reviewer traced the RTL patch through every case of the table of
+requests that meet, checked the gates against the netlists and the nine
+spares, the nets routed again and the masks, and found one fault. The
+table lists it with its failing case.
+
+.. table:: Review findings on the meter ECO
+
+   =====  ========  ============================================================  ============================================================  =============================
+   Item   Severity  Failing case                                                  Fix or reason for none                                        Covered by
+   =====  ========  ============================================================  ============================================================  =============================
+   E-1    Medium    The clock wires keep twice the default spacing (rule          The routing session grows each clock box that holds the       ECO final stage's spacing
+                    ``CTS_NDR_1``), which the ECO's router did not see in the     rule by the spacing that the rule adds, and the final stage   check, seen to fail on
+                    held shapes: 18 rerouted shapes of 8 nets lay within it,      fails on a rerouted shape within a clock wire's spacing.      meter-2 with those 18
+                    such as ``spare_10_low`` 24 nm from the register tree's       In meter-3 no rerouted shape does.                            shapes
+                    root input on M4 over 0.9 um.
+   =====  ========  ============================================================  ============================================================  =============================
