@@ -60,7 +60,7 @@ The ECO stage (``flow/top/meter_eco.tcl``) finds the free spares by query:
 a spare is free while every input sits on its group's tie net and its
 output is open. For each changed register it takes the free spares of the
 right kind nearest to the register. The table lists the nine spares that
-the trial layout meter-2 took, which the release run takes again.
+the trial layouts meter-2 and meter-3 took, which the release run takes again.
 
 .. table:: Spares in use
 
@@ -98,12 +98,24 @@ a special net whose wires are fixed shapes, and routes the 17 nets alone.
 Their wires are then spliced into the edited DEF (``scripts/def_splice.py``),
 which the final stage reads, extracts and times.
 
+The clock wires keep twice the default spacing from other wires
+(``CTS_NDR_1``: 36 nm on M2 and M3, 48 nm on M4) except where they taper
+into a pin, and fixed shapes lose that rule. Each clock box that holds the
+rule is therefore grown by the spacing that the rule adds, on M2 to M4,
+before routing. The router counts the grown boxes against the held wires
+around them (825 violations among held shapes, none of which it can
+change), and the stage fails only on a violation of a routed net. The
+final stage then fails on any rerouted shape within a clock wire's
+spacing. Without the grown boxes (meter-2) 18 shapes of 8 nets lay within
+it, and with them (meter-3) none does.
+
 The 17 nets had their wires on M2 to M4, with cuts V1 to V3, so those masks
 change in any case. The first trial (meter-1) routed them on M2 to M5 and
 put 171 um on M5 beside a clock net, which took hold at the scan input of
-``near_data[246]`` from 7.5 to 6.8 ps. Routed on M2 to M4 (meter-2) the
-wires total 217 um, mostly on M3, and every figure of the flow's timing is
-release 1.3's. The change then takes six masks: V1, M2, V2, M3, V3 and M4.
+``near_data[246]`` from 7.5 to 6.8 ps. Routed on M2 to M4 (meter-2 and
+meter-3) the wires total 217 um, mostly on M3, and every figure of the
+flow's timing is release 1.3's. The change then takes six masks: V1, M2,
+V2, M3, V3 and M4.
 
 Every pin that the ECO connects takes a V1 via, whose M1 pad sign-off's
 frozen check counts as an M1 change. The pads lie inside the cells' M1
@@ -118,14 +130,18 @@ comparison holds M1 and V4 up, and the slice cell by cell.
 The new gates lie on two kinds of path. The level code's own logic reaches
 the inverters late in the cycle, and the mute reaches the NAND2 and AND2
 gates from the register beside them. The table gives the flow's timing of
-meter-2, setup at SS and hold at FF.
+meter-3, setup at SS and hold at FF.
 
 .. table:: Paths through the new gates
 
-   ======================================================  ==========  =========
-   Path                                                    Setup (ps)  Hold (ps)
-   ======================================================  ==========  =========
-   Bus sample through the level code to ``level_code[0]``  +148.9      +70.2
-   ``out_mute`` through NAND2 to ``level_code[0]``         +637.1      +70.2
-   Worst of the top, any path                              +28.3       +7.5
-   ======================================================  ==========  =========
+   ==============================================  ==========  =========
+   Path                                            Setup (ps)  Hold (ps)
+   ==============================================  ==========  =========
+   Any path through the new gates, worst register  +148.0      +66.4
+   From ``out_mute`` through the new gates         +636.2      +70.6
+   Worst of the top, any path                      +28.3       +7.5
+   ==============================================  ==========  =========
+
+The worst setup through the new gates ends at ``level_code[0]``, whose
+level logic reaches the inverter late, and the worst hold at
+``level_saturated``.
