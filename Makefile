@@ -52,6 +52,8 @@ ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 	python3 model/make_cases.py --out $(BUILD)/cases
 	diff -r -q $(BUILD)/cases tests/cases
+	python3 model/make_cases.py --release 1.4 --out $(BUILD)/cases_1.4 --patch $(BUILD)/cases_1.4/cases.patch
+	diff -q $(BUILD)/cases_1.4/cases.patch eco/cases.patch
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function

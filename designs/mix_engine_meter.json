@@ -77,7 +77,8 @@
       "+test=scan +cases=build/eco/src/tests/cases",
       "+test=history +cases=build/eco/src/tests/cases",
       "+test=load +cases=build/eco/src/tests/cases",
-      "+test=mute +cases=build/eco/src/tests/cases"
+      "+test=mute +cases=build/eco/src/tests/cases",
+      "+test=meter +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -265,8 +265,9 @@ class Slice:
 # ============================================================================
 
 class Engine:
-    def __init__(self, variant):
+    def __init__(self, variant, meter_after_mute=False):
         self.variant = variant
+        self.meter_after_mute = meter_after_mute
         self.slices = [Slice() for _ in range(NUM_SLICES)]
         self.outputs = []
         self.levels = []
@@ -385,16 +386,20 @@ class Engine:
                 sums.append([0] * NUM_BUSES)
         self.psums[k] = sums
 
-    # MUTE is taken once a transfer, at bus 0, and the meter sees the bus
-    # ahead of the mute
+    # MUTE is taken once a transfer, at bus 0. Release 1.3's meter sees the
+    # bus ahead of the mute, release 1.4's sees a muted bus as zero.
     def output(self, seg, k, bus, cycle):
         total = sum(self.psums[k][s][bus] for s in range(NUM_SLICES))
         value, saturated = bus_output(total, self.shift[bus])
-        self.meters[bus].update(value, saturated)
-        self.levels.append((seg, cycle, bus, value, saturated))
         if bus == 0:
             self.transfer_mute = self.mute
-        if (self.transfer_mute >> bus) & 1:
+        muted = (self.transfer_mute >> bus) & 1
+        if muted and self.meter_after_mute:
+            self.meters[bus].update(0, False)
+        else:
+            self.meters[bus].update(value, saturated)
+        self.levels.append((seg, cycle, bus, value, saturated))
+        if muted:
             value = 0
         self.outputs.append((seg, cycle, bus, value & 0xFFFFFF))
 
@@ -485,8 +490,8 @@ def effect_times(scenario, variant):
     return times
 
 
-def run_variant(scenario, variant):
-    engine = Engine(variant)
+def run_variant(scenario, variant, meter_after_mute=False):
+    engine = Engine(variant, meter_after_mute)
     ops = scenario.ops
     times = effect_times(scenario, variant)
 
@@ -528,8 +533,8 @@ def run_variant(scenario, variant):
     return engine
 
 
-def run(scenario, variants=VARIANTS):
-    results = [run_variant(scenario, v) for v in variants]
+def run(scenario, variants=VARIANTS, meter_after_mute=False):
+    results = [run_variant(scenario, v, meter_after_mute) for v in variants]
     first = results[0]
     for other, variant in zip(results[1:], variants[1:]):
         if other.outputs != first.outputs:

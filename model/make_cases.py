@@ -3,6 +3,7 @@
 # make_cases.py : stimulus and expected files of every bench run
 # ----------------------------------------------------------------------------
 import argparse
+import difflib
 import math
 import os
 import random
@@ -15,6 +16,7 @@ from engine import (CROSSPOINT_END, FIGURE_LOAD, FIGURE_OVERRUNS, HELD,
                     IMMEDIATE, LATE, OP_CODES, PASS_END, SEGMENT_ENDS, Beat,
                     CaseError, RegOp, Scenario, busy_bound, run, within_rates)
 from servo import ServoWord
+from spine import meter_code
 from timebase import (FRAME_PIPE_STAGES, FRAME_SHORT, NUM_BUSES, NUM_INPUTS,
                       NUM_SLICES, SLICE_INPUTS, cutoff, epoch, frame_at,
                       frame_start, output_cycle)
@@ -1192,6 +1194,178 @@ def check_mute(plan, result):
             raise CaseError(f"mute: no muted bus saturates in transfer {k}")
 
 
+# ============================================================================
+# Release 1.4: meters after the mute
+# ============================================================================
+
+# Buses that saturate in every transfer: two high, two low
+METER_HIGH = (2, 13)
+METER_LOW = (20, 27)
+METER_SATURATING = METER_HIGH + METER_LOW
+METER_LOCALS = (3, 40)
+METER_LEVEL = 0x500000
+
+# Transfers of segment 0 that carry samples, the first one MUTE zero
+METER_TRANSFERS = range(5, 9)
+
+
+def level_source(rng, level):
+    def sample(n):
+        return clip24(level + rng.randrange(-4096, 4096))
+    return sample
+
+
+def case_meter():
+    plan = Plan("meter", 114)
+    rng = plan.rng
+    reset_length = 20
+    mute = regmap.spine(regmap.SPINE_MUTE)
+    quiet = output_quiet_windows
+    intents = []
+
+    def meter(bus):
+        return regmap.spine(regmap.SPINE_METER + bus)
+
+    def read_meter(seg, windows, bus, intent=None):
+        plan.in_window("read", seg, windows, meter(bus))
+        if intent is not None:
+            intents.append((len(plan.ops) - 1, intent))
+
+    def clear_meter(seg, windows, bus):
+        plan.in_window("write", seg, windows, meter(bus), rng.getrandbits(32))
+
+    # Input 3 of every slice is a tone, input 40 a level near 5/8 of full
+    # scale, which drives the saturating buses eight times past it
+    def traffic(seg, first, last):
+        for s in range(NUM_SLICES):
+            period = 1e9 / 192000 * (1 + rng.uniform(-3e-4, 3e-4))
+            tone = periodic_stamps(rng.uniform(first, first + 400), period, last, jitter=16, rng=rng)
+            add_stream(plan, seg, s * SLICE_INPUTS + METER_LOCALS[0], tone, sine_source(rng))
+            level = periodic_stamps(rng.uniform(first, first + 400), period, last, jitter=16, rng=rng)
+            add_stream(plan, seg, s * SLICE_INPUTS + METER_LOCALS[1], level,
+                       level_source(rng, METER_LEVEL))
+
+    gains = {}
+    for bus in range(NUM_BUSES):
+        gains[(METER_LOCALS[0], bus)] = rng.choice((1, -1)) * rng.randrange(0x0080, 0x0400)
+        gains[(METER_LOCALS[1], bus)] = rng.randrange(-0x0040, 0x0040)
+    for bus in METER_SATURATING:
+        gains[(METER_LOCALS[0], bus)] = 0
+        gains[(METER_LOCALS[1], bus)] = 0x4000 if bus in METER_HIGH else -0x4000
+
+    # Segment 0: configuration, traffic up to a reset in frame 8
+    reset_at = frame_start(8) + 4300
+    traffic(0, 1600, reset_at - TRAFFIC_LEAD)
+    enable_all(plan, 0, 0, traffic_start(plan, 0), sum(1 << local for local in METER_LOCALS))
+    clear_coefficients(plan, 0, 0, frame_start(2))
+    load_coefficients(plan, 0, 0, frame_start(2), unit_filter())
+    load_gains(plan, 0, 0, frame_start(3), gains)
+
+    # MUTE of transfers 6 to 8: the first and last buses, two saturating
+    # buses and about half of the others from transfer 6; transfer 8 hears
+    # bus 2 and bus 0 again and mutes bus 13 and a few more
+    first_mute = 1 << 0 | 1 << 31 | 1 << 2 | 1 << 20 | 1 << 27
+    first_mute |= rng.getrandbits(32) & ~(1 << 13)
+    flipped = 1 << 0 | 1 << 2 | 1 << 13
+    flipped |= rng.getrandbits(32) & ~(1 << 20 | 1 << 27 | 1 << 31)
+    second_mute = first_mute ^ flipped
+    plan.mute_values = {5: 0, 6: first_mute, 7: first_mute, 8: second_mute}
+
+    # After transfer 5: both low buses saturated, bus 20 then cleared
+    windows = quiet(5, 6)
+    for bus in METER_LOW:
+        read_meter(0, windows, bus, 0x100)
+    clear_meter(0, windows, 20)
+
+    # Transfer 6: reg_ack in the last reg_clk cycle before its first cycle
+    first, last = mute_window(6)
+    plan.read(0, first, last, mute)
+    plan.access("write_edge", 0, plan.free_at(0), last, mute, first_mute)
+
+    # After transfer 6: muted buses latest 15 with their older peaks and
+    # flags, bus 20 as cleared; then bus 2 and others cleared while muted
+    windows = quiet(6, 7)
+    muted = [bus for bus in range(NUM_BUSES) if first_mute >> bus & 1]
+    heard = [bus for bus in range(NUM_BUSES) if not first_mute >> bus & 1]
+    for bus in muted:
+        intent = {20: 0x0FF, 27: 0x10F}.get(bus, ("latest", 15))
+        read_meter(0, windows, bus, intent)
+    for bus in [13] + rng.sample([bus for bus in heard if bus != 13], 3):
+        read_meter(0, windows, bus, ("heard", 6))
+    cleared = [2] + rng.sample([bus for bus in muted if bus not in METER_SATURATING], 3)
+    for bus in cleared:
+        clear_meter(0, windows, bus)
+
+    # Transfer 7: the write of transfer 8's MUTE requested in its second
+    # cycle, every meter read after it
+    plan.on_time("write", 0, transfer_start(7) + 1, transfer_start(8) - 1, mute, second_mute)
+    windows = quiet(7, 8)
+    for bus in range(NUM_BUSES):
+        intent = ("heard", 7) if not first_mute >> bus & 1 else ("latest", 15)
+        if bus == 2:
+            intent = 0x0FF
+        read_meter(0, windows, bus, intent)
+    for bus in (13, 0):
+        clear_meter(0, windows, bus)
+
+    # After transfer 8: unmuted buses meter again, bus 13 muted since its clear
+    windows = [(frame_start(8) + 80, reset_at - 100)]
+    for bus in range(NUM_BUSES):
+        intent = ("heard", 8) if not second_mute >> bus & 1 else ("latest", 15)
+        intent = {2: 0x100, 13: 0x0FF}.get(bus, intent)
+        read_meter(0, windows, bus, intent)
+
+    # rst_n alone in mid-traffic with buses muted
+    plan.ops.append(RegOp("reset", 0, reset_at, duration=reset_length))
+
+    # Segment 1: a METER read first after rst_n, then MUTE, and a MUTE write
+    # ahead of a second reset in mid-traffic
+    plan.read(1, 0, 1500, meter(27), flags=IMMEDIATE)
+    intents.append((len(plan.ops) - 1, 0x0FF))
+    for bus in (2, 13, 20):
+        plan.read(1, 0, 1500, meter(bus))
+        intents.append((len(plan.ops) - 1, 0x0FF))
+    plan.read(1, 0, 1500, mute)
+    end = 3300
+    traffic(1, 1600, end - TRAFFIC_LEAD)
+    plan.write(1, 0, 1900, mute, rng.getrandbits(32) | 1 << 27)
+    plan.read(1, 0, 2000, mute)
+    plan.ops.append(RegOp("reset", 1, end, duration=reset_length))
+
+    # Segment 2: MUTE read first after rst_n
+    plan.read(2, 0, 1500, mute, flags=IMMEDIATE)
+    plan.read(2, 0, 1500, meter(27))
+    plan.end(2, 1600)
+    plan.intents = intents
+    return plan
+
+
+# The saturating buses saturate and every bus carries signal in the
+# transfers read, and each read marked in the plan shows what it is for
+def check_meter(plan, result):
+    levels = {}
+    for seg, cycle, bus, value, saturated in result.levels:
+        levels[(seg, frame_at(cycle), bus)] = (value, saturated)
+    for k in METER_TRANSFERS:
+        silent = [bus for bus in range(NUM_BUSES) if not levels[(0, k, bus)][0]]
+        if silent:
+            raise CaseError(f"meter: buses {silent} silent in transfer {k}")
+        idle = [bus for bus in METER_SATURATING if not levels[(0, k, bus)][1]]
+        if idle:
+            raise CaseError(f"meter: buses {idle} not saturated in transfer {k}")
+    for n, intent in plan.intents:
+        value = result.reads[n]
+        bus = plan.ops[n].addr - regmap.SPINE_METER
+        if isinstance(intent, int):
+            good = value == intent
+        elif intent[0] == "latest":
+            good = value & 0xF == intent[1]
+        else:
+            good = value & 0xF < 15 and value & 0xF == meter_code(levels[(0, intent[1], bus)][0])
+        if not good:
+            raise CaseError(f"meter: read {n} of bus {bus} gave {value:#05x}, not {intent}")
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -1210,7 +1384,16 @@ CHECKS = {
     "phase": check_phase,
     "history": check_history,
     "mute": check_mute,
+    "meter": check_meter,
 }
+
+# Release 1.4's runs reach the bench as a patch on the frozen cases. Its
+# meter sees a muted bus as zero, which changes the mute run's METER reads.
+RELEASE_CASES = {
+    "1.3": CASES,
+    "1.4": {"mute": case_mute, "meter": case_meter},
+}
+METER_AFTER_MUTE = ("1.4",)
 
 
 # ============================================================================
@@ -1274,9 +1457,9 @@ def watchdog_cycles(scenario):
 #          a LOAD read's expect holds the least largest [31:16] and last [15:0],
 #          its mask the most that either may read
 #   output seg 8, cycle 32, bus 8, zero 8, out_data 24
-def write_case(scenario, result, directory):
+def write_case(scenario, result, directory, header=HEADER):
     name = scenario.name
-    command = f"{HEADER} (run {name})"
+    command = f"{header} (run {name})"
 
     beats = sorted(scenario.beats, key=lambda b: (b.seg, b.time))
     lines = [command, f"{len(beats):040x}"]
@@ -1308,22 +1491,62 @@ def summary(scenario, result):
             f"end {max(op.time for op in scenario.ops if op.kind == 'end')}")
 
 
+# Patch from the frozen cases to a later release's: a changed run as a
+# diff of its files, a new one as files added. patch skips the banner.
+RULE = "# " + "-" * 76
+
+
+def write_patch(release, names, directory, path):
+    lines = [RULE, f"# cases.patch : release {release} runs, from make_cases.py --release {release}", RULE]
+    for name in names:
+        for kind in ("beats", "ops", "out"):
+            target = f"tests/cases/{name}.{kind}.hex"
+            with open(os.path.join(directory, f"{name}.{kind}.hex")) as case_file:
+                body = case_file.read().splitlines()
+            frozen = os.path.join(CASE_DIR, f"{name}.{kind}.hex")
+            if os.path.exists(frozen):
+                with open(frozen) as case_file:
+                    old = case_file.read().splitlines()
+                lines += difflib.unified_diff(old, body, f"a/{target}", f"b/{target}", lineterm="")
+            else:
+                lines += ["--- /dev/null", f"+++ b/{target}", f"@@ -0,0 +1,{len(body)} @@"]
+                lines += ["+" + line for line in body]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
-    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--release", choices=sorted(RELEASE_CASES), default="1.3")
+    parser.add_argument("--out")
+    parser.add_argument("--patch")
     args = parser.parse_args()
 
-    runs = args.runs or sorted(CASES)
-    os.makedirs(args.out, exist_ok=True)
+    # Release 1.3's cases are the frozen files, later ones go elsewhere
+    cases = RELEASE_CASES[args.release]
+    header = HEADER
+    out = args.out or CASE_DIR
+    if args.release == "1.3":
+        if args.patch:
+            parser.error("release 1.3's cases are committed as files, not as a patch")
+    else:
+        header = HEADER.replace("make_cases.py", f"make_cases.py --release {args.release}")
+        if not args.out:
+            parser.error(f"release {args.release}'s cases need --out")
+    runs = args.runs or sorted(cases)
+
+    os.makedirs(out, exist_ok=True)
     for name in runs:
-        plan = CASES[name]()
-        result = run(plan.scenario)
+        plan = cases[name]()
+        result = run(plan.scenario, meter_after_mute=args.release in METER_AFTER_MUTE)
         if name in CHECKS:
             CHECKS[name](plan, result)
         fill_expectations(plan.scenario, result)
-        write_case(plan.scenario, result, args.out)
+        write_case(plan.scenario, result, out, header)
         print(summary(plan.scenario, result))
+    if args.patch:
+        write_patch(args.release, runs, out, args.patch)
 
 
 if __name__ == "__main__":

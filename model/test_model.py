@@ -522,6 +522,40 @@ class BusMute(unittest.TestCase):
         self.assertEqual(registers[0], registers[1])
         self.assertEqual(registers[1], (0x000, 0x100))
 
+    # Release 1.4: bus 6 at full scale, bus 7 saturated, muted from the
+    # start, from transfer 6, or from transfer 6 with a clear after it
+    def test_meter_after_mute(self):
+        registers = []
+        for start, clear in ((3000, False), (transfer_start(5) + 1, False), (transfer_start(5) + 1, True)):
+            scenario = tone_scenario("meter", 0x7FFFFF, 0x7FFF << 16 | 0x4000)
+            scenario.write(0, start, start + 1000, self.mute, 3 << 6)
+            if clear:
+                for bus in (6, 7):
+                    scenario.write(0, frame_start(6) + 100, frame_start(6) + 1000,
+                                   regmap.spine(regmap.SPINE_METER + bus), 0)
+            first = len(scenario.ops)
+            for bus in (6, 7):
+                scenario.read(0, frame_start(7) + 100, frame_start(7) + 1000,
+                              regmap.spine(regmap.SPINE_METER + bus))
+            scenario.ops.append(RegOp("end", 0, frame_start(8)))
+            result = run(scenario, meter_after_mute=True)
+            registers.append((result.reads[first], result.reads[first + 1]))
+            heard = [value for _, cycle, bus, value in result.outputs
+                     if bus in (6, 7) and cycle >= transfer_start(6) and value]
+            self.assertFalse(heard)
+        self.assertEqual(registers, [(0x0FF, 0x0FF), (0x00F, 0x10F), (0x0FF, 0x0FF)])
+
+    # A clear in the cycle of a muted sample leaves the meter cleared
+    def test_meter_clear_with_muted_sample(self):
+        scenario = tone_scenario("meter", 0x7FFFFF, 0x7FFF << 16 | 0x4000)
+        scenario.write(0, transfer_start(5) + 1, transfer_start(6) - 1, self.mute, 1 << 7)
+        cycle = output_cycle(4, 7)
+        scenario.write(0, cycle, cycle, regmap.spine(regmap.SPINE_METER + 7), 0)
+        scenario.read(0, frame_start(6) + 100, frame_start(6) + 1000, regmap.spine(regmap.SPINE_METER + 7))
+        scenario.ops.append(RegOp("end", 0, frame_start(8)))
+        result = run(scenario, meter_after_mute=True)
+        self.assertEqual(result.reads[len(scenario.ops) - 2], 0x0FF)
+
 
 if __name__ == "__main__":
     unittest.main()
