@@ -130,3 +130,17 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location after the first global placement"
+
+# ============================================================================
+# Faults of the meter after the mute
+# ============================================================================
+# Each is planted in the patched copy of the RTL that make eco-sources writes
+[[fault]]
+name  = "meter_saturation_mute"
+build = "make eco-sources && patch -p1 -s -d build/eco/src < tests/faults/meter_saturation_mute.patch"
+fails = "bench:run/test=meter,cases=cases"
+
+[[fault]]
+name  = "meter_mute_late"
+build = "make eco-sources && patch -p1 -s -d build/eco/src < tests/faults/meter_mute_late.patch"
+fails = "bench:run/test=meter,cases=cases"
