@@ -1234,8 +1234,8 @@ def case_meter():
     def clear_meter(seg, windows, bus):
         plan.in_window("write", seg, windows, meter(bus), rng.getrandbits(32))
 
-    # Input 3 of every slice is a tone, input 40 a level near 5/8 of full
-    # scale, which drives the saturating buses eight times past it
+    # Input 3 of every slice is a tone and input 40 a level of 5/8 of full
+    # scale, so the eight levels drive a saturating bus to five times it
     def traffic(seg, first, last):
         for s in range(NUM_SLICES):
             period = 1e9 / 192000 * (1 + rng.uniform(-3e-4, 3e-4))
