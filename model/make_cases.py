@@ -1202,15 +1202,18 @@ def check_mute(plan, result):
 METER_HIGH = (2, 13)
 METER_LOW = (20, 27)
 METER_SATURATING = METER_HIGH + METER_LOW
-METER_LOCALS = (3, 40)
+METER_LOCALS = (3, 40, 41)
 METER_LEVEL = 0x500000
+METER_BURST = 1
 
 # Transfers of segment 0 that carry samples, the first one MUTE zero
 METER_TRANSFERS = range(5, 9)
 
 
-def level_source(rng, level):
+def level_source(rng, level, count=None):
     def sample(n):
+        if count is not None and n >= count:
+            return 0
         return clip24(level + rng.randrange(-4096, 4096))
     return sample
 
@@ -1235,23 +1238,28 @@ def case_meter():
         plan.in_window("write", seg, windows, meter(bus), rng.getrandbits(32))
 
     # Input 3 of every slice is a tone and input 40 a level of 5/8 of full
-    # scale, so the eight levels drive a saturating bus to five times it
+    # scale, so the eight levels drive a saturating bus to five times it.
+    # Input 41 is that level in its first sample alone, which saturates
+    # every bus in transfer 5.
     def traffic(seg, first, last):
         for s in range(NUM_SLICES):
-            period = 1e9 / 192000 * (1 + rng.uniform(-3e-4, 3e-4))
-            tone = periodic_stamps(rng.uniform(first, first + 400), period, last, jitter=16, rng=rng)
-            add_stream(plan, seg, s * SLICE_INPUTS + METER_LOCALS[0], tone, sine_source(rng))
-            level = periodic_stamps(rng.uniform(first, first + 400), period, last, jitter=16, rng=rng)
-            add_stream(plan, seg, s * SLICE_INPUTS + METER_LOCALS[1], level,
-                       level_source(rng, METER_LEVEL))
+            sources = (sine_source(rng), level_source(rng, METER_LEVEL),
+                       level_source(rng, METER_LEVEL, METER_BURST))
+            for local, source in zip(METER_LOCALS, sources):
+                period = 1e9 / 192000 * (1 + rng.uniform(-3e-4, 3e-4))
+                stamps = periodic_stamps(rng.uniform(first, first + 400), period, last,
+                                         jitter=16, rng=rng)
+                add_stream(plan, seg, s * SLICE_INPUTS + local, stamps, source)
 
     gains = {}
     for bus in range(NUM_BUSES):
         gains[(METER_LOCALS[0], bus)] = rng.choice((1, -1)) * rng.randrange(0x0080, 0x0400)
         gains[(METER_LOCALS[1], bus)] = rng.randrange(-0x0040, 0x0040)
+        gains[(METER_LOCALS[2], bus)] = rng.choice((1, -1)) * 0x4000
     for bus in METER_SATURATING:
         gains[(METER_LOCALS[0], bus)] = 0
         gains[(METER_LOCALS[1], bus)] = 0x4000 if bus in METER_HIGH else -0x4000
+        gains[(METER_LOCALS[2], bus)] = 0
 
     # Segment 0: configuration, traffic up to a reset in frame 8
     reset_at = frame_start(8) + 4300
@@ -1271,28 +1279,26 @@ def case_meter():
     second_mute = first_mute ^ flipped
     plan.mute_values = {5: 0, 6: first_mute, 7: first_mute, 8: second_mute}
 
-    # After transfer 5: both low buses saturated, bus 20 then cleared
+    # After transfer 5: both low buses saturated
     windows = quiet(5, 6)
     for bus in METER_LOW:
         read_meter(0, windows, bus, 0x100)
-    clear_meter(0, windows, 20)
 
     # Transfer 6: reg_ack in the last reg_clk cycle before its first cycle
     first, last = mute_window(6)
     plan.read(0, first, last, mute)
     plan.access("write_edge", 0, plan.free_at(0), last, mute, first_mute)
 
-    # After transfer 6: muted buses latest 15 with their older peaks and
-    # flags, bus 20 as cleared; then bus 2 and others cleared while muted
+    # After transfer 6: muted buses latest 15 with the peak 0 and flag of
+    # transfer 5; then buses 2, 20 and others cleared while muted
     windows = quiet(6, 7)
     muted = [bus for bus in range(NUM_BUSES) if first_mute >> bus & 1]
     heard = [bus for bus in range(NUM_BUSES) if not first_mute >> bus & 1]
     for bus in muted:
-        intent = {20: 0x0FF, 27: 0x10F}.get(bus, ("latest", 15))
-        read_meter(0, windows, bus, intent)
+        read_meter(0, windows, bus, 0x10F)
     for bus in [13] + rng.sample([bus for bus in heard if bus != 13], 3):
         read_meter(0, windows, bus, ("heard", 6))
-    cleared = [2] + rng.sample([bus for bus in muted if bus not in METER_SATURATING], 3)
+    cleared = [2, 20] + rng.sample([bus for bus in muted if bus not in METER_SATURATING], 3)
     for bus in cleared:
         clear_meter(0, windows, bus)
 
@@ -1302,7 +1308,7 @@ def case_meter():
     windows = quiet(7, 8)
     for bus in range(NUM_BUSES):
         intent = ("heard", 7) if not first_mute >> bus & 1 else ("latest", 15)
-        if bus == 2:
+        if bus in (2, 20):
             intent = 0x0FF
         read_meter(0, windows, bus, intent)
     for bus in (13, 0):
@@ -1318,18 +1324,20 @@ def case_meter():
     # rst_n alone in mid-traffic with buses muted
     plan.ops.append(RegOp("reset", 0, reset_at, duration=reset_length))
 
-    # Segment 1: a METER read first after rst_n, then MUTE, and a MUTE write
-    # ahead of a second reset in mid-traffic
-    plan.read(1, 0, 1500, meter(27), flags=IMMEDIATE)
+    # Segment 1: METER read first after rst_n, buses heard in transfer 8
+    # first, then MUTE, and a MUTE write ahead of a second reset in
+    # mid-traffic
+    order = sorted(range(NUM_BUSES), key=lambda bus: (second_mute >> bus & 1, bus))
+    plan.read(1, 0, 1500, meter(order[0]), flags=IMMEDIATE)
     intents.append((len(plan.ops) - 1, 0x0FF))
-    for bus in (2, 13, 20):
-        plan.read(1, 0, 1500, meter(bus))
+    for bus in order[1:]:
+        plan.read(1, 0, 4000, meter(bus))
         intents.append((len(plan.ops) - 1, 0x0FF))
-    plan.read(1, 0, 1500, mute)
-    end = 3300
+    plan.read(1, 0, 4000, mute)
+    end = 4800
     traffic(1, 1600, end - TRAFFIC_LEAD)
-    plan.write(1, 0, 1900, mute, rng.getrandbits(32) | 1 << 27)
-    plan.read(1, 0, 2000, mute)
+    plan.write(1, 0, 4200, mute, rng.getrandbits(32) | 1 << 27)
+    plan.read(1, 0, 4300, mute)
     plan.ops.append(RegOp("reset", 1, end, duration=reset_length))
 
     # Segment 2: MUTE read first after rst_n
@@ -1340,8 +1348,9 @@ def case_meter():
     return plan
 
 
-# The saturating buses saturate and every bus carries signal in the
-# transfers read, and each read marked in the plan shows what it is for
+# Every bus carries signal in the transfers read and saturates in the
+# first, later only the saturating buses do, and each read marked in the
+# plan shows what it is for
 def check_meter(plan, result):
     levels = {}
     for seg, cycle, bus, value, saturated in result.levels:
@@ -1350,9 +1359,10 @@ def check_meter(plan, result):
         silent = [bus for bus in range(NUM_BUSES) if not levels[(0, k, bus)][0]]
         if silent:
             raise CaseError(f"meter: buses {silent} silent in transfer {k}")
-        idle = [bus for bus in METER_SATURATING if not levels[(0, k, bus)][1]]
-        if idle:
-            raise CaseError(f"meter: buses {idle} not saturated in transfer {k}")
+        wrong = [bus for bus in range(NUM_BUSES) if levels[(0, k, bus)][1]
+                 != (k == METER_TRANSFERS[0] or bus in METER_SATURATING)]
+        if wrong:
+            raise CaseError(f"meter: buses {wrong} saturate otherwise in transfer {k}")
     for n, intent in plan.intents:
         value = result.reads[n]
         bus = plan.ops[n].addr - regmap.SPINE_METER
