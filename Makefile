@@ -61,6 +61,7 @@ ci-function:
 # Release 1.4: the bench, coverage and mutants on the patched RTL
 ci-meter: eco-sources
 	signoff run signoff/mix_engine_meter.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_meter
+	signoff run signoff/mix_engine_meter_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/ci_meter_draw
 
 ci-slice: synth-slice slice_stitch_checks
 

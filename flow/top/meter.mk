@@ -85,3 +85,12 @@ $(METER_PNR)/reports/8_meter_masks.rpt: $(TOP_PNR)/6_final.gds $(METER_PNR)/6_fi
 	  --top mix_engine --block mix_slice --layers $(TOP_LAYER_TECH) --held $(METER_HELD) > $@.tmp \
 	  || { tail -n 3 $@.tmp; exit 1; }
 	@mv $@.tmp $@; tail -n 2 $@
+
+# Picture of the wires that the ECO changed, for the run record
+.PHONY: meter-picture
+meter-picture: $(METER_PNR)/8_meter_wires.png
+
+$(METER_PNR)/8_meter_wires.png: $(TOP_PNR)/6_final.gds $(METER_PNR)/6_final.gds scripts/eco_picture.py
+	@echo "$(METER_PNR): $(@F)"
+	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py --before $(TOP_PNR)/6_final.gds \
+	  --after $(METER_PNR)/6_final.gds --top mix_engine --out $@

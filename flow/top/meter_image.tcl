@@ -28,12 +28,11 @@ foreach name $names {
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
   }
-  select -type Net -name $name -highlight 0
 }
 set area [lmap value [list $x0 $y0 $x1 $y1] sign {-1 -1 1 1} {expr {$value / double($dbu) + 8 * $sign}}]
 puts "meter_image: region [format {%.1f %.1f %.1f %.1f} {*}$area] um"
 
-save_image -area $area -resolution 0.01 \
+save_image -area $area -resolution 0.03 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   [file normalize $::env(RESULTS_DIR)/8_meter_region.png]
