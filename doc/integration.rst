@@ -476,6 +476,13 @@ A change confined to the metal layers uses the spares as follows.
    its pins, so the engine's abstract of it stays, but the engine must be
    timed again with the slice's new views.
 
+Release 1.4 made the first such change at the top (Meter ECO of Release
+1.4). It took nine spares of groups 10 and 20 and routed only the 17 nets
+whose pins changed, on M2 to M4, with every other wire held. The table of
+release 1.4 marks each spare as free, used or tie cell, and ends with the
+free and used cells of each group: group 10 keeps 7 of its 12 cells and
+group 20 keeps 8, and the other 22 groups are whole.
+
 10. Open and Unchecked Items
 ============================
 
