@@ -114,9 +114,12 @@ $(HANDOFF)/lef/mix_engine.lef: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mi
 $(HANDOFF_LOGS)/base_lef/mix_engine.lef: $(HANDOFF_BASE_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
 	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_BASE_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
 
-$(HANDOFF)/lef/base_check.txt: $(HANDOFF)/lef/mix_engine.lef $(HANDOFF_LOGS)/base_lef/mix_engine.lef
-	@cmp $^ > $@.tmp 2>&1 || { cat $@.tmp; echo "the engine's abstract differs from that of $(HANDOFF_BASE_PNR)"; exit 1; }
-	@echo "$(HANDOFF)/lef/mix_engine.lef from $(HANDOFF_TOP_PNR) equals the abstract of $(HANDOFF_BASE_PNR), byte for byte" > $@
+# The supply pins come first in an abstract written from a layout read
+# from DEF, so pins are compared by name
+$(HANDOFF)/lef/base_check.txt: $(HANDOFF)/lef/mix_engine.lef $(HANDOFF_LOGS)/base_lef/mix_engine.lef scripts/compare_lef.py
+	@$(PYTHON) scripts/compare_lef.py $(HANDOFF)/lef/mix_engine.lef $(HANDOFF_LOGS)/base_lef/mix_engine.lef > $@.tmp \
+	  || { cat $@.tmp; echo "the engine's abstract differs from that of $(HANDOFF_BASE_PNR)"; exit 1; }
+	@{ cat $@.tmp; echo "$(HANDOFF_TOP_PNR) against $(HANDOFF_BASE_PNR)"; } > $@
 	@rm -f $@.tmp; cat $@
 
 # The engine's views are written for each mode from its constraints, so
@@ -208,7 +211,7 @@ $(HANDOFF)/timing/sdc_check.txt: $(HANDOFF_SDC) $(HANDOFF)/timing/.sdc_check.inp
 # analysis of scan_mode
 .PHONY: handoff-faults
 handoff-faults: PNR_LOG = $(HANDOFF_LOGS)/faults/run.log
-handoff-faults: $(HANDOFF)/sdc/mix_engine.sdc
+handoff-faults: $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/lef/mix_engine.lef
 	@mkdir -p $(HANDOFF_LOGS)/faults
 	@grep -v '^set_case_analysis 0 \[get_ports {scan_mode}\]' $< > $(HANDOFF_LOGS)/faults/mix_engine.sdc; \
 	  test $$(( $$(wc -l < $<) - $$(wc -l < $(HANDOFF_LOGS)/faults/mix_engine.sdc) )) -eq 1 \
@@ -219,6 +222,12 @@ handoff-faults: $(HANDOFF)/sdc/mix_engine.sdc
 	  || { echo "compare_sdc passed a written file without the case analysis of scan_mode"; exit 1; }
 	@grep -q '^compare_sdc: FAIL  mix_engine ' $(HANDOFF_LOGS)/faults/compare_sdc.log \
 	  && echo "compare_sdc: fails on a written file without the case analysis of scan_mode, as it should"
+	@sed '0,/ RECT  [0-9]/s/ RECT  \([0-9]\)/ RECT  1\1/' $(HANDOFF)/lef/mix_engine.lef > $(HANDOFF_LOGS)/faults/mix_engine.lef
+	@! $(PYTHON) scripts/compare_lef.py $(HANDOFF_LOGS)/faults/mix_engine.lef $(HANDOFF)/lef/mix_engine.lef \
+	    > $(HANDOFF_LOGS)/faults/compare_lef.log 2>&1 \
+	  || { echo "compare_lef passed an abstract with a pin shape changed"; exit 1; }
+	@grep -q '^compare_lef: FAIL' $(HANDOFF_LOGS)/faults/compare_lef.log \
+	  && echo "compare_lef: fails on an abstract with a pin shape changed, as it should"
 
 # ============================================================================
 # Flat timing, view check and pin table
