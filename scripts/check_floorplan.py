@@ -441,6 +441,7 @@ def check_spares(design, lef, level, report):
             pins_on[(instance, pin)] = net
     faults = []
     centres = []
+    used = 0
     for group, members in sorted(groups.items()):
         masters = {}
         for component in members.values():
@@ -452,21 +453,30 @@ def check_spares(design, lef, level, report):
             if not component['place']:
                 faults.append(f'{name} is not placed')
                 continue
-            for pin, direction in lef['macros'][component['master']]['pins'].items():
+            # A spare that an ECO took drives a net, and then every input of
+            # it must be driven, by a signal or by its tie cell
+            pins = lef['macros'][component['master']]['pins']
+            tie = component['master'].startswith('TIELO')
+            taken = not tie and any(direction == 'OUTPUT' and pins_on.get((name, pin))
+                                    for pin, direction in pins.items())
+            if taken:
+                used += 1
+            for pin, direction in pins.items():
                 net = pins_on.get((name, pin))
-                if direction == 'INPUT' and net != low:
+                if direction == 'INPUT' and taken and not net:
+                    faults.append(f'{name}/{pin} is open on a spare in use')
+                elif direction == 'INPUT' and not taken and net != low:
                     faults.append(f'{name}/{pin} is on {net}, not {low}')
-                elif direction == 'OUTPUT' and component['master'].startswith('TIELO') and net != low:
+                elif direction == 'OUTPUT' and tie and net != low:
                     faults.append(f'{name}/{pin} drives {net}, not {low}')
-                elif direction == 'OUTPUT' and not component['master'].startswith('TIELO') and net:
-                    faults.append(f'{name}/{pin} drives {net}')
         if any(not instance.startswith(f'spare_{group}_') for instance, _ in design['nets'].get(low, [])):
             faults.append(f'{low} reaches a cell outside its group')
         places = [component['place'] for component in members.values() if component['place']]
         if places:
             centres.append((sum(x for x, _, _ in places) / len(places), sum(y for _, y, _ in places) / len(places)))
     report.result(not faults, 'spare ties', f'{len(groups)} groups of {sum(SPARE_MIX.values())} cells, '
-                  'every input on its tie cell and every output open'
+                  'every input of a free spare on its tie cell and its output open'
+                  + (f', {used} spares in use with every input driven' if used else '')
                   + (f'; {len(faults)} faults, first: {faults[0]}' if faults else ''))
 
     # Share of the logic cells, which are the placed core cells other than
