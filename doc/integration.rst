@@ -11,6 +11,20 @@ block. It holds the spine and eight hardened slices ``mix_slice`` with their
 runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
+Release 1.4 is a change confined to the metal layers of release 1.3's top
+(Meter ECO of Release 1.4): the peak meter measures each bus as it leaves
+the engine, so a muted bus is metered as zero (Mixing Engine
+Specification, section 7.2). It changes the masks V1, M2, V2, M3, V3 and M4
+of the engine alone. Every cell, place, pin and clock wire of release 1.3
+stays, M1 and every layer from V4 up are unchanged, and the slice is
+release 1.3's, cell for cell. Integration takes from release 1.4 the
+engine's GDS, netlist, parasitics, timing views and spare table. The
+engine's abstract and pin order are those of release 1.3: the hand-off
+writes the abstract from both tops and compares them pin by pin
+(``lef/base_check.txt``), and sign-off's frozen check finds the ports, pin
+shapes, pin order and outline unchanged. The slice's views are those of
+release 1.3.
+
 Release 1.3 is a new base for later changes confined to the metal layers.
 It takes release 1.2's bus mute into the RTL (register MUTE at region 0,
 offset 0x003, Mixing Engine Interface Specification, section 2.1, and
@@ -42,6 +56,8 @@ from the one that the abstract gives. The files are listed below.
    ``gds/mix_engine.gds``                Engine layout with the eight slices merged
    ``gds/mix_slice.gds``                 Slice layout
    ``lef/mix_engine.lef``                Engine abstract, written from its routed database
+   ``lef/base_check.txt``                The engine's abstract against that of the layout that the ECO
+                                         started from, pin by pin
    ``lef/mix_slice.lef``                 Slice abstract, the one that the engine was placed with
    ``lib/mix_slice_CORNER.lib``          Timing model of the slice at SS, TT and FF, one corner a session
    ``lib/mix_engine_MODE_CORNER.lib``    Timing model of the engine in each mode at SS, TT and FF, one
@@ -49,8 +65,9 @@ from the one that the abstract gives. The files are listed below.
    ``netlist/LEVEL.v``                   Final netlist of each level, scan chains included
    ``spef/LEVEL/CORNER.spef``            Parasitics of each level at SS, TT and FF
    ``sdc/*.sdc``                         Constraints of both levels in both modes, plain SDC
-   ``spares/LEVEL.csv``                  Spare cells of each level with their places, and the clock leaves
-                                         and ``scan_en`` buffer nearest each spare flip-flop
+   ``spares/LEVEL.csv``                  Spare cells of each level with their places and state (free, used
+                                         or tie cell), the clock leaves and ``scan_en`` buffer nearest each
+                                         spare flip-flop, and the free and used cells of each group
    ``timing/sdc_check.txt``              Each constraint file against its original, slack by slack
    ``timing/*.rpt``                      Flat timing of both levels, each mode at SS and FF
    ``timing/summary.txt``                Worst slack of each mode, corner and slice position
@@ -62,7 +79,12 @@ from the one that the abstract gives. The files are listed below.
 Figures come from the layouts of release 1.3, run clean-7 (commit
 aadd520), which passed sign-off at both levels, and from the hand-off views
 built from them (run hand-5). Where a figure comes from an earlier release,
-the run is named.
+the run is named. Release 1.4's sign-off (run clean-8) repeated every
+figure of release 1.3 at the slice, and at the engine it gives +27.9 ps of
+setup at SS, +7.6 ps of hold at FF, a drop of 1.18% on VDD and 1.92% on
+VSS and 460.16 mW, where release 1.3 gives +28.8 ps, +7.5 ps, 1.18%,
+1.92% and 460.16 mW. Its hand-off (run hand-6) gives +28.3 ps and +7.1 ps
+of flat timing and a view check within 0.2 ps, as hand-5 did.
 
 2. Outline and Keep-out
 =======================
@@ -504,7 +526,8 @@ the rows of the pending list, ``signoff/pending``.
                                                (269 and 3 in release 1.2)
    Memory timing                               Typical views only, 10% derate             Slice constraints
    Memory power                                Fixed additions, 19.8 mW a slice           Section 4.3
-   Metal-only change with the spares           Not tried on this base                     Section 9
+   Metal-only change with the spares           Made once at the top (release 1.4); none   Section 9
+                                               yet in the slice
    ``rst_n`` pulses under 16 cycles            Outside the specification, not run         Interface spec 1.1
    Wrap of the time base                       2\ :sup:`31` cycles, not simulated         Pending list
    Scan capture and chains in the bench        Not exercised; shift checked separately,   Pending list

@@ -60,7 +60,7 @@ The ECO stage (``flow/top/meter_eco.tcl``) finds the free spares by query:
 a spare is free while every input sits on its group's tie net and its
 output is open. For each changed register it takes the free spares of the
 right kind nearest to the register. The table lists the nine spares that
-the trial layouts meter-2 and meter-3 took, which the release run takes again.
+the trial layouts meter-2 and meter-3 and the release run clean-8 took.
 
 .. table:: Spares in use
 
@@ -80,7 +80,8 @@ the trial layouts meter-2 and meter-3 took, which the release run takes again.
 
 Group 10 is the tile group at mid-height of the spine (tile 3, 7) and group
 20 the bus adder's own group. Group 10 keeps 7 of its 12 cells and group 20
-keeps 8, and the other 22 groups are untouched.
+keeps 8, and the other 22 groups are untouched, so 279 spares are still
+free besides the 24 tie cells.
 
 4. Routing and Masks
 ====================

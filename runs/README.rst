@@ -78,9 +78,23 @@ beside this file.
    hold-2     engine   aadd520   hold count   n/a     n/a    n/a     n/a       n/a   n/a            500 and 276 hold cells by class
    hand-5     engine   aadd520   hand-off     +28.3   0      +7.1    n/a       n/a   n/a            views, spare tables, view check
    ci-13      engine   8648acc   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 12 min 24 s
+   meter-1    top      261fc2a*  ECO          +28.0   0      +6.8    n/a       0     2,475          M2-M5, 171 um on M5, M1 in frozen
+   meter-2    top      45e6617   ECO          +28.3   0      +7.5    n/a       0     2,475          M2-M4, 18 shapes in clock spacing
+   meter-3    top      b49e26d   ECO          +28.3   0      +7.5    n/a       0     2,475          clock spacing kept, 0 router DRC
+   so-1       top      c9fe677   sign-off     +27.4   0      +7.5    n/a       0     2,475          25 passed, old mute run failed
+   ci-14      engine   7aef92f   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 30 min 46 s, shared cores
+   clean-8    engine   c33edb6   clean run    +27.9   0      +7.6    n/a       0     2,475          release 1.4, PASS at three configs
+   flat-6     engine   b72f224   flat timing  +32.1   0      +7.1    n/a       n/a   n/a            ECO top, eight positions, both modes
+   hand-6     engine   9544c97   hand-off     +28.3   0      +7.1    n/a       n/a   n/a            views from the ECO top, view check
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-7 is the sign-off of record (release 1.3). Its slice figures
+Run clean-8 is the sign-off of record (release 1.4). Its row gives the
+ECO top's figures, and its sign-off of release 1.3's two levels repeated
+clean-7's figures exactly. The trials meter-1 to meter-3 ran on the working
+tree, meter-1 with its stages not yet committed (marked with an asterisk),
+and their slack is that of the flow's own extraction. The sign-off trial
+so-1 judged meter-2's layout, which meter-3 replaced while its last checks
+ran (record of release 1.4). Run clean-7 is the sign-off of release 1.3. Its slice figures
 are +65.8 ps of setup and +7.1 ps of hold with 5,332 um2 of cells, and the
 table gives the top's. Run clean-6 gave the same figures at commit
 8204bc8. Run clean-5 is that of release 1.2: it rebuilt the
