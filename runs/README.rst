@@ -86,6 +86,7 @@ beside this file.
    clean-8    engine   c33edb6   clean run    +27.9   0      +7.6    n/a       0     2,475          release 1.4, PASS at three configs
    flat-6     engine   b72f224   flat timing  +32.1   0      +7.1    n/a       n/a   n/a            ECO top, eight positions, both modes
    hand-6     engine   9544c97   hand-off     +28.3   0      +7.1    n/a       n/a   n/a            views from the ECO top, view check
+   ci-15      engine   b72f224   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 20 min 55 s
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-8 is the sign-off of record (release 1.4). Its row gives the
