@@ -237,3 +237,5 @@ Failed or unchecked
   list).
 * No change was made in the slice, so the slice's spares are still
   untried.
+* The twelve bench runs of release 1.4 took 26.7 s in clean-8 and 44 s in
+  CI run ci-15, over the bench's 40 s (pending list).
