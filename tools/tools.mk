@@ -89,20 +89,6 @@ $(TOP_SYNTH_DIR)/.synth.inputs: $(TOP_RTL) constraints/mix_engine.sdc tools/synt
 $(TOP_SYNTH_DIR)/mix_engine.v: $(TOP_SYNTH_DIR)/.synth.inputs
 	$(call synthesize,mix_engine,$(TOP_SYNTH_ENV))
 
-# Release 1.4: the top from the patched copy of the RTL (make eco-sources)
-METER_SYNTH_DIR ?= build/mix_engine_meter/synth
-METER_TOP_RTL    = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-METER_SYNTH_ENV  = $(call synthesis_env,mix_engine,$(METER_TOP_RTL),constraints/mix_engine.sdc,,mix_slice,u_spine)
-
-.PHONY: synth-meter
-synth-meter: $(METER_SYNTH_DIR)/mix_engine.v
-
-$(METER_SYNTH_DIR)/.synth.inputs: $(ECO_SRC)/.applied constraints/mix_engine.sdc tools/synth.tcl FORCE
-	+@$(call inputs_signature,$(METER_SYNTH_ENV))
-
-$(METER_SYNTH_DIR)/mix_engine.v: $(METER_SYNTH_DIR)/.synth.inputs
-	$(call synthesize,mix_engine with the meters after the mute,$(METER_SYNTH_ENV))
-
 # ============================================================================
 # Equivalence
 # ============================================================================
