@@ -4,9 +4,6 @@
 BUILD ?= build
 SHELL := /bin/bash
 
-# Patched copy of the sources for release 1.4, made by eco-sources below
-ECO_SRC := $(BUILD)/eco/src
-
 .PHONY: all ci signoff clean
 all: ci
 
@@ -31,7 +28,6 @@ include tools/tools.mk
 -include flow/slice/backend.mk
 -include flow/top/top.mk
 -include flow/top/backend.mk
--include flow/top/meter.mk
 
 # ============================================================================
 # Continuous integration
@@ -44,24 +40,17 @@ include tools/tools.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
 
-.PHONY: ci-model ci-function ci-meter ci-slice ci-equivalence ci-early ci-floorplan
-ci: ci-model ci-function ci-meter ci-slice ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 	python3 model/make_cases.py --out $(BUILD)/cases
 	diff -r -q $(BUILD)/cases tests/cases
-	python3 model/make_cases.py --release 1.4 --out $(BUILD)/cases_1.4 --patch $(BUILD)/cases_1.4/cases.patch
-	diff -q $(BUILD)/cases_1.4/cases.patch eco/cases.patch
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
-
-# Release 1.4: the bench, coverage and mutants on the patched RTL
-ci-meter: eco-sources
-	signoff run signoff/mix_engine_meter.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_meter
-	signoff run signoff/mix_engine_meter_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/ci_meter_draw
 
 ci-slice: synth-slice slice_stitch_checks
 
@@ -102,11 +91,10 @@ $(SLICE_PNR)/flow_fault.log: $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/.flow_fault.
 # judges the slice's run), then the project's own checks. One whole
 # sign-off at a time, because each takes tens of gigabytes.
 
-.PHONY: signoff signoff-slice signoff-top signoff-meter
-signoff: signoff-slice signoff-top signoff-meter
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
 	$(MAKE) checks
-	$(MAKE) checks-meter
-	@echo "signoff: both levels, the meter ECO and the project's checks have run"
+	@echo "signoff: both levels and the project's checks have run"
 
 # SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -116,38 +104,6 @@ signoff-slice: synth-slice slice_backend
 
 signoff-top: signoff-slice synth-top top_backend
 	signoff run signoff/mix_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine
-
-# Release 1.4: the meter ECO on release 1.3's routed top
-signoff-meter: signoff-top synth-meter meter_layout
-	signoff run signoff/mix_engine_meter.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mix_engine_meter
-
-# ============================================================================
-# Release 1.4 sources
-# ============================================================================
-# The meter change of release 1.4 is a patch on the frozen RTL, testbench
-# and cases. The patches in eco/ are applied to a copy, so that rtl/, tb/
-# and tests/cases/ stay as release 1.3 has them and still rebuild its
-# layouts.
-
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FROZEN  := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv tests/cases/*))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/.applied
-
-$(ECO_SRC)/.inputs: $(ECO_FROZEN) $(ECO_PATCHES) FORCE
-	+@$(call inputs_signature,ECO_PATCHES="$(ECO_PATCHES)")
-
-$(ECO_SRC)/.applied: $(ECO_SRC)/.inputs
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
-	@mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	@touch $@
-	@echo "eco-sources: $(notdir $(ECO_PATCHES)) applied in $(ECO_SRC)"
 
 clean:
 	rm -rf $(BUILD)/*

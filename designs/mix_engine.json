@@ -77,7 +77,8 @@
       "+test=scan",
       "+test=history",
       "+test=load",
-      "+test=mute"
+      "+test=mute",
+      "+test=meter"
     ]
   },
   "spec": "doc/spec.rst",

@@ -461,10 +461,9 @@ sample *y* of a muted bus is metered as zero, so its latest code becomes
 15, its persistent code is not lowered and its saturation flag is not set
 by that sample. The meter of each bus takes the same mute bit as its
 ``out_data`` in the same transfer (section 7.3). Unmuted buses, clears,
-reads and resets are unchanged. Release 1.3, which the RTL in ``rtl/``
-holds, meters each bus ahead of the mute. Release 1.4 is a change confined
-to the metal layers of release 1.3's top, whose patch to the RTL is kept
-apart from it.
+reads and resets are as in release 1.3, which metered each bus ahead of
+the mute. Release 1.4 made the change in the metal layers of release 1.3's
+top, and from release 1.5 it stands in the RTL.
 
 7.3 Bus mute
 ------------

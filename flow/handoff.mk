@@ -8,9 +8,7 @@
 
 HANDOFF          ?= $(BUILD)/handoff
 
-# Release 1.4 is the meter ECO on release 1.3's top, which
-# HANDOFF_TOP_PNR=$(TOP_PNR) hands off instead
-HANDOFF_TOP_PNR  ?= $(METER_PNR)
+HANDOFF_TOP_PNR  ?= $(TOP_PNR)
 HANDOFF_BASE_PNR ?= $(TOP_PNR)
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF

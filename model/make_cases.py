@@ -3,7 +3,6 @@
 # make_cases.py : stimulus and expected files of every bench run
 # ----------------------------------------------------------------------------
 import argparse
-import difflib
 import math
 import os
 import random
@@ -1388,6 +1387,7 @@ CASES = {
     "history": case_history,
     "load": case_load,
     "mute": case_mute,
+    "meter": case_meter,
 }
 
 CHECKS = {
@@ -1397,13 +1397,15 @@ CHECKS = {
     "meter": check_meter,
 }
 
-# Release 1.4's runs reach the bench as a patch on the frozen cases. Its
-# meter sees a muted bus as zero, which changes the mute run's METER reads.
-RELEASE_CASES = {
-    "1.3": CASES,
-    "1.4": {"mute": case_mute, "meter": case_meter},
+# Runs by the release that last changed them. From release 1.4 on the meter
+# sees a muted bus as zero, which changes the mute run's METER reads. A run
+# changed after release 1.3 names its release in its header, so that the
+# header gives the command that wrote it.
+RELEASE_RUNS = {
+    "1.3": set(CASES) - {"meter"},
+    "1.4": {"mute", "meter"},
 }
-METER_AFTER_MUTE = ("1.4",)
+RELEASES = sorted(RELEASE_RUNS)
 
 
 # ============================================================================
@@ -1501,62 +1503,33 @@ def summary(scenario, result):
             f"end {max(op.time for op in scenario.ops if op.kind == 'end')}")
 
 
-# Patch from the frozen cases to a later release's: a changed run as a
-# diff of its files, a new one as files added. patch skips the banner.
-RULE = "# " + "-" * 76
-
-
-def write_patch(release, names, directory, path):
-    lines = [RULE, f"# cases.patch : release {release} runs, from make_cases.py --release {release}", RULE]
-    for name in names:
-        for kind in ("beats", "ops", "out"):
-            target = f"tests/cases/{name}.{kind}.hex"
-            with open(os.path.join(directory, f"{name}.{kind}.hex")) as case_file:
-                body = case_file.read().splitlines()
-            frozen = os.path.join(CASE_DIR, f"{name}.{kind}.hex")
-            if os.path.exists(frozen):
-                with open(frozen) as case_file:
-                    old = case_file.read().splitlines()
-                lines += difflib.unified_diff(old, body, f"a/{target}", f"b/{target}", lineterm="")
-            else:
-                lines += ["--- /dev/null", f"+++ b/{target}", f"@@ -0,0 +1,{len(body)} @@"]
-                lines += ["+" + line for line in body]
-    with open(path, "w") as out:
-        out.write("\n".join(lines) + "\n")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
-    parser.add_argument("--release", choices=sorted(RELEASE_CASES), default="1.3")
-    parser.add_argument("--out")
-    parser.add_argument("--patch")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[-1])
+    parser.add_argument("--out", default=CASE_DIR)
     args = parser.parse_args()
 
-    # Release 1.3's cases are the frozen files, later ones go elsewhere
-    cases = RELEASE_CASES[args.release]
-    header = HEADER
-    out = args.out or CASE_DIR
-    if args.release == "1.3":
-        if args.patch:
-            parser.error("release 1.3's cases are committed as files, not as a patch")
-    else:
-        header = HEADER.replace("make_cases.py", f"make_cases.py --release {args.release}")
-        if not args.out:
-            parser.error(f"release {args.release}'s cases need --out")
-    runs = args.runs or sorted(cases)
-
-    os.makedirs(out, exist_ok=True)
+    # Each run as the chosen release has it
+    known = set().union(*(RELEASE_RUNS[r] for r in RELEASES if r <= args.release))
+    runs = args.runs or sorted(known)
     for name in runs:
-        plan = cases[name]()
-        result = run(plan.scenario, meter_after_mute=args.release in METER_AFTER_MUTE)
+        if name not in known:
+            parser.error(f"release {args.release} has no run {name}")
+
+    os.makedirs(args.out, exist_ok=True)
+    for name in runs:
+        changed = max(r for r in RELEASES if r <= args.release and name in RELEASE_RUNS[r])
+        header = HEADER
+        if changed != "1.3":
+            header = HEADER.replace("make_cases.py", f"make_cases.py --release {changed}")
+        plan = CASES[name]()
+        result = run(plan.scenario, meter_after_mute=args.release >= "1.4")
         if name in CHECKS:
             CHECKS[name](plan, result)
         fill_expectations(plan.scenario, result)
-        write_case(plan.scenario, result, out, header)
+        write_case(plan.scenario, result, args.out, header)
         print(summary(plan.scenario, result))
-    if args.patch:
-        write_patch(args.release, runs, out, args.patch)
 
 
 if __name__ == "__main__":

@@ -76,22 +76,6 @@ flat-timing:
 	  --top-parasitics $(FLAT_TOP_PARASITICS) --slice-parasitics $(FLAT_SLICE_PARASITICS) $(FLAT_OPTIONS)
 
 # ============================================================================
-# Release 1.4: the same checks on the meter ECO
-# ============================================================================
-
-# The ECO's netlist and layout at the top, release 1.3's slice, and the
-# patched spine units in the simulation of unknowns
-METER_SWAP = $(foreach unit,bus_adder mix_spine peak_meter,rtl/spine/$(unit).sv=$(ECO_SRC)/rtl/spine/$(unit).sv)
-
-.PHONY: checks-meter
-checks-meter: eco-sources
-	$(MAKE) checks CHECKS_DIR=$(BUILD)/checks_meter UNKNOWNS_SWAP="$(METER_SWAP)" \
-	  SCAN_TOP_NETLIST=$(METER_PNR)/6_final.v TARGETS_TOP=$(METER_PNR)/6_final \
-	  FLOORPLAN_TOP_DEF=$(METER_PNR)/6_final.def \
-	  FLAT_TOP_NETLIST=$(BUILD)/signoff/mix_engine_meter/layout/final.v \
-	  FLAT_TOP_PARASITICS=$(BUILD)/signoff/mix_engine_meter/parasitics
-
-# ============================================================================
 # Hold buffers by endpoint and clock arrivals, on the final layouts
 # ============================================================================
 

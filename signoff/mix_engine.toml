@@ -96,3 +96,14 @@ reason = "chains are stitched by location after the first global placement"
 [[fault]]
 patch = "tests/faults/mute_after_ack.patch"
 fails = "bench"
+
+# Meters that take a muted bus's saturation, or a mute a transfer late
+[[fault]]
+name  = "meter_saturation_mute"
+patch = "tests/faults/meter_saturation_mute.patch"
+fails = "bench:run/test=meter"
+
+[[fault]]
+name  = "meter_mute_late"
+patch = "tests/faults/meter_mute_late.patch"
+fails = "bench:run/test=meter"

@@ -23,6 +23,7 @@ module bus_adder
   output logic [4:0]               bus_number,
   output logic [23:0]              bus_sample,
   output logic                     bus_saturated,
+  output logic                     bus_muted,
 
   output logic                     out_valid,
   output logic [4:0]               out_bus,
@@ -228,6 +229,8 @@ module bus_adder
   always_ff @(posedge clk) begin
     out_mute <= transfer_mute[limit_bus];
   end
+
+  assign bus_muted = out_mute;
 
   // Bus number held between transfers, so that it is never unknown
   always_ff @(posedge clk) begin

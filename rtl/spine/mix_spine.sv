@@ -77,6 +77,7 @@ module mix_spine
   logic [4:0]            bus_number;
   logic [23:0]           bus_sample;
   logic                  bus_saturated;
+  logic                  bus_muted;
   logic [NUM_BUSES-1:0]  mute;
 
   // Chains are stitched in the layout
@@ -164,6 +165,7 @@ module mix_spine
     .bus_number    (bus_number),
     .bus_sample    (bus_sample),
     .bus_saturated (bus_saturated),
+    .bus_muted     (bus_muted),
     .out_valid     (out_valid),
     .out_bus       (out_bus),
     .out_data      (out_data)
@@ -177,6 +179,7 @@ module mix_spine
     .sample_bus       (bus_number),
     .sample_data      (bus_sample),
     .sample_saturated (bus_saturated),
+    .sample_muted     (bus_muted),
     .reg_valid        (unit_valid),
     .reg_write        (unit_write),
     .reg_offset       (unit_offset),

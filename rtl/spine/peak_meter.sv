@@ -12,6 +12,7 @@ module peak_meter
   input  logic [4:0]  sample_bus,
   input  logic [23:0] sample_data,
   input  logic        sample_saturated,
+  input  logic        sample_muted,
 
   input  logic        reg_valid,
   input  logic        reg_write,
@@ -54,10 +55,12 @@ module peak_meter
     end
   end
 
+  // A muted bus is metered as the zero that leaves the engine, with the
+  // same mute bit as its out_data
   always_ff @(posedge clk) begin
     level_bus       <= sample_bus;
-    level_code      <= code;
-    level_saturated <= sample_saturated;
+    level_code      <= sample_muted ? 4'd15 : code;
+    level_saturated <= sample_saturated & ~sample_muted;
   end
 
   // --------------------------------------------------------------------------
