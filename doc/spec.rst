@@ -138,6 +138,15 @@ has no write mask.
    ``fakeram7_64x28``        2      Resampled samples   input[5:0]               One 28-bit sample
    ========================  =====  ==================  =======================  ==================================
 
+From release 1.5 each wrapper clocks its macro through a clock gate
+(``clock_gate``) enabled by the macro's chip enable, so the macro's clock pin
+toggles only in a cycle that reads or writes it. The kit's memory view
+charges its clock energy on every edge, whatever the chip enable, and the
+cycle budget of section 5.3 leaves each macro idle in most cycles. After a
+cycle without access the read data holds the word of the macro's last
+access, where the kit's model of an ungated macro drives it unknown. No
+logic uses the read data except in the cycle after an access.
+
 Sample *n* of input *i* is held in history bank *i*\ [1:0], at slot
 *m* = *n* mod 64, in word {*i*\ [5:2], *m*\ [5:2]} and position *s* = *m*\ [1:0].
 Bits 127 to 96 of a history word are zero. Coefficient *j* of phase *p* lies in
@@ -583,6 +592,11 @@ of top-level ports. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on the test
 enable. In the mode ``shift`` both clocks run at 100 MHz.
 
+Each memory's clock gate is one of these. Its enable is the macro's chip
+enable and its test enable is ``scan_en``. In ``scan_mode`` the scheduler
+holds every chip enable low, so the macros are clocked but idle while the
+chains shift and are not clocked in a capture cycle.
+
 10. Floorplan and Clocking
 ==========================
 
@@ -714,12 +728,17 @@ from the mean arrival. ``reg_clk`` climbs beside ``clk`` and serves only
 the south band, matched at FF to that band's ``clk`` registers, since both
 clocks run in phase in the mode ``shift``.
 
-Inside a slice the tree builder clocks the registers, and each memory gets
-a buffer of its own beside its clock pin. A memory needs 50 ps of hold on
-every input, so its buffer is fed from the tree net that gives it the lead
-over its writing registers that hold at FF asks for (10 ps of slack),
-within the setup slack of its write paths at SS less 40 ps. The write paths
-lose what the read paths gain, and the read paths have the larger slack.
+Inside a slice the tree builder clocks the registers, and each memory's
+clock gate stands beside the macro's clock pin and drives it alone. A
+memory needs 50 ps of hold on every input, so its gate is fed from the
+tree net that gives the macro the lead over its writing registers that hold
+at FF asks for (10 ps of slack), within the setup slack of its write paths
+at SS less 40 ps, with the gate's own delay counted in the lead. The write
+paths lose what the read paths gain, and the read paths have the larger
+slack. The gate's enable is timed at SS as a clock gating check against
+the gate's clock, which comes earlier than the macro's by the gate's delay,
+with no multicycle path. Where a chip enable arrives too late for it, the
+enable is derived one register stage earlier.
 
 10.4 Slice pins
 ---------------

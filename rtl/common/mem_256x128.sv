@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module mem_256x128 (
   input  logic          clk,
+  input  logic          test_enable,
   input  logic          enable,
   input  logic          write,
   input  logic [7:0]    address,
@@ -10,12 +11,24 @@ module mem_256x128 (
   output logic [127:0]  read_data
 );
 
+  // The macro's clock pin draws its energy on every edge, whatever its chip
+  // enable, so the clock reaches it only in cycles that access it. Its read
+  // data then holds over idle cycles.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable)
   );
 

@@ -376,52 +376,57 @@ module mix_slice
   // --------------------------------------------------------------------------
   for (genvar bank = 0; bank < 4; bank++) begin : g_hist
     mem_256x128 u_hist (
-      .clk        (clk),
-      .enable     (hist_enable[bank]),
-      .write      (hist_write[bank]),
-      .address    (hist_address[bank]),
-      .write_data (hist_write_data[bank]),
-      .read_data  (hist_read_data[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (hist_enable[bank]),
+      .write       (hist_write[bank]),
+      .address     (hist_address[bank]),
+      .write_data  (hist_write_data[bank]),
+      .read_data   (hist_read_data[bank])
     );
   end
 
   for (genvar side = 0; side < 2; side++) begin : g_coef
     mem_256x128 u_coef (
-      .clk        (clk),
-      .enable     (coef_enable[side]),
-      .write      (coef_write[side]),
-      .address    (coef_address[side]),
-      .write_data (coef_write_data[side]),
-      .read_data  (coef_read_data[side])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (coef_enable[side]),
+      .write       (coef_write[side]),
+      .address     (coef_address[side]),
+      .write_data  (coef_write_data[side]),
+      .read_data   (coef_read_data[side])
     );
   end
 
   mem_256x128 u_gain (
-    .clk        (clk),
-    .enable     (gain_enable),
-    .write      (gain_write),
-    .address    (gain_ram_address),
-    .write_data (gain_write_data),
-    .read_data  (gain_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (gain_enable),
+    .write       (gain_write),
+    .address     (gain_ram_address),
+    .write_data  (gain_write_data),
+    .read_data   (gain_read_data)
   );
 
   mem_64x256 u_servo_ram (
-    .clk        (clk),
-    .enable     (servo_enable),
-    .write      (servo_ram_write),
-    .address    (servo_ram_address),
-    .write_data (servo_write_data),
-    .read_data  (servo_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (servo_enable),
+    .write       (servo_ram_write),
+    .address     (servo_ram_address),
+    .write_data  (servo_write_data),
+    .read_data   (servo_read_data)
   );
 
   for (genvar side = 0; side < 2; side++) begin : g_pong
     mem_64x28 u_pong (
-      .clk        (clk),
-      .enable     (pong_enable[side]),
-      .write      (pong_write[side]),
-      .address    (pong_address[side]),
-      .write_data (pong_write_data[side]),
-      .read_data  (pong_read_data[side])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (pong_enable[side]),
+      .write       (pong_write[side]),
+      .address     (pong_address[side]),
+      .write_data  (pong_write_data[side]),
+      .read_data   (pong_read_data[side])
     );
   end
 
