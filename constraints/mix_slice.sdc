@@ -76,22 +76,27 @@ set_load 20 [all_outputs]
 # The output budget is raised to 300 ps like the input, which leaves the
 # slice 670 ps from an input pin and from its own register to an output pin.
 # The load is the first 100 um of wire and a repeater.
+#
+# An input changes no earlier than 15 ps after the mean clock arrival. The
+# launching register's clock to QN is 39 ps at FF, and the top matches its
+# spine registers to the slices' registers, so 24 ps are left for the
+# trees apart. A budget of 0 cost a hold buffer or two on every input path.
 
 set sdc_engine [at_mean_arrival clk]
 
 # Reset and frame start from the spine pipelines
 set_input_delay  {*}$sdc_engine -max 300 [get_ports {rst_n frame_start}]
-set_input_delay  {*}$sdc_engine -min 0   [get_ports {rst_n frame_start}]
+set_input_delay  {*}$sdc_engine -min 15  [get_ports {rst_n frame_start}]
 
 # Sample intake
 set_input_delay  {*}$sdc_engine -max 300 [get_ports {smp_valid smp_input* smp_sample* smp_time*}]
-set_input_delay  {*}$sdc_engine -min 0   [get_ports {smp_valid smp_input* smp_sample* smp_time*}]
+set_input_delay  {*}$sdc_engine -min 15  [get_ports {smp_valid smp_input* smp_sample* smp_time*}]
 set_output_delay {*}$sdc_engine -max 300 [get_ports smp_full]
 set_output_delay {*}$sdc_engine -min 0   [get_ports smp_full]
 
 # Register requests
 set_input_delay  {*}$sdc_engine -max 300 [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay  {*}$sdc_engine -min 0   [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$sdc_engine -min 15  [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_output_delay {*}$sdc_engine -max 300 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$sdc_engine -min 0   [get_ports {cfg_ack cfg_rdata*}]
 
@@ -104,9 +109,10 @@ set_output_delay {*}$sdc_engine -min 0   [get_ports {psum_valid psum_data*}]
 # ============================================================================
 
 # Chains start and end at slice registers like the spine ports, so they keep
-# the same budgets here rather than an exception
+# the same budgets here rather than an exception. A chain's input comes from
+# a top-level port across the engine's wires.
 set_input_delay  {*}$sdc_engine -max 300 [get_ports scan_in*]
-set_input_delay  {*}$sdc_engine -min 0   [get_ports scan_in*]
+set_input_delay  {*}$sdc_engine -min 15  [get_ports scan_in*]
 set_output_delay {*}$sdc_engine -max 300 [get_ports scan_out*]
 set_output_delay {*}$sdc_engine -min 0   [get_ports scan_out*]
 

@@ -53,6 +53,8 @@ set_load 20 [all_outputs]
 set sdc_engine [at_mean_arrival clk]
 
 set_input_delay  {*}$sdc_engine -max 4000 [get_ports {scan_in* rst_n frame_start smp_valid smp_input* smp_sample* smp_time* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
-set_input_delay  {*}$sdc_engine -min 0    [get_ports {scan_in* rst_n frame_start smp_valid smp_input* smp_sample* smp_time* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+# Inputs change no earlier than 15 ps after the mean arrival, as in the
+# functional mode
+set_input_delay  {*}$sdc_engine -min 15   [get_ports {scan_in* rst_n frame_start smp_valid smp_input* smp_sample* smp_time* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_output_delay {*}$sdc_engine -max 4000 [get_ports {scan_out* smp_full cfg_ack cfg_rdata* psum_valid psum_data*}]
 set_output_delay {*}$sdc_engine -min 0    [get_ports {scan_out* smp_full cfg_ack cfg_rdata* psum_valid psum_data*}]

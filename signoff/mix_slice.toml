@@ -26,7 +26,7 @@ sdc  = ["constraints/mix_slice_shift.sdc"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.3]
+input_ns  = [0.015, 0.3]
 output_ns = [0.0, 0.3]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20
@@ -34,7 +34,7 @@ load_ff   = 20
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.015, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20

@@ -31,6 +31,16 @@ proc set_wire_values {} {
 
 set slice_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# Hold repair alone may take the library's delay cells, each of which gives
+# the hold of two or three buffers. Other repairs would use them as weak
+# buffers on long wires.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # Sign-off times one corner per session, so at FF its reference register
 # for the mean clock arrival is the one nearest the FF mean. This session's,
 # chosen over both corners, can be later at FF, and inputs would then meet

@@ -16,22 +16,32 @@ set dbu   [$block getDbUnitsPerMicron]
 # Clock tree
 # ============================================================================
 
-# The tree builder would give the memories a tree of their own, which
-# clocks them well ahead of the flip-flops and costs hold buffers on every
-# macro input. Their clock pins are taken off the clock before the tree is
-# built. Each pin loads 25 fF, so each memory then gets a buffer of its own
-# beside the pin, fed from the level above the register leaves, which
-# brings its clock in with the registers' until the lead below is set.
+# Each memory is clocked through a clock gate of its own, enabled by its
+# chip enable. The tree builder would give the gates a tree of their own,
+# which clocks the memories well ahead of the flip-flops and costs hold
+# buffers on every macro input, so the gates are taken off the clock before
+# the tree is built. Each gate is then placed beside its macro's clock pin,
+# fed from the level above the register leaves, which brings the memory's
+# clock in with the registers' until the lead below is set.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    if {[$iterm getNet] ne $clock_net} {
-      error "[$inst getName] is not clocked by clk"
+    set gated_net [[$inst findITerm clk] getNet]
+    set driver    [$gated_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName] is not clocked through a clock gate"
     }
-    $iterm disconnect
-    lappend macro_clocks $iterm
+    set gate [$driver getInst]
+    if {[llength [$gated_net getITerms]] != 2} {
+      error "[$gate getName] clocks more than [$inst getName]"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne $clock_net} {
+      error "[$gate getName] is not clocked by clk"
+    }
+    $gate_clock disconnect
+    lappend macro_gates [list $gate $inst]
   }
 }
 
@@ -75,12 +85,12 @@ if {![llength $feeds]} {
   error "the clock tree has no level above its register leaves"
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set macro_buffers {}
-set index 0
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
+# The gate drives the macro's 25 fF clock pin alone, where the ICGx1 of the
+# netlist gave a slow edge
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach pair $macro_gates {
+  lassign $pair gate macro
+  lassign [[$macro findITerm clk] getAvgXY] found x y
   set best {}
   foreach feed $feeds {
     lassign $feed feed_x feed_y net
@@ -89,22 +99,16 @@ foreach iterm $macro_clocks {
       set best [list $distance $net]
     }
   }
-  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
-  set net    [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 1]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect [lindex $best 1]
   set box [$macro getBBox]
   if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - 2 * $dbu}]
+    set x [expr {[$box xMin] - 3 * $dbu}]
   } else {
     set x [expr {[$box xMax] + $dbu}]
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer $macro]
-  incr index
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 global_connect
 detailed_placement
@@ -118,8 +122,8 @@ detailed_placement
 # two or three hold buffers a pin. Each memory is therefore clocked ahead of
 # its registers by what hold at FF asks for, as far as the setup slack of
 # its write paths at SS allows, since those lose what the read paths gain.
-# The lead is taken by feeding its buffer from a higher level of the tree.
-set lead_hold_target 10.0
+# The lead is taken by feeding its gate from a higher level of the tree.
+set lead_hold_target 15.0
 set lead_setup_keep  40.0
 
 estimate_parasitics -placement
@@ -162,62 +166,82 @@ foreach candidate $tree_nets {
   dict set net_arrival [[lindex $candidate 2] getName] [list [late_arrival $pin ff] [late_arrival $pin ss]]
 }
 
-puts [format "%-32s %7s %7s %7s %7s %7s  %s" Memory "Hold" "Write" "Read" "Lead FF" "Lead SS" "Fed from"]
-foreach pair $macro_buffers {
-  lassign $pair buffer macro
-  set inputs  [macro_pins $macro INPUT]
-  set outputs [macro_pins $macro OUTPUT]
-  set hold    [worst_slack -to $inputs -path_delay min -corner ff]
-  set write   [worst_slack -to $inputs -path_delay max -corner ss]
-  set read    [worst_slack -from $outputs -path_delay max -corner ss]
-  set current [[[$buffer findITerm A] getNet] getName]
-  lassign [dict get $net_arrival $current] current_ff current_ss
+# The gate's own delay grows with the wire from a far feed, so the
+# arrivals of the tree nets only rank the candidates. The nearest earlier
+# nets are tried in turn on the estimated wires, and the one whose hold at
+# FF comes nearest the target from above is kept, as long as the write
+# paths and the gate's enable keep their setup allowance at SS.
+set lead_candidates 12
 
-  # The lead that comes nearest the hold target within the setup
-  # allowance, from a net close by. A shortfall costs most, a lead beyond
-  # the target less, and each um of wire a little.
-  set need  [expr {$lead_hold_target - $hold}]
-  set allow [expr {$write - $lead_setup_keep}]
-  lassign [$buffer getLocation] x y
-  set choice [list 0.0 0.0 0 $current]
-  if {$need > 0} {
-    set ranked {}
+# A second pass mends a memory whose feed took more load in the first
+puts [format "%-32s %7s %7s %7s %7s %7s %7s  %s" Memory "Hold" "Write" "Enable" "Hold'" "Write'" "Enable'" "Fed from"]
+foreach pair [concat $macro_gates $macro_gates] {
+  lassign $pair gate macro
+  set inputs  [macro_pins $macro INPUT]
+  set enable  [get_pins "[$gate getName]/ENA"]
+  set pin     [$gate findITerm CLK]
+  set current [[$pin getNet] getName]
+  set measure {
+    list [worst_slack -to $inputs -path_delay min -corner ff] \
+         [worst_slack -to $inputs -path_delay max -corner ss] \
+         [worst_slack -to $enable -path_delay max -corner ss]
+  }
+  set before [eval $measure]
+  set choice [concat $before [list $current 0]]
+  if {[lindex $before 0] < $lead_hold_target} {
+    lassign [dict get $net_arrival $current] current_ff current_ss
+    lassign [$gate getLocation] x y
+    set nearby {}
     dict for {name arrivals} $net_arrival {
-      lassign $arrivals at_ff at_ss
-      set lead_ff [expr {$current_ff - $at_ff}]
-      set lead_ss [expr {$current_ss - $at_ss}]
-      if {$lead_ff <= 0 || $lead_ss > $allow} {
+      if {[lindex $arrivals 0] >= $current_ff} {
         continue
       }
       set net [$block findNet $name]
       lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-      set cost [expr {2.0 * max(0.0, $need - $lead_ff) + 0.5 * max(0.0, $lead_ff - $need) + 0.1 * $distance}]
-      lappend ranked [list $cost $lead_ff $lead_ss $distance $name]
+      lappend nearby [list [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}] $name]
     }
-    if {[llength $ranked]} {
-      lassign [lindex [lsort -real -index 0 $ranked] 0] cost lead_ff lead_ss distance name
-      set choice [list $lead_ff $lead_ss $distance $name]
-      set pin [$buffer findITerm A]
+    set best {}
+    foreach candidate [lrange [lsort -real -index 0 $nearby] 0 [expr {$lead_candidates - 1}]] {
+      lassign $candidate distance name
       $pin disconnect
       $pin connect [$block findNet $name]
+      estimate_parasitics -placement
+      lassign [eval $measure] hold write enable_slack
+      if {$write < $lead_setup_keep || $enable_slack < $lead_setup_keep} {
+        continue
+      }
+      # Above the target the smallest hold wins, below it the largest
+      set rank [expr {$hold >= $lead_hold_target ? $hold - $lead_hold_target : 1000.0 + $lead_hold_target - $hold}]
+      if {$best eq "" || $rank < [lindex $best 0]} {
+        set best [list $rank $hold $write $enable_slack $name $distance]
+      }
     }
+    $pin disconnect
+    if {$best ne "" && [lindex $best 1] > [lindex $before 0]} {
+      set choice [lrange $best 1 end]
+      $pin connect [$block findNet [lindex $choice 3]]
+    } else {
+      $pin connect [$block findNet $current]
+    }
+    estimate_parasitics -placement
   }
-  lassign $choice lead_ff lead_ss distance name
-  puts [format "%-32s %7.1f %7.1f %7.1f %7.1f %7.1f  %s, %.0f um" [$macro getName] $hold $write $read \
-    $lead_ff $lead_ss $name $distance]
+  lassign $before hold write enable_slack
+  lassign $choice new_hold new_write new_enable name distance
+  puts [format "%-32s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %s, %.0f um" [$macro getName] \
+    $hold $write $enable_slack $new_hold $new_write $new_enable $name $distance]
 }
 estimate_parasitics -placement
 
-puts [format "%-32s %7s %7s %7s %9s %9s" Memory "Hold" "Write" "Read" "Clock FF" "Clock SS"]
-foreach pair $macro_buffers {
-  lassign $pair buffer macro
+puts [format "%-32s %7s %7s %7s %7s %9s %9s" Memory "Hold" "Write" "Read" "Enable" "Clock FF" "Clock SS"]
+foreach pair $macro_gates {
+  lassign $pair gate macro
   set inputs [macro_pins $macro INPUT]
   set clock  [get_pins "[$macro getName]/clk"]
-  puts [format "%-32s %7.1f %7.1f %7.1f %9.1f %9.1f" [$macro getName] \
+  puts [format "%-32s %7.1f %7.1f %7.1f %7.1f %9.1f %9.1f" [$macro getName] \
     [worst_slack -to $inputs -path_delay min -corner ff] \
     [worst_slack -to $inputs -path_delay max -corner ss] \
     [worst_slack -from [macro_pins $macro OUTPUT] -path_delay max -corner ss] \
+    [worst_slack -to [get_pins "[$gate getName]/ENA"] -path_delay max -corner ss] \
     [late_arrival $clock ff] [late_arrival $clock ss]]
 }
 
@@ -403,7 +427,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement
 

@@ -42,7 +42,7 @@ for {set round 1} {$round <= 3 && [eco_count $counts] > 0} {incr round} {
     repair_timing -setup -setup_margin 2
   }
   if {[dict get $counts hold] > 0} {
-    repair_timing -hold -hold_margin $hold_floor -hold_beyond 3 -hold_missed_only
+    repair_hold -hold_margin $hold_floor -hold_beyond 3 -hold_missed_only
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_eco_congestion.rpt

@@ -74,6 +74,12 @@ if {$core_width < $macro_band + $least_logic_width} {
   set core_width [expr {$macro_band + $least_logic_width}]
 }
 set core_width  [expr {ceil($core_width / $width_step) * $width_step}]
+
+# The outline is frozen at release 1.3's, whose abstract and pin places the
+# top keeps. The derived width is still printed, so that growth shows.
+set frozen_core_width 191.376
+puts [format "Core width, derived %7.3f um, frozen %7.3f um" $core_width $frozen_core_width]
+set core_width $frozen_core_width
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set core_left   $core_margin

@@ -32,7 +32,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6 -hold_beyond 2 -hold_missed_only
+repair_hold -hold_margin 6 -hold_beyond 2 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_congestion.rpt
 
