@@ -9,7 +9,6 @@
 HANDOFF          ?= $(BUILD)/handoff
 
 HANDOFF_TOP_PNR  ?= $(TOP_PNR)
-HANDOFF_BASE_PNR ?= $(TOP_PNR)
 HANDOFF_LOGS      = $(HANDOFF)/logs
 HANDOFF_CORNERS  := SS TT FF
 
@@ -107,18 +106,15 @@ $(HANDOFF)/lef/.mix_engine.inputs: $(TOP_FLOW)/views.tcl FORCE
 $(HANDOFF)/lef/mix_engine.lef: $(HANDOFF_TOP_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
 	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_TOP_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
 
-# A change confined to the metal layers keeps the abstract, pins and pin
-# order of the layout that it started from
-$(HANDOFF_LOGS)/base_lef/mix_engine.lef: $(HANDOFF_BASE_PNR)/6_final.odb $(HANDOFF)/lef/.mix_engine.inputs
-	$(call handoff_session,VIEW=LEF RESULTS_DIR=$(HANDOFF_BASE_PNR) VIEWS_DIR=$(@D),$(TOP_FLOW)/views.tcl)
-
-# The supply pins come first in an abstract written from a layout read
-# from DEF, so pins are compared by name
-$(HANDOFF)/lef/base_check.txt: $(HANDOFF)/lef/mix_engine.lef $(HANDOFF_LOGS)/base_lef/mix_engine.lef scripts/compare_lef.py
-	@$(PYTHON) scripts/compare_lef.py $(HANDOFF)/lef/mix_engine.lef $(HANDOFF_LOGS)/base_lef/mix_engine.lef > $@.tmp \
-	  || { cat $@.tmp; echo "the engine's abstract differs from that of $(HANDOFF_BASE_PNR)"; exit 1; }
-	@{ cat $@.tmp; echo "$(HANDOFF_TOP_PNR) against $(HANDOFF_BASE_PNR)"; } > $@
-	@rm -f $@.tmp; cat $@
+# Both levels keep release 1.3's abstracts, pins and pin order, pin by pin,
+# against the tables in flow/base written from release 1.3's abstracts
+$(HANDOFF)/lef/base_check.txt: $(HANDOFF)/lef/mix_engine.lef $(HANDOFF)/lef/mix_slice.lef \
+                               flow/base/mix_engine.pins flow/base/mix_slice.pins scripts/compare_lef.py
+	@rm -f $@.tmp; for level in mix_engine mix_slice; do \
+	  $(PYTHON) scripts/compare_lef.py $(HANDOFF)/lef/$$level.lef flow/base/$$level.pins --table >> $@.tmp 2>&1 \
+	    || { cat $@.tmp; echo "the abstract of $$level differs from release 1.3's"; exit 1; }; \
+	done
+	@mv $@.tmp $@; cat $@
 
 # The engine's views are written for each mode from its constraints, so
 # that the functional view holds no path that only scan_mode opens
@@ -221,7 +217,7 @@ handoff-faults: $(HANDOFF)/sdc/mix_engine.sdc $(HANDOFF)/lef/mix_engine.lef
 	@grep -q '^compare_sdc: FAIL  mix_engine ' $(HANDOFF_LOGS)/faults/compare_sdc.log \
 	  && echo "compare_sdc: fails on a written file without the case analysis of scan_mode, as it should"
 	@sed '0,/ RECT  [0-9]/s/ RECT  \([0-9]\)/ RECT  1\1/' $(HANDOFF)/lef/mix_engine.lef > $(HANDOFF_LOGS)/faults/mix_engine.lef
-	@! $(PYTHON) scripts/compare_lef.py $(HANDOFF_LOGS)/faults/mix_engine.lef $(HANDOFF)/lef/mix_engine.lef \
+	@! $(PYTHON) scripts/compare_lef.py $(HANDOFF_LOGS)/faults/mix_engine.lef flow/base/mix_engine.pins --table \
 	    > $(HANDOFF_LOGS)/faults/compare_lef.log 2>&1 \
 	  || { echo "compare_lef passed an abstract with a pin shape changed"; exit 1; }
 	@grep -q '^compare_lef: FAIL' $(HANDOFF_LOGS)/faults/compare_lef.log \

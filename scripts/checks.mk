@@ -6,7 +6,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 
 .PHONY: checks check-unknowns check-scan-shift check-targets check-floorplan flat-timing check-faults
 
-checks: check-unknowns check-scan-shift check-targets check-floorplan flat-timing
+checks: check-unknowns check-scan-shift check-targets check-floorplan flat-timing hold-buffers
 
 # ============================================================================
 # Unknowns after reset, on the RTL
@@ -90,9 +90,12 @@ HOLD_TOP_SPEF   ?= $(HOLD_TOP).spef
 HOLD_SLICE_SDC  ?= $(SLICE_VIEWS_SDC)
 HOLD_DIR         = $(CHECKS_DIR)/hold_buffers
 
+# At most 300 hold buffers at each level, a target of release 1.5
+HOLD_LIMIT      ?= 300
+
 # Arguments: environment, level, layout, parasitics
 hold_buffers = @mkdir -p $(HOLD_DIR); \
-               $(1) HOLD_DB=$(3).odb HOLD_SPEF=$(4) HOLD_REPORT=$(HOLD_DIR)/$(2).rpt \
+               $(1) HOLD_DB=$(3).odb HOLD_SPEF=$(4) HOLD_REPORT=$(HOLD_DIR)/$(2).rpt HOLD_LIMIT=$(HOLD_LIMIT) \
                $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/$(2).log 2>&1 \
                || { grep 'hold_buffers: FAIL' $(HOLD_DIR)/$(2).log || tail -n 20 $(HOLD_DIR)/$(2).log; exit 1; }; \
                grep '^hold_buffers: ' $(HOLD_DIR)/$(2).log
@@ -160,6 +163,12 @@ check-faults:
 	    > $(FAULTS_DIR)/hold_buffers.log 2>&1 || { echo "hold_buffers passed its bad input"; exit 1; }
 	@grep -q 'hold_buffers: FAIL  hold2: no timing path through hold2/Y' $(FAULTS_DIR)/hold_buffers.log \
 	  && echo "hold_buffers: fails on tests/faults/hold_buffers_cut.v as it should"
+	@! $(MAKE) --no-print-directory hold-buffers-slice CHECKS_DIR=$(FAULTS_DIR) HOLD_LIMIT=1 \
+	    HOLD_SLICE=$(FAULTS_DIR)/hold_buffers_cut HOLD_SLICE_SPEF=$(FAULTS_DIR)/hold_buffers_cut.spef \
+	    HOLD_SLICE_SDC=tests/faults/hold_buffers_cut.sdc \
+	    > $(FAULTS_DIR)/hold_buffers_limit.log 2>&1 || { echo "hold_buffers passed a count above its limit"; exit 1; }
+	@grep -q 'hold_buffers: FAIL  [0-9]* hold buffers in .*, above the limit of 1' $(FAULTS_DIR)/hold_buffers_limit.log \
+	  && echo "hold_buffers: fails on a count above its limit as it should"
 	@! $(MAKE) --no-print-directory hold-buffers-slice CHECKS_DIR=$(FAULTS_DIR) \
 	    HOLD_SLICE=$(FAULTS_DIR)/hold_buffers_cut HOLD_SLICE_SPEF=$(FAULTS_DIR)/no_such.spef \
 	    HOLD_SLICE_SDC=tests/faults/hold_buffers_cut.sdc \

@@ -67,6 +67,17 @@ set hold_wns [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {
 # Hold buffers by endpoint
 # ============================================================================
 
+# The database's own count, held to the limit where one is given
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr placed
+  }
+}
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne "" && $placed > $::env(HOLD_LIMIT)} {
+  fail "$placed hold buffers in $database, above the limit of $::env(HOLD_LIMIT)"
+}
+
 # The repair names its buffers hold<N>. Each is put into the first class
 # in this order that fits the worst hold path through its output.
 set classes {sram input_port crossing clock_gate scan_input slice_input register}
@@ -124,13 +135,7 @@ foreach name $buffers {
     [get_full_name $start] [get_full_name $end]]
 }
 
-# The database's own instances, against the timer's count
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^hold\d+$} [$inst getName]]} {
-    incr placed
-  }
-}
+# Against the timer's count
 set total [tcl::mathop::+ {*}[dict values $count]]
 if {$total != $placed} {
   fail "$placed hold buffers in the database, but $total classified"
