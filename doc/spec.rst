@@ -592,8 +592,9 @@ of top-level ports. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on the test
 enable. In the mode ``shift`` both clocks run at 100 MHz.
 
-Each memory's clock gate is one of these. Its enable is the macro's chip
-enable and its test enable is ``scan_en``. In ``scan_mode`` the scheduler
+Each memory's clock gate is one of these, resized to ``ICGx4_ASAP7_75t_R``
+in the clock tree step because it drives the macro's 25 fF clock pin alone.
+Its enable is the macro's chip enable and its test enable is ``scan_en``. In ``scan_mode`` the scheduler
 holds every chip enable low, so the macros are clocked but idle while the
 chains shift and are not clocked in a capture cycle.
 
@@ -745,9 +746,79 @@ enable is derived one register stage earlier.
 
 The table below gives every signal pin of the slice in order along its
 spine-facing edge, with its place in both orientations and its budget in
-each mode.
+each mode. Every input changes no earlier than 15 ps after the mean clock
+arrival at the slice's registers, because each is launched by a spine
+register (clock to QN 39 ps at FF) or comes from a top-level scan port
+across the engine's wires, and the top matches its spine registers to the
+slices' registers. From release 1.5 on this minimum replaces one of 0 ps,
+which cost one or two hold buffers on every input path.
 
 .. include:: slice_pins.rst
+
+10.5 Power
+----------
+
+The kit's memory view charges 1.345 pJ on every rise and fall of a macro's
+clock, whatever its chip enable, and is characterized at the typical corner
+only. Every figure that rests on it is an estimate. The specification adds a
+fixed 2.5, 1.5 and 0.4 mW to each ``fakeram_256x128``, ``fakeram7_64x256``
+and ``fakeram7_64x28``, 19.8 mW a slice. Up to release 1.4 every macro was
+clocked in every cycle, and its clock pin drew 2.69 mW. The power of
+release 1.4 in its sign-off workload (run clean-8, 63,836 cycles at the
+typical corner) is listed below.
+
+.. table:: Power of release 1.4 (run clean-8)
+
+   ==========================================  ==========
+   Item                                        Power (mW)
+   ==========================================  ==========
+   Slice                                            56.72
+   Slice, macros with the fixed share               48.09
+   Slice, macro clock pins                          26.90
+   Slice, clock tree                                 2.92
+   Slice, other sequential                           5.43
+   Slice, combinational                              0.28
+   Engine, top level's own cells                     6.43
+   Engine                                          460.16
+   ==========================================  ==========
+
+The macros of a slice draw 37.32 mW (``fakeram_256x128``, seven), 4.33 mW
+(``fakeram7_64x256``) and 6.44 mW (``fakeram7_64x28``, two), fixed share
+included. The accesses of slice 0 in the same workload, read from the
+sign-off's activity of each chip enable, are given below. The first 1,200
+cycles hold the reset, the clear and the loading of the coefficients.
+
+.. table:: Memory accesses per frame of 5,208 1/3 cycles, slice 0
+
+   ===================  ==============  ============  ===============
+   Memory               Accesses        Writes        Share of cycles
+   ===================  ==============  ============  ===============
+   ``g_coef[0..1]``     536.0           26.1          0.103
+   ``g_hist[0..3]``     185.2 to 192.3  36.9 to 40.1  0.036
+   ``u_gain``           293.1           35.5          0.056
+   ``u_servo_ram``      203.5           109.0         0.039
+   ``g_pong[0..1]``     77.7            46.1          0.015
+   ===================  ==============  ============  ===============
+
+With each macro clocked only in its accessed cycles (section 3.1), the
+macro clock pins of a slice draw an estimated 1.28 mW, and the ten gates
+and their nets 0.02 mW. The estimate for release 1.5, made from the
+activity of release 1.4 with nothing else changed, is 30.99 mW a slice
+and 254.38 mW for the engine (6.43 mW of the top's own cells and eight
+slices), against goals of 40 mW and 330 mW. Of the slice's 30.99 mW, the
+fixed share is 19.80 mW and the macros' leakage 1.29 mW.
+
+Other savings were estimated from the same breakdown. The multipliers'
+pipeline registers (1,258 flip-flops of a slice, valid in 38.75% of cycles)
+would save about 1.33 mW a slice if gated by their valid flags, banks
+with a load enable at most 2.53 mW, and other rarely changing banks at most
+1.35 mW. Operands held still in idle cycles would save under 0.04 mW,
+because the slice's combinational logic draws 0.28 mW in all. None of
+these is made in release 1.5. The multipliers' registers carry the slice's
+critical paths, where a gate's delay and the tree's balancing of gated
+branches against free ones cost setup slack, and every gated register
+costs shift hold on its chain links, for at most 9% of the slice's power
+after the memory gates.
 
 11. Spare Cells
 ===============
