@@ -159,3 +159,42 @@ table lists it with its failing case.
                     such as ``spare_10_low`` 24 nm from the register tree's       In meter-3 no rerouted shape does.                            shapes
                     root input on M4 over 0.9 um.
    =====  ========  ============================================================  ============================================================  =============================
+
+6. Memory Clock Gating of Release 1.5
+=====================================
+
+The plan of release 1.5 (memory clocks gated by their accesses, and other
+savings from the power breakdown) was reviewed before the release layout by
+a reviewer who had no part in it, from the requirements, the Mixing Engine
+Specification, sections 3, 9, 10 and 11, and the plan. The reviewer worked
+the enable timing at SS, the first access after each reset and the clear,
+the mode ``shift`` and scan capture, hold through the gate, the lead of each
+memory, the power estimate and IR drop through scratch simulations and timing
+runs, and found the four faults below. Nothing was found in the clear after
+``rst_n``, ``reg_rst_n``, scan, the power estimate and IR drop.
+
+.. table:: Review findings on the memory clock gates
+
+   =====  ========  ============================================================  ============================================================  =============================
+   Item   Severity  Failing case                                                  Fix or reason for none                                        Covered by
+   =====  ========  ============================================================  ============================================================  =============================
+   G-1    Medium    Gates taken off the clock before a placed database is         The clock tree stage alone takes them off, right before the   ``--early`` on the stitched
+                    written would leave 1,302 macro inputs of each slice          tree is built, and feeds each one from the tree before any    DEF in CI, ``constrained``
+                    without a capture clock, and the placement repair blind to    repair or report. The stitched DEF that CI judges keeps       and ``slack`` at sign-off
+                    every macro path.                                             them on ``clk``.
+   G-2    Medium    An enable derived one stage earlier is a second copy of the   No enable is derived earlier: every gate's enable meets its   Enable column of the tree
+                    chip enable. Where it missed a register grant, the write      setup at SS by at least 64 ps in the tree stage. Should one   stage's memory table;
+                    would be lost while the port acknowledged it.                 be needed, it must be a superset of the chip enable.          ``slack`` (gating) at SS
+   G-3    Low       Behind the gate the read data holds over idle cycles, where   The release 1.4 bench passed on ungated memories whose        Release 1.4 bench (run
+                    the kit's model drove it unknown and showed any late use. A   model drove every idle edge unknown, with the same            clean-8); listed as a
+                    consumer reading two cycles after its access would pass       consumers. A late use that no run reaches stays possible,     weakness in the run record
+                    whenever the cycle between is idle.                           and no assertion was added.
+   G-4    Low       The RTL's ICGx1 drives the macro's 25 fF pin with 399 ps of   The tree stage swaps each memory gate to ICGx4 (105 ps of     ``electrical`` and ``slack``
+                    slew at SS, beyond the macro's 227 ps limit.                  slew at SS), and the specification states it (section 9).     at sign-off of the slice
+   =====  ========  ============================================================  ============================================================  =============================
+
+The reviewer's hazards for any other clock gate of step 4 (registers that
+miss their synchronous reset when gated, shift hold lost to a gate's delay,
+the test enable, and nothing visible at the ports changed) were weighed with
+the savings of the Mixing Engine Specification, section 10.5, and no such
+gate was added.
