@@ -282,6 +282,32 @@ proc scan_load {net} {
   return [lindex $found 0]
 }
 
+set ungated_nets [lmap candidate $tree_nets { [lindex $candidate 2] getName }]
+
+proc gated_leaf {inst} {
+  expr {[lsearch -exact $::ungated_nets [[[$inst findITerm CLK] getNet] getName]] < 0}
+}
+
+# The first ungated leaf met in search order goes to the end of the chain
+proc leaf_to_end {order search} {
+  foreach inst $search {
+    if {![gated_leaf $inst]} {
+      set leaf [[$inst findITerm CLK] getNet]
+      set keep {}
+      set move {}
+      foreach member $order {
+        if {[[$member findITerm CLK] getNet] eq $leaf} {
+          lappend move $member
+        } else {
+          lappend keep $member
+        }
+      }
+      return [concat $keep $move]
+    }
+  }
+  return $order
+}
+
 proc location {inst} {
   lassign [$inst getLocation] x y
   list $x $y
@@ -358,6 +384,17 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
       lappend new_order $inst
       lassign [location $inst] x y
     }
+  }
+
+  # Both ends of a chain are port registers, which sign-off holds within
+  # 50 ps of the mean clock arrival. A leaf behind a clock gate comes later
+  # by the gate's delay, over 50 ps at SS, so the nearest ungated leaf's
+  # flip-flops are moved to a gated end.
+  if {[gated_leaf [lindex $new_order end]]} {
+    set new_order [leaf_to_end $new_order [lreverse $new_order]]
+  }
+  if {[gated_leaf [lindex $new_order 0]]} {
+    set new_order [lreverse [leaf_to_end [lreverse $new_order] $new_order]]
   }
 
   # A chain must not end on a synchronizer's first stage
