@@ -81,7 +81,7 @@ top_image:     $(TOP_PNR)/3_place.png
 $(TOP_PNR)/.1_floorplan.inputs: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) FORCE
 	+@$(call inputs_signature,$(TOP_SETTINGS))
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(TOP_PNR)/.1_floorplan.inputs
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(SLICE_TIMING) $(TOP_PNR)/.1_floorplan.inputs
 	@mkdir -p $(TOP_PNR)/reports
 	@echo "$(TOP_PNR): $(@F)"; $(call top_stage,floorplan,1_floorplan)
 
