@@ -64,7 +64,8 @@
       "+test=servo",
       "+test=output",
       "+test=scan",
-      "+test=history"
+      "+test=history",
+      "+test=first_access"
     ]
   },
   "spec": "doc/spec.rst",

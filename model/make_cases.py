@@ -1375,6 +1375,181 @@ def check_meter(plan, result):
             raise CaseError(f"meter: read {n} of bus {bus} gave {value:#05x}, not {intent}")
 
 
+# ============================================================================
+# Release 1.5: memories and meters after each reset
+# ============================================================================
+
+# After rst_n every slice clears its memories for 256 cycles and raises its
+# ready bit at T 260. in_ready stays low and register requests are held
+# until then, and every slice's ENABLE is zero, so a beat reaches the
+# history only once an ENABLE write has been acknowledged. In this bench a
+# request raised in the first reg_clk cycle after rst_n is acknowledged at
+# T 316, and the beats that need it are offered from T 317.
+HELD_ACK = 316
+
+# One input of each history bank, all in ENABLE_LO
+WAKE_LOCALS = (4, 9, 14, 19)
+WAKE_LEAD = (60, 250)
+WAKE_PERIODS = (4864, 4950)
+
+# Inputs whose first beats come in the cycles around the end of reg_rst_n,
+# one slice after another, so that two broadcast gain words cover them
+PORT_LOCALS = (1, 2)
+
+# Their first stamps lie after T 1,100, so that frame 3's pass has exactly
+# three of their samples, the base slot being the first
+PORT_START = 1400
+
+# The bench raises the request of a port reset in the op's start cycle S,
+# pulls reg_rst_n low at the reg_clk fall after two reg_clk rises and lets
+# it go four reg_clk cycles later, in one of the cycles S + 55 to S + 65 by
+# the phase of reg_clk. Beats in S + 55 to S + 66 cover that cycle and the
+# next in every phase.
+PORT_RESET_END = 55
+PORT_BEATS = 12
+
+# Coefficient words whose other lanes are checked after a write, one in
+# each RAM; taps 1 and 3 hold their top bytes alone and tap 0 the unit
+EVEN_PHASE = 10
+ODD_PHASE = 37
+HELD_TAPS = (1, 3)
+
+# Register segments end after nine accesses
+QUIET_SEGMENT_END = 1200
+
+
+def wake_mask():
+    return sum(1 << local for local in WAKE_LOCALS + PORT_LOCALS)
+
+
+def lane_value(rng, coefficient=0):
+    return coefficient & 0xFFFFFF | rng.randrange(1, 256) << 24
+
+
+# Stream whose first beat is offered at the given cycle
+def stream_from(plan, seg, number, time, end):
+    rng = plan.rng
+    source = random_source(rng)
+    stamp = max(0, time - rng.randrange(*WAKE_LEAD))
+    stamps = periodic_stamps(stamp, rng.randrange(*WAKE_PERIODS), end)
+    plan.beats.append(Beat(seg, time, stamp + BEAT_LAG, stamp, number, source(0) & 0xFFFFFF))
+    add_stream(plan, seg, number, stamps[1:], source, first_index=1)
+
+
+# One RAM word read back from every slice, a lane from each in turn
+def read_word(plan, seg, deadline, offset):
+    for s in range(NUM_SLICES):
+        plan.read(seg, 0, deadline, regmap.address(regmap.slice_region(s), offset & ~3 | s % 4))
+
+
+# Write in the first reg_clk cycle after a reset, then its word read back
+def first_write(plan, seg, time, deadline, offset, read_deadline=None):
+    value = lane_value(plan.rng, plan.rng.randrange(-0x40000, 0x40000))
+    plan.write(seg, time, deadline, regmap.broadcast(offset), value, flags=IMMEDIATE)
+    read_word(plan, seg, read_deadline or deadline, offset)
+
+
+# First accesses after rst_n, in cycles of this bench. A register write
+# raised in the first reg_clk cycle (T 4 to 11) is held over the clear and
+# its word is read at T 274, as soon as the bridge sees every slice ready.
+# The wake beats follow ENABLE's acknowledge from T 317, one a cycle, and
+# slice 0 writes its history banks at T 326, 334, 342 and 350 and its servo
+# RAM at T 330. Frame 2's pass is the first that can read a sample, since
+# the read position lags the second commit by a sample, and its outputs
+# leave through ping-pong RAM 0 in transfer 4, frame 3's through RAM 1.
+# After reg_rst_n a write raised in the reg_clk cycle of its release reaches
+# the slices 64 cycles later, once the engine side has finished the request
+# that reg_rst_n cut.
+def case_first_access():
+    plan = Plan("first_access", 115)
+    rng = plan.rng
+    enable = regmap.broadcast(regmap.SLICE_ENABLE)
+    unmapped = regmap.spine(0x004)
+
+    # The wake inputs of one bank come in eight cycles, one slice a cycle
+    def wake_streams(seg, end):
+        for bank, local in enumerate(WAKE_LOCALS):
+            for s in range(NUM_SLICES):
+                time = HELD_ACK + 1 + NUM_SLICES * bank + s
+                stream_from(plan, seg, s * SLICE_INPUTS + local, time, end)
+
+    # The wake inputs of a bank on eight buses, and each port input on one
+    gains = {}
+    for bank, local in enumerate(WAKE_LOCALS):
+        for bus in range(8 * bank, 8 * bank + 8):
+            gains[(local, bus)] = rng.choice((1, -1)) * rng.randrange(0x0200, 0x0700)
+    port_gains = {(local, 20 + 3 * n): rng.randrange(0x0800, 0x1000) for n, local in enumerate(PORT_LOCALS)}
+
+    # Segment 0: the coefficients, and the wake inputs up to rst_n in the
+    # middle of frame 2's pass, the first that reads their samples
+    reset_at = frame_start(2) + 500
+    plan.write(0, 0, HELD_ACK, enable, wake_mask(), flags=IMMEDIATE)
+    wake_streams(0, reset_at - TRAFFIC_LEAD)
+    clear_coefficients(plan, 0, 0, frame_start(1) - 100)
+    table = {(p, 0): lane_value(rng, UNIT) for p in range(64)}
+    for phase in (EVEN_PHASE, ODD_PHASE):
+        for tap in HELD_TAPS:
+            table[(phase, tap)] = lane_value(rng)
+    load_coefficients(plan, 0, 0, frame_start(2), table)
+    load_gains(plan, 0, 0, frame_start(2), gains)
+    plan.ops.append(RegOp("reset", 0, reset_at, duration=20))
+
+    # Segment 1: ENABLE first, then the wake beats from the cycle after its
+    # acknowledge, through the transfers of frames 2 and 3
+    end = output_cycle(3, NUM_BUSES - 1) + 50
+    plan.write(1, 0, HELD_ACK, enable, wake_mask(), flags=IMMEDIATE)
+    wake_streams(1, end - TRAFFIC_LEAD)
+    load_gains(plan, 1, 0, frame_start(3), gains)
+    load_gains(plan, 1, 0, frame_start(4), port_gains)
+
+    # reg_rst_n, then a lane of a loaded gain word written in the first
+    # reg_clk cycle after it; the port beats span the end of reg_rst_n
+    start = max(plan.free_at(1), PORT_START)
+    plan.port_reset(1, start, unmapped, 0)
+    first_write(plan, 1, start, frame_start(1) - 100, regmap.gain_offset(WAKE_LOCALS[0], 4))
+    for n in range(PORT_BEATS):
+        s, local = n % NUM_SLICES, PORT_LOCALS[n // NUM_SLICES]
+        stream_from(plan, 1, s * SLICE_INPUTS + local, start + PORT_RESET_END + n, end - TRAFFIC_LEAD)
+
+    # The same for a coefficient lane of the even RAM, kept over rst_n, and
+    # of the odd RAM once frame 2's pass has ended
+    start = plan.free_at(1)
+    plan.port_reset(1, start, unmapped, 0)
+    first_write(plan, 1, start, frame_start(2), regmap.coef_offset(EVEN_PHASE, 2))
+    start, last = coef_windows(3, 4)[0]
+    plan.port_reset(1, start, unmapped, 0)
+    first_write(plan, 1, start, last, regmap.coef_offset(ODD_PHASE, 2), frame_start(4))
+    plan.ops.append(RegOp("reset", 1, end, duration=20))
+
+    # Segments 2 to 4: a cleared gain word, then a word of each coefficient
+    # RAM, written in the first reg_clk cycle after rst_n
+    firsts = (regmap.gain_offset(WAKE_LOCALS[1], 12), regmap.coef_offset(EVEN_PHASE, 3),
+              regmap.coef_offset(ODD_PHASE, 1))
+    for seg, offset in enumerate(firsts, 2):
+        first_write(plan, seg, 0, QUIET_SEGMENT_END - 100, offset)
+        if seg < 4:
+            plan.ops.append(RegOp("reset", seg, QUIET_SEGMENT_END, duration=20))
+    plan.end(4, QUIET_SEGMENT_END)
+    plan.wake = [(seg, 2, s * SLICE_INPUTS + local) for seg in (0, 1)
+                 for local in WAKE_LOCALS for s in range(NUM_SLICES)]
+    plan.wake += [(1, 3, (n % NUM_SLICES) * SLICE_INPUTS + PORT_LOCALS[n // NUM_SLICES])
+                  for n in range(PORT_BEATS)]
+    return plan
+
+
+# The first sample of every wake input is the base sample of its pass in
+# frame 2 after each reset, and that of every port input in frame 3
+def check_first_access(plan, result):
+    bases = {}
+    for seg, k, s, local, outcome in result.passes:
+        if not outcome.silent:
+            bases[(seg, k, s * SLICE_INPUTS + local)] = outcome.base
+    for seg, k, number in plan.wake:
+        if bases.get((seg, k, number)) != 0:
+            raise CaseError(f"first_access: input {number} of segment {seg} has base "
+                            f"{bases.get((seg, k, number))} in frame {k}")
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -1388,6 +1563,7 @@ CASES = {
     "load": case_load,
     "mute": case_mute,
     "meter": case_meter,
+    "first_access": case_first_access,
 }
 
 CHECKS = {
@@ -1395,15 +1571,18 @@ CHECKS = {
     "history": check_history,
     "mute": check_mute,
     "meter": check_meter,
+    "first_access": check_first_access,
 }
 
 # Runs by the release that last changed them. From release 1.4 on the meter
-# sees a muted bus as zero, which changes the mute run's METER reads. A run
-# changed after release 1.3 names its release in its header, so that the
-# header gives the command that wrote it.
+# sees a muted bus as zero, which changes the mute run's METER reads.
+# Release 1.5 adds the run of the memories after each reset. A run changed
+# after release 1.3 names its release in its header, so that the header
+# gives the command that wrote it.
 RELEASE_RUNS = {
     "1.3": set(CASES) - {"meter"},
     "1.4": {"mute", "meter"},
+    "1.5": {"first_access"},
 }
 RELEASES = sorted(RELEASE_RUNS)
 
