@@ -1550,6 +1550,69 @@ def check_first_access(plan, result):
                             f"{bases.get((seg, k, number))} in frame {k}")
 
 
+# Every bus saturates from transfer 4 on, so that all three fields of every
+# meter differ in each bit from their reset values. rst_n then comes once
+# for each bus, and the bus's METER is read in the first reg_clk cycle
+# after it. The read samples the meter at T 271, and the first transfer
+# after a reset, which carries zeros, rewrites bus b's latest code only at
+# the end of T 1,035 + b. Each segment ends at T 360, so no transfer comes
+# between the traffic and any of the reads, and a latest code left unreset
+# is still there at the last of them.
+METER_RESET_LOCAL = 6
+METER_READ_DEADLINE = 340
+METER_SEGMENT_END = 360
+
+
+def case_meter_reset():
+    plan = Plan("meter_reset", 116)
+    rng = plan.rng
+    enable = regmap.broadcast(regmap.SLICE_ENABLE)
+
+    def meter(bus):
+        return regmap.spine(regmap.SPINE_METER + bus)
+
+    # Segment 0: one level input in every slice at unity gain on every bus,
+    # from the cycle after ENABLE's acknowledge
+    reset_at = frame_start(4) + 3800
+    plan.write(0, 0, HELD_ACK, enable, 1 << METER_RESET_LOCAL, flags=IMMEDIATE)
+    for s in range(NUM_SLICES):
+        time = HELD_ACK + 1 + s
+        stamp = time - rng.randrange(*WAKE_LEAD)
+        stamps = periodic_stamps(stamp, rng.randrange(*WAKE_PERIODS), reset_at - TRAFFIC_LEAD)
+        source = level_source(rng, METER_LEVEL)
+        plan.beats.append(Beat(0, time, stamp + BEAT_LAG, stamp, s * SLICE_INPUTS + METER_RESET_LOCAL,
+                               source(0) & 0xFFFFFF))
+        add_stream(plan, 0, s * SLICE_INPUTS + METER_RESET_LOCAL, stamps[1:], source, first_index=1)
+    clear_coefficients(plan, 0, 0, frame_start(1) - 100)
+    load_coefficients(plan, 0, 0, frame_start(2), unit_filter())
+    load_gains(plan, 0, 0, frame_start(3),
+               {(METER_RESET_LOCAL, bus): rng.choice((0x4000, -0x4000)) for bus in range(NUM_BUSES)})
+    for bus in range(NUM_BUSES):
+        plan.in_window("read", 0, [(frame_start(4) + 80, reset_at - 100)], meter(bus))
+    plan.ops.append(RegOp("reset", 0, reset_at, duration=20))
+
+    # Segments 1 to 32: rst_n alone, then one METER read
+    order = list(range(NUM_BUSES))
+    rng.shuffle(order)
+    for seg, bus in enumerate(order, 1):
+        plan.read(seg, 0, METER_READ_DEADLINE, meter(bus), flags=IMMEDIATE)
+        if seg < NUM_BUSES:
+            plan.ops.append(RegOp("reset", seg, METER_SEGMENT_END, duration=20))
+    plan.end(NUM_BUSES, METER_SEGMENT_END)
+    return plan
+
+
+# Every meter reads saturated with both codes 0 before the first reset, and
+# as reset after each
+def check_meter_reset(plan, result):
+    for n, op in enumerate(plan.ops):
+        if op.kind == "read":
+            wanted = 0x100 if op.seg == 0 else 0x0FF
+            if result.reads[n] != wanted:
+                raise CaseError(f"meter_reset: read {n} of {op.addr:#06x} in segment {op.seg} "
+                                f"gave {result.reads[n]:#05x}")
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -1564,6 +1627,7 @@ CASES = {
     "mute": case_mute,
     "meter": case_meter,
     "first_access": case_first_access,
+    "meter_reset": case_meter_reset,
 }
 
 CHECKS = {
@@ -1572,17 +1636,18 @@ CHECKS = {
     "mute": check_mute,
     "meter": check_meter,
     "first_access": check_first_access,
+    "meter_reset": check_meter_reset,
 }
 
 # Runs by the release that last changed them. From release 1.4 on the meter
 # sees a muted bus as zero, which changes the mute run's METER reads.
-# Release 1.5 adds the run of the memories after each reset. A run changed
-# after release 1.3 names its release in its header, so that the header
-# gives the command that wrote it.
+# Release 1.5 adds the runs of the memories and meters after each reset. A
+# run changed after release 1.3 names its release in its header, so that the
+# header gives the command that wrote it.
 RELEASE_RUNS = {
     "1.3": set(CASES) - {"meter"},
     "1.4": {"mute", "meter"},
-    "1.5": {"first_access"},
+    "1.5": {"first_access", "meter_reset"},
 }
 RELEASES = sorted(RELEASE_RUNS)
 
