@@ -107,3 +107,9 @@ fails = "bench:run/test=meter"
 name  = "meter_mute_late"
 patch = "tests/faults/meter_mute_late.patch"
 fails = "bench:run/test=meter"
+
+# Release 1.5's runs, beside the twelve that the design's bench may hold
+[[extra_bench]]
+top      = "mix_engine_tb"
+files    = ["tb/mix_engine_tb.sv"]
+plusargs = ["+test=first_access", "+test=meter_reset"]
