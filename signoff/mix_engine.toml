@@ -108,6 +108,13 @@ name  = "meter_mute_late"
 patch = "tests/faults/meter_mute_late.patch"
 fails = "bench:run/test=meter"
 
+# A ping-pong RAM whose clock gate is never enabled. A gate enable stuck
+# high changes no output, only power, so it has no entry.
+[[fault]]
+name  = "pingpong_gate_off"
+patch = "tests/faults/pingpong_gate_off.patch"
+fails = "bench:run/test=output"
+
 # Release 1.5's runs, beside the twelve that the design's bench may hold
 [[extra_bench]]
 top      = "mix_engine_tb"
