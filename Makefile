@@ -51,6 +51,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/mix_engine_memory_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/memory_draw
 
 ci-slice: synth-slice slice_stitch_checks
 
