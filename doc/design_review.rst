@@ -193,8 +193,11 @@ runs, and found the four faults below. Nothing was found in the clear after
                     slew at SS, beyond the macro's 227 ps limit.                  slew at SS), and the specification states it (section 9).     at sign-off of the slice
    =====  ========  ============================================================  ============================================================  =============================
 
-The reviewer's hazards for any other clock gate of step 4 (registers that
-miss their synchronous reset when gated, shift hold lost to a gate's delay,
-the test enable, and nothing visible at the ports changed) were weighed with
-the savings of the Mixing Engine Specification, section 10.5, and no such
-gate was added.
+The reviewer named the hazards that any other clock gate must avoid:
+registers that miss their synchronous reset when gated, shift hold lost to
+a gate's delay, the test enable, and any change visible at the ports. The
+one such gate added, on each resampler multiplier lane (Mixing Engine
+Specification, section 10.5), gates only registers without reset, takes
+``scan_en`` on its test enable, leaves the lane's valid flags on the free
+clock, and its shift hold is repaired with the rest of the slice's. The
+bench covers the ports.

@@ -808,17 +808,33 @@ and 254.38 mW for the engine (6.43 mW of the top's own cells and eight
 slices), against goals of 40 mW and 330 mW. Of the slice's 30.99 mW, the
 fixed share is 19.80 mW and the macros' leakage 1.29 mW.
 
-Other savings were estimated from the same breakdown. The multipliers'
-pipeline registers (1,258 flip-flops of a slice, valid in 38.75% of cycles)
-would save about 1.33 mW a slice if gated by their valid flags, banks
-with a load enable at most 2.53 mW, and other rarely changing banks at most
-1.35 mW. Operands held still in idle cycles would save under 0.04 mW,
-because the slice's combinational logic draws 0.28 mW in all. None of
-these is made in release 1.5. The multipliers' registers carry the slice's
-critical paths, where a gate's delay and the tree's balancing of gated
-branches against free ones cost setup slack, and every gated register
-costs shift hold on its chain links, for at most 9% of the slice's power
-after the memory gates.
+Other savings were estimated from the same breakdown, and are listed
+below. The clock of a flip-flop that runs in every cycle costs 1.74 uW
+(1.21 uW at its clock pin and 0.53 uW of leaf buffer), so a bank that is
+gated off in a share of cycles saves that share of its clock power.
+
+.. table:: Further savings estimated for a slice
+
+   ==================================================  ===========  ============
+   Change                                              Flip-flops   Saving (mW)
+   ==================================================  ===========  ============
+   Multiplier pipelines gated by their valid flags           1,258          1.33
+   Banks with a load enable, gated by it                     1,463   2.53 at most
+   Other rarely changing banks                                 790   1.35 at most
+   Operands held still in idle cycles                          n/a    under 0.04
+   ==================================================  ===========  ============
+
+From release 1.5 each multiplier lane of the resampler has a clock gate of
+its own for its operand registers and its three multiplier stages (about 960
+flip-flops in two lanes), enabled while a product is in the lane, which is
+38.75% of the cycles. The lane's results are used only under its valid
+flags, which stay on the free clock, so its registers may hold between
+products. The registers have no reset, and the gate takes ``scan_en`` on its
+test enable. The saving is estimated at 1.0 mW a slice. The crosspoint's
+multiplier and the banks with load enables are left as they are, because
+their savings are upper bounds on activity that the sign-off's workload
+does not resolve, and because every gated register costs shift hold on its
+chain links. Operands held still would save less than a gate costs.
 
 11. Spare Cells
 ===============
