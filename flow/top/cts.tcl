@@ -259,9 +259,12 @@ estimate_parasitics -placement
 # Hold is left to the extracted wires of the routing stage. Repaired here on
 # the estimates, with a margin of 10 ps, it left the repaired ends 15 to 40 ps
 # over their target once routed, most of them ports and the reg_clk to clk
-# crossing, and put in 800 buffers where 500 serve.
+# crossing, and put in 800 buffers where 500 serve. The setup repair still
+# pads ends that miss hold (48 BUFx2 on the sample inputs and the reset
+# synchronizers), which are taken out again.
 repair_design
 repair_timing -setup -setup_margin 10
+remove_hold_padding
 detailed_placement
 check_placement
 

@@ -34,13 +34,15 @@ report_worst_slack -min
 
 # The clock roots are matched again and setup repaired on the routes'
 # parasitics, then the changed nets are routed again. Hold waits for the
-# extracted wires below.
+# extracted wires below, so hold buffers that the setup repair adds are
+# taken out.
 global_route -start_incremental
 match_clock_roots -global_routing
 read_constraints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 20
+remove_hold_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 

@@ -265,3 +265,18 @@ proc match_clock_roots {estimate} {
   pad_root clk_early $early_net [register_clock_pins $early_net] \
     [expr {[mean_latency $register_pins] - $early_lead}] $estimate
 }
+
+# Hold buffers that a setup repair added, where hold is left to the
+# extracted wires. An empty list would strip every buffer, so it is checked.
+proc remove_hold_padding {} {
+  set padding {}
+  foreach cell [get_cells -quiet hold*] {
+    if {[regexp {^hold\d+$} [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+      lappend padding $cell
+    }
+  }
+  if {[llength $padding]} {
+    puts "hold padding: [llength $padding] buffers taken out"
+    remove_buffers $padding
+  }
+}
