@@ -35,13 +35,14 @@ include tools/tools.mk
 # Function, coverage and mutants on the RTL, the slice through global
 # placement with its scan chains, equivalence of that netlist, early
 # sign-off of both levels, and the floorplan and flow checks, each seen to
-# fail on a bad input.
+# fail on a bad input. The RTL checks and the layout steps share no file,
+# so .ci/run makes them side by side.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
 
-.PHONY: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
-ci: ci-model ci-function ci-slice ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-function ci-memory-draw ci-slice ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-memory-draw ci-slice ci-equivalence ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 ci-model:
@@ -51,6 +52,8 @@ ci-model:
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-memory-draw:
 	signoff run signoff/mix_engine_memory_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/memory_draw
 
 ci-slice: synth-slice slice_stitch_checks
