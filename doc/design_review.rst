@@ -195,9 +195,7 @@ runs, and found the four faults below. Nothing was found in the clear after
 
 The reviewer named the hazards that any other clock gate must avoid:
 registers that miss their synchronous reset when gated, shift hold lost to
-a gate's delay, the test enable, and any change visible at the ports. The
-one such gate added, on each resampler multiplier lane (Mixing Engine
-Specification, section 10.5), gates only registers without reset, takes
-``scan_en`` on its test enable, leaves the lane's valid flags on the free
-clock, and its shift hold is repaired with the rest of the slice's. The
-bench covers the ports.
+a gate's delay, the test enable, and any change visible at the ports. A gate
+on each resampler multiplier lane met them, and was taken out after its
+trial layout for the hold cells that it cost at the top (Mixing Engine
+Specification, section 10.5).

@@ -824,17 +824,17 @@ gated off in a share of cycles saves that share of its clock power.
    Operands held still in idle cycles                          n/a    under 0.04
    ==================================================  ===========  ============
 
-From release 1.5 each multiplier lane of the resampler has a clock gate of
-its own for its operand registers and its three multiplier stages (about 960
-flip-flops in two lanes), enabled while a product is in the lane, which is
-38.75% of the cycles. The lane's results are used only under its valid
-flags, which stay on the free clock, so its registers may hold between
-products. The registers have no reset, and the gate takes ``scan_en`` on its
-test enable. The saving is estimated at 1.0 mW a slice. The crosspoint's
-multiplier and the banks with load enables are left as they are, because
-their savings are upper bounds on activity that the sign-off's workload
-does not resolve, and because every gated register costs shift hold on its
-chain links. Operands held still would save less than a gate costs.
+None of these is made in release 1.5. A clock gate on each resampler
+multiplier lane, for its operand registers and three multiplier stages
+(about 960 flip-flops, busy in 38.75% of cycles, estimated at 1.0 mW a
+slice), was laid out in a trial and taken out again. The gated lanes
+raised the latest clock path of the slice's timing view at FF from 162.0 to
+174.6 ps, and the midpoint of its earliest and latest paths, to which the
+top matches its spine registers, by 7.7 ps. With the spine registers that
+much later the top needed 92 more hold cells on the slices' outputs and 55
+more on the sample inputs, 409 in all against a goal of 300. The banks with load enables save at most the upper bounds above, on
+activity that the sign-off's workload does not resolve, and would move the
+view the same way. Operands held still would save less than a gate costs.
 
 11. Spare Cells
 ===============

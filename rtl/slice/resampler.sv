@@ -320,22 +320,7 @@ module resampler #(
     assign product_index = 3'(product_cycle * 3'(NUM_MULTS) + 3'(lane));
     assign lane_valid    = product_active && 32'(product_cycle) * NUM_MULTS + lane < 8;
 
-    // Operands and multiplier stages are clocked only while a product is in
-    // the lane. Their contents are used only under valid_delay[3], so they
-    // may hold between products.
-    logic lane_busy;
-    logic lane_clock;
-
-    assign lane_busy = lane_valid || valid_delay[2:0] != 3'b000;
-
-    clock_gate u_lane_gate (
-      .clk         (clk),
-      .enable      (lane_busy),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clock)
-    );
-
-    always_ff @(posedge lane_clock) begin
+    always_ff @(posedge clk) begin
       if (product_index[0]) begin
         operand_coef <= coef_high[product_index[2:1]];
         operand_tap  <= taps_high[product_index[2:1]];
@@ -359,7 +344,7 @@ module resampler #(
       .A_WIDTH (24),
       .B_WIDTH (24)
     ) u_mult (
-      .clk          (lane_clock),
+      .clk          (clk),
       .multiplicand (operand_coef),
       .multiplier   (operand_tap),
       .product      (product)
