@@ -68,14 +68,14 @@ $(TOP_PNR)/.5_cts.inputs: $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/dataflow.tcl $(TOP_BAC
 $(TOP_PNR)/5_cts.odb: $(TOP_PNR)/4_stitch.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.5_cts.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(call top_backend_stage,cts,5_cts)
 
-$(TOP_PNR)/.6_route.inputs: $(TOP_FLOW)/route.tcl flow/common/extraction.tcl $(TOP_FLOW)/dataflow.tcl $(TOP_BACKEND_COMMON) FORCE
+$(TOP_PNR)/.6_route.inputs: $(TOP_FLOW)/route.tcl $(TOP_FLOW)/lead.tcl flow/common/extraction.tcl $(TOP_FLOW)/dataflow.tcl $(TOP_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(TOP_BACKEND_SETTINGS))
 
 $(TOP_PNR)/6_route.odb: $(TOP_PNR)/5_cts.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.6_route.inputs
 	@echo "$(TOP_PNR): $(@F)"; $(call top_backend_stage,route,6_route)
 
 # Last repairs on the routed database, which change it only where it misses
-$(TOP_PNR)/.7_eco.inputs: $(TOP_FLOW)/eco.tcl flow/common/eco_checks.tcl flow/common/extraction.tcl $(TOP_BACKEND_COMMON) FORCE
+$(TOP_PNR)/.7_eco.inputs: $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/lead.tcl flow/common/eco_checks.tcl flow/common/extraction.tcl $(TOP_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(TOP_BACKEND_SETTINGS))
 
 $(TOP_PNR)/7_eco.odb: $(TOP_PNR)/6_route.odb $(TOP_BACKEND_VIEWS) $(TOP_PNR)/.7_eco.inputs

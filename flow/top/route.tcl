@@ -16,6 +16,7 @@ set_dont_use $top_dont_use
 # buffers on long wires.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 source [file join [file dirname [info script]] dataflow.tcl]
+source [file join [file dirname [info script]] lead.tcl]
 
 # M1 to M6 are blocked over the slices from the floorplan, so only M7 crosses
 # them. M8 and M9 carry the supply grid alone.
@@ -87,6 +88,14 @@ read_extracted_parasitics detailed_route
 report_worst_slack -min
 remove_fillers
 global_route -start_incremental
+
+set lead [early_lead]
+puts [format "route: bus output registers %.1f ps ahead at SS" $lead]
+if {[lead_change $lead] != 0} {
+  puts "route: lead step: [aim_early_lead $lead]"
+  read_constraints
+}
+
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 7 -setup_margin 15 -hold_missed_only
 set_dont_use $delay_cells
