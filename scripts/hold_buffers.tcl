@@ -80,7 +80,7 @@ if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne "" && $placed > $::
 
 # The repair names its buffers hold<N>. Each is put into the first class
 # in this order that fits the worst hold path through its output.
-set classes {sram input_port crossing clock_gate scan_input slice_input register}
+set classes {sram input_port output_port crossing clock_gate scan_input slice_input register}
 set buffers [lsort -dictionary [lsearch -all -inline -regexp \
   [lmap cell [get_cells -quiet hold*] { get_full_name $cell }] {^hold\d+$}]]
 
@@ -103,30 +103,30 @@ foreach name $buffers {
   set start [get_property $worst startpoint]
   set end   [get_property $worst endpoint]
   if {[get_property $end is_port]} {
-    fail "$name: ends at the output port [get_full_name $end], which no class takes"
-  }
-  set cell [get_lib_cells -of_objects [get_cells -of_objects $end]]
-  set pin  [get_property $end lib_pin_name]
-
-  if {[get_property $cell is_memory]} {
-    set class sram
-  } elseif {[get_property $start is_port]} {
-    set class input_port
-  } elseif {[get_name [get_property $worst startpoint_clock]] ne [get_name [get_property $worst endpoint_clock]]} {
-    set class crossing
-  } elseif {[get_property $cell is_clock_gate]} {
-    if {$pin ni {ENA SE}} {
-      fail "$name: ends at clock gate pin [get_full_name $end]"
-    }
-    set class clock_gate
-  } elseif {[get_property $cell is_sequential] && $pin eq "SI"} {
-    set class scan_input
-  } elseif {[get_property $cell is_macro]} {
-    set class slice_input
-  } elseif {[get_property $cell is_sequential]} {
-    set class register
+    set class output_port
   } else {
-    fail "$name: ends at [get_full_name $end] of [get_name $cell], of no known kind"
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $end]]
+    set pin  [get_property $end lib_pin_name]
+    if {[get_property $cell is_memory]} {
+      set class sram
+    } elseif {[get_property $start is_port]} {
+      set class input_port
+    } elseif {[get_name [get_property $worst startpoint_clock]] ne [get_name [get_property $worst endpoint_clock]]} {
+      set class crossing
+    } elseif {[get_property $cell is_clock_gate]} {
+      if {$pin ni {ENA SE}} {
+        fail "$name: ends at clock gate pin [get_full_name $end]"
+      }
+      set class clock_gate
+    } elseif {[get_property $cell is_sequential] && $pin eq "SI"} {
+      set class scan_input
+    } elseif {[get_property $cell is_macro]} {
+      set class slice_input
+    } elseif {[get_property $cell is_sequential]} {
+      set class register
+    } else {
+      fail "$name: ends at [get_full_name $end] of [get_name $cell], of no known kind"
+    }
   }
 
   dict incr count $class
