@@ -109,6 +109,14 @@ $(SLICE_PNR)/%.png: $(SLICE_PNR)/%.def $(SLICE_PNR)/.image.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(SLICE_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(SLICE_FLOW)/image.tcl \
 	  > $(SLICE_PNR)/image.log 2>&1 || { tail -n 25 $(SLICE_PNR)/image.log; exit 1; }
 
+# The routed slice with each memory's clock gate marked beside its macro
+.PHONY: slice_gate_picture
+slice_gate_picture: $(SLICE_PNR)/6_final_gates.png
+
+$(SLICE_PNR)/6_final_gates.png: $(SLICE_PNR)/6_final.def scripts/gate_picture.py
+	@echo "$(SLICE_PNR): $(@F)"; $(PYTHON_EXE) scripts/gate_picture.py --def $< \
+	  --lef $(SLICE_CELL_LEFS) $(SLICE_MACRO_LEFS) --out $@
+
 slice_check: $(SLICE_PNR)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_PNR)/4_place.def
 
