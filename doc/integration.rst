@@ -11,6 +11,21 @@ block. It holds the spine and eight hardened slices ``mix_slice`` with their
 runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
+Release 1.5 is a power recovery, laid out again in full at both levels.
+Each memory of a slice is clocked through a clock gate enabled by its chip
+enable, so its clock pin toggles only in the cycles that access it (Mixing
+Engine Specification, sections 3.1 and 10.5), and release 1.4's meter
+change stands in the RTL. The function seen at the ports and registers is
+release 1.4's. Integration takes every view of both levels from release
+1.5: the engine draws @@ENGINE_MW@@ mW in the sign-off workload against
+460.16 mW in release 1.4, and every cell and wire has moved, so no view of
+an earlier release may be mixed with these. The outline, keep-out, pins and
+pin order of both levels are release 1.3's: the hand-off compares each
+level's abstract with a table written from release 1.3's, pin by pin
+(``lef/base_check.txt``). Each slice input now changes no earlier than 15
+ps after the slice's mean clock arrival in both modes (section 8), where
+release 1.4 allowed 0 ps, which the engine's own timing meets.
+
 Release 1.4 is a change confined to the metal layers of release 1.3's top
 (Meter ECO of Release 1.4): the peak meter measures each bus as it leaves
 the engine, so a muted bus is metered as zero (Mixing Engine
@@ -56,8 +71,7 @@ from the one that the abstract gives. The files are listed below.
    ``gds/mix_engine.gds``                Engine layout with the eight slices merged
    ``gds/mix_slice.gds``                 Slice layout
    ``lef/mix_engine.lef``                Engine abstract, written from its routed database
-   ``lef/base_check.txt``                The engine's abstract against that of the layout that the ECO
-                                         started from, pin by pin
+   ``lef/base_check.txt``                Both levels' abstracts against release 1.3's, pin by pin
    ``lef/mix_slice.lef``                 Slice abstract, the one that the engine was placed with
    ``lib/mix_slice_CORNER.lib``          Timing model of the slice at SS, TT and FF, one corner a session
    ``lib/mix_engine_MODE_CORNER.lib``    Timing model of the engine in each mode at SS, TT and FF, one

@@ -11,7 +11,10 @@ code becomes 15, and a muted sample neither lowers the persistent code nor
 sets the saturation flag. The change is made after release 1.3 as a change
 confined to the metal layers of its top: release 1.3's routed top keeps
 every cell, place and clock wire, and the new logic is built from its spare
-cells (section 11 of the specification). The slice is not touched.
+cells (section 11 of the specification). The slice is not touched. The
+patches, stages and configuration named below stand in the commit of
+release 1.4 (c33edb6), from which it is rebuilt. From release 1.5 the
+change is part of the RTL, the testbench and the cases.
 
 The frozen RTL, testbench, cases and layout scripts of release 1.3 stay as
 they are, so make still rebuilds release 1.3. The RTL change is a patch
