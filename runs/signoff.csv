@@ -1,19 +1,19 @@
 name,figure,value
 mix_engine,bench_busy_cycles,2102
 mix_engine,bench_overruns,0
-mix_engine,cell_area_um2,2475.42
+mix_engine,cell_area_um2,2483.09
 mix_engine,core_area_um2,346516
 mix_engine,die_area_um2,346747
 mix_engine,excepted_endpoints,884
 mix_engine,exceptions,14
-mix_engine,hold_slack_ns,0.007502
+mix_engine,hold_slack_ns,0.007113
 mix_engine,max_delays_ns,1
 mix_engine,period_ns,1
-mix_engine,power_mw,460.164
-mix_engine,setup_slack_ns,0.028792
-mix_engine,synth_cells,9868
+mix_engine,power_mw,251.173
+mix_engine,setup_slack_ns,0.038811
+mix_engine,synth_cells,9893
 mix_engine,timed_endpoints,16362
-mix_engine,wire_length_um,567665
+mix_engine,wire_length_um,567142
 mix_engine_meter,bench_busy_cycles,2102
 mix_engine_meter,bench_overruns,0
 mix_engine_meter,cell_area_um2,2475.42
@@ -31,15 +31,15 @@ mix_engine_meter,timed_endpoints,16362
 mix_engine_meter,wire_length_um,567859
 mix_slice,bench_busy_cycles,2102
 mix_slice,bench_overruns,0
-mix_slice,cell_area_um2,5331.54
+mix_slice,cell_area_um2,5289.93
 mix_slice,core_area_um2,33069.8
 mix_slice,die_area_um2,33861.1
 mix_slice,excepted_endpoints,0
 mix_slice,exceptions,4
-mix_slice,hold_slack_ns,0.007126
+mix_slice,hold_slack_ns,0.007034
 mix_slice,period_ns,1
-mix_slice,power_mw,56.7172
-mix_slice,setup_slack_ns,0.065831
-mix_slice,synth_cells,24801
-mix_slice,timed_endpoints,36206
-mix_slice,wire_length_um,238189
+mix_slice,power_mw,30.6014
+mix_slice,setup_slack_ns,0.067217
+mix_slice,synth_cells,24739
+mix_slice,timed_endpoints,34924
+mix_slice,wire_length_um,243101
