@@ -14,21 +14,6 @@ mix_engine,setup_slack_ns,0.038811
 mix_engine,synth_cells,9893
 mix_engine,timed_endpoints,16362
 mix_engine,wire_length_um,567142
-mix_engine_meter,bench_busy_cycles,2102
-mix_engine_meter,bench_overruns,0
-mix_engine_meter,cell_area_um2,2475.42
-mix_engine_meter,core_area_um2,346516
-mix_engine_meter,die_area_um2,346747
-mix_engine_meter,excepted_endpoints,884
-mix_engine_meter,exceptions,14
-mix_engine_meter,hold_slack_ns,0.00757
-mix_engine_meter,max_delays_ns,1
-mix_engine_meter,period_ns,1
-mix_engine_meter,power_mw,460.164
-mix_engine_meter,setup_slack_ns,0.027906
-mix_engine_meter,synth_cells,9893
-mix_engine_meter,timed_endpoints,16362
-mix_engine_meter,wire_length_um,567859
 mix_slice,bench_busy_cycles,2102
 mix_slice,bench_overruns,0
 mix_slice,cell_area_um2,5289.93
