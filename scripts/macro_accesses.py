@@ -92,7 +92,8 @@ def signoff_counts(folder):
         macros.append({
             'name': name,
             'kind': cell,
-            'cycles': pins[CLOCK_PIN][0] / 2 * span,
+            'cycles': span * frequency,
+            'clocked': pins[CLOCK_PIN][0] / 2 * span,
             'accesses': pins[ENABLE_PIN][1] * span * frequency,
             'write_high': pins[WRITE_PIN][1] * span * frequency,
             'enable': pins[ENABLE_PIN],
@@ -199,12 +200,13 @@ def print_counts(signoff, simulated, scope, frame, start):
     rows = []
     for macro in signoff['macros']:
         frames = macro['cycles'] / frame
-        rows.append([macro['name'], macro['kind'], f'{macro["cycles"]:.0f}', f'{macro["accesses"]:.1f}',
-                     f'{macro["write_high"]:.1f}', f'{macro["accesses"] / frames:.1f}',
+        rows.append([macro['name'], macro['kind'], f'{macro["cycles"]:.0f}', f'{macro["clocked"]:.0f}',
+                     f'{macro["accesses"]:.1f}', f'{macro["write_high"]:.1f}', f'{macro["accesses"] / frames:.1f}',
                      f'{macro["accesses"] / macro["cycles"]:.4f}'])
-    print_table('Sign-off run: time each pin was high, in cycles (we_in may be high without ce_in)',
-                ['instance', 'kind', 'cycles', 'accesses', 'we_in high', 'per frame', 'fraction'],
-                rows, [28, 18, 9, 10, 11, 11, 10])
+    print_table('Sign-off run: engine cycles, rising edges at the macro clock pin, and cycles with each pin high'
+                ' (we_in may be high without ce_in)',
+                ['instance', 'kind', 'cycles', 'clocked', 'accesses', 'we_in high', 'per frame', 'fraction'],
+                rows, [28, 18, 9, 9, 10, 11, 11, 10])
 
     if simulated is None:
         return
