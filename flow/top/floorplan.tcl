@@ -184,22 +184,41 @@ tapcell -distance 25 \
 # ----------------------------------------------------------------------------
 # Top pins
 # ----------------------------------------------------------------------------
-set south_ports {}
-set north_ports {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[string match out_* $name]} {
-    lappend north_ports $name
-  } else {
-    lappend south_ports $name
+# Every signal pin keeps its place of release 1.3, read from the pin table
+# written from that release's abstract, so that the engine's abstract and
+# pin order stay release 1.3's. Samples, the register port, clocks and scan
+# lie on the south edge and the buses on the north edge.
+set pin_table [file join [file dirname [info script]] .. base mix_engine.pins]
+set table [open $pin_table]
+set pin_places {}
+set name ""
+while {[gets $table line] >= 0} {
+  if {[regexp {^PIN (\S+)$} $line -> name]} {
+    set layer ""
+  } elseif {[regexp {^  USE (\w+) ;} $line -> use] && $use ne "SIGNAL"} {
+    set name ""
+  } elseif {[regexp {^  LAYER (\S+) ;} $line -> layer]} {
+  } elseif {$name ne "" && [regexp {^  RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    if {[dict exists $pin_places $name]} {
+      error "$pin_table: $name has more than one shape"
+    }
+    dict set pin_places $name [list $layer $x0 $y0 $x1 $y1]
   }
 }
-set pin_margin 20.0
-set_io_pin_constraint -pin_names $south_ports \
-  -region bottom:[format %.3f $pin_margin]-[format %.3f [expr {[lindex $keepout 0] - $pin_margin}]]
-set_io_pin_constraint -pin_names $north_ports \
-  -region top:[format %.3f [expr {$strip_left - $pin_margin}]]-[format %.3f [expr {$strip_right + $pin_margin}]]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+close $table
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![dict exists $pin_places $name]} {
+    error "$pin_table has no place for $name"
+  }
+  lassign [dict get $pin_places $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+}
+if {[dict size $pin_places] != [llength [get_ports *]]} {
+  error "$pin_table holds [dict size $pin_places] signal pins for [llength [get_ports *]] ports"
+}
 
 # ----------------------------------------------------------------------------
 # Spine fences

@@ -15,10 +15,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# Clocks stay ideal until the tree is built. The first pass places the
-# cells for the pins, the second places them again once pins have moved.
+# Clocks stay ideal until the tree is built. The pins keep release 1.3's
+# places from the floorplan.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------

@@ -78,7 +78,7 @@ top_pdn:       $(TOP_PNR)/2_pdn.odb
 top_place:     $(TOP_PNR)/3_place.odb
 top_image:     $(TOP_PNR)/3_place.png
 
-$(TOP_PNR)/.1_floorplan.inputs: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) FORCE
+$(TOP_PNR)/.1_floorplan.inputs: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) flow/base/mix_engine.pins FORCE
 	+@$(call inputs_signature,$(TOP_SETTINGS))
 
 $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(SLICE_TIMING) $(TOP_PNR)/.1_floorplan.inputs
