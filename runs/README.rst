@@ -87,9 +87,37 @@ beside this file.
    flat-6     engine   b72f224   flat timing  +32.1   0      +7.1    n/a       n/a   n/a            ECO top, eight positions, both modes
    hand-6     engine   9544c97   hand-off     +28.3   0      +7.1    n/a       n/a   n/a            views from the ECO top, view check
    ci-15      engine   b72f224   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 20 min 55 s
+   gate-1     slice    52da097*  layout       +60.5   0      +7.1    n/a       n/a   n/a            417 hold cells, gate leads lost
+   gate-2     slice    52da097*  layout       +44.3   0      +7.1    n/a       n/a   n/a            372 hold cells, leads tried
+   gate-3     slice    52da097*  layout       +59.4   0      +7.1    n/a       n/a   n/a            293 hold cells, inputs 15 ps
+   gate-4     slice    a365d87   layout       +58.9   0      +7.1    n/a       n/a   n/a            170 hold cells, delay cells
+   gate-5     slice    0241331   layout       +67.0   0      +7.1    n/a       n/a   n/a            198 hold cells, chain ends ungated
+   so-2       slice    0241331   sign-off     +67.2   0      +7.0    n/a       0     5,290          28 passed, record open, 30.60 mW
+   top-7      top      3ee3901   layout       +32.3   0      +7.1    n/a       n/a   n/a            313 hold cells, lead aimed in ECO
+   top-8      top      3ee3901*  layout       +32.3   0      +7.1    n/a       n/a   n/a            313, plain buffers barred
+   top-9      top      c7d8c90*  layout       +32.3   0      +7.1    n/a       n/a   n/a            313, hold passes limited
+   top-10     top      0986171   layout       +17.6   0      +7.1    n/a       n/a   n/a            258, setup repair's padding out
+   ci-16      engine   0986171   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 17 min 14 s, in sequence
+   lane-1     slice    991a256   layout       +53.2   0      +7.1    n/a       n/a   n/a            lane gates, 198 hold cells
+   top-11     top      991a256*  layout       +19.8   0      +7.4    n/a       n/a   n/a            404 hold cells, lead in ECO
+   top-12     top      991a256*  layout       +20.7   0      +7.2    n/a       n/a   n/a            409 hold cells, lead in route
+   gate-6     slice    b4afa58   layout       +67.0   0      +7.1    n/a       n/a   n/a            lane gates out, as gate-5
+   top-13     top      6378c5d   layout       +39.8   0      +7.1    n/a       n/a   n/a            239 hold cells, lead 26.5 ps
+   ci-17      engine   e16adfa   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 11 min 50 s, four at a time
+   clean-9    engine   94606f7   clean run    +38.8   0      +7.1    n/a       0     2,483          release 1.5, PASS at both levels
+   flat-7     engine   94606f7   flat timing  +36.9   0      +7.1    n/a       n/a   n/a            eight positions, both modes
+   hand-7     engine   94606f7   hand-off     n/a     n/a    n/a     n/a       n/a   n/a            top abstract off release 1.3's pins
+   top-14     top      0146059   layout       +60.3   0      +7.1    n/a       n/a   n/a            pins from release 1.3's table
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-8 is the sign-off of record (release 1.4). Its row gives the
+Run clean-9 is the sign-off of record (release 1.5). Its row gives the
+top's figures. Its slice gives +67.2 ps of setup and +7.0 ps of hold with
+5,290 um2 of cells and 30.60 mW, and the engine 251.17 mW. The trials
+gate-1 to top-14 are those of release 1.5 and ran on the working tree, and
+their slack is that of the flow's own extraction (record of release 1.5).
+Run hand-7 stopped at the comparison of the engine's abstract with release
+1.3's, and ``make -k handoff`` built its other views. Run clean-8 is the
+sign-off of release 1.4. Its row gives the
 ECO top's figures, and its sign-off of release 1.3's two levels repeated
 clean-7's figures exactly. The trials meter-1 to meter-3 ran on the working
 tree, meter-1 with its stages not yet committed (marked with an asterisk),
