@@ -17,14 +17,18 @@ enable, so its clock pin toggles only in the cycles that access it (Mixing
 Engine Specification, sections 3.1 and 10.5), and release 1.4's meter
 change stands in the RTL. The function seen at the ports and registers is
 release 1.4's. Integration takes every view of both levels from release
-1.5: the engine draws @@ENGINE_MW@@ mW in the sign-off workload against
+1.5: the engine draws 251.17 mW in the sign-off workload against
 460.16 mW in release 1.4, and every cell and wire has moved, so no view of
-an earlier release may be mixed with these. The outline, keep-out, pins and
-pin order of both levels are release 1.3's: the hand-off compares each
-level's abstract with a table written from release 1.3's, pin by pin
-(``lef/base_check.txt``). Each slice input now changes no earlier than 15
-ps after the slice's mean clock arrival in both modes (section 8), where
-release 1.4 allowed 0 ps, which the engine's own timing meets.
+an earlier release may be mixed with these. Both levels keep release 1.3's outline and the
+engine its keep-out. The hand-off compares each level's abstract with a
+table written from release 1.3's, pin by pin (``lef/base_check.txt``). The
+slice's pins and pin order are release 1.3's. In release 1.5 as signed off
+(run clean-9) the engine's pin placer moved 552 of its 748 pins along their
+edges, so the engine's abstract is not release 1.3's and that comparison
+fails. From commit 0146059 on, the engine places every pin from release
+1.3's table. Each slice input now changes no earlier than 15 ps after the
+slice's mean clock arrival in both modes (section 8), where release 1.4
+allowed 0 ps, and the engine's own timing meets it.
 
 Release 1.4 is a change confined to the metal layers of release 1.3's top
 (Meter ECO of Release 1.4): the peak meter measures each bus as it leaves

@@ -680,7 +680,8 @@ every 0.384 um, against 1.08 um over the other macros, which puts nearly
 three times the cuts there. They keep the 0.12 um width of the other macro
 straps, because wider straps get generated M4 to M5 vias whose 96 nm M4
 landing breaks the kit's rule on even multiples of the M4 width. The routed
-slice has a static drop of 0.29% on each supply, worst at ``g_pong[0]``
+slice has a static drop of 0.12% on each supply with its memory clocks
+gated (run clean-9), and had 0.29%, worst at ``g_pong[0]``, with them free
 (run clean-4).
 
 The specification's static IR drop of 3% is shared as 0.5% inside a slice
@@ -711,9 +712,10 @@ lattice, symmetric about the die's vertical centre line, with the VSS
 lattice offset by 25 um in both axes, and no bump reaches into the PLL
 keep-out. Each 16 um pad feeds the M9 straps of its net that lie wholly
 under it, at three points along the pad. With every slice drawing the
-56.4 mW of its own sign-off run, the top's drop is 1.18% on VDD, worst over
-slice 2, and 1.91% on VSS, worst at the clock buffer of the south slice
-rows in the spine's middle (run clean-4).
+30.6 mW of its own sign-off run, the top's drop is 0.64% on VDD, worst over
+slice 2, and 1.90% on VSS, worst at the clock gates' buffer in the spine's
+middle (run clean-9, release 1.5). With the 56.4 mW slices of release 1.3
+it was 1.18% and 1.91% (run clean-4).
 
 ``clk`` enters at the south edge and climbs the middle of the spine strip
 to a junction midway between the clock pins of the first and the last
@@ -805,7 +807,10 @@ macro clock pins of a slice draw an estimated 1.28 mW, and the ten gates
 and their nets 0.02 mW. The estimate for release 1.5, made from the
 activity of release 1.4 with nothing else changed, is 30.99 mW a slice
 and 254.38 mW for the engine (6.43 mW of the top's own cells and eight
-slices), against goals of 40 mW and 330 mW. Of the slice's 30.99 mW, the
+slices), against goals of 40 mW and 330 mW. Release 1.5's sign-off measured 30.60 mW
+a slice and 251.17 mW for the engine (run clean-9). The slice's clock power fell
+by 0.35 mW, which the estimate left out, 0.18 mW of it in the ten macro
+buffers that the gates replace. Of the slice's 30.99 mW, the
 fixed share is 19.80 mW and the macros' leakage 1.29 mW.
 
 Other savings were estimated from the same breakdown, and are listed
