@@ -190,6 +190,11 @@ worst setup and now hold one delay cell where a BUFx2 and a delay cell
 stood. Port skew
 is 48.0 ps at the slice (limit 50) and 28.7 ps at the top.
 
+The hand-off's views of the engine (hand-7) lie within +0.2 ps of flat
+timing at every arc in both modes at SS, TT and FF, its flat timing gives
++38.7 ps of setup and +7.1 ps of hold, and every written constraint file
+gives each endpoint and port its original's slack.
+
 The static drop is 0.12% on each supply in the slice and 0.64% on VDD and
 1.90% on VSS at the top, so 0.76% and 2.02% summed, where release 1.4 gave
 1.47% and 2.21%.
