@@ -17,16 +17,14 @@ enable, so its clock pin toggles only in the cycles that access it (Mixing
 Engine Specification, sections 3.1 and 10.5), and release 1.4's meter
 change stands in the RTL. The function seen at the ports and registers is
 release 1.4's. Integration takes every view of both levels from release
-1.5: the engine draws 251.17 mW in the sign-off workload against
+1.5: the engine draws 251.25 mW in the sign-off workload against
 460.16 mW in release 1.4, and every cell and wire has moved, so no view of
 an earlier release may be mixed with these. Both levels keep release 1.3's outline and the
 engine its keep-out. The hand-off compares each level's abstract with a
-table written from release 1.3's, pin by pin (``lef/base_check.txt``). The
-slice's pins and pin order are release 1.3's. In release 1.5 as signed off
-(run clean-9) the engine's pin placer moved 552 of its 748 pins along their
-edges, so the engine's abstract is not release 1.3's and that comparison
-fails. From commit 0146059 on, the engine places every pin from release
-1.3's table. Each slice input now changes no earlier than 15 ps after the
+table written from release 1.3's, pin by pin (``lef/base_check.txt``). Both
+levels' pins and pin order are release 1.3's: the engine places every pin
+from a table written from release 1.3's abstract (a first run of release
+1.5, clean-9, had let the pin placer move them). Each slice input now changes no earlier than 15 ps after the
 slice's mean clock arrival in both modes (section 8), where release 1.4
 allowed 0 ps, and the engine's own timing meets it.
 

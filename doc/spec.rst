@@ -681,7 +681,7 @@ three times the cuts there. They keep the 0.12 um width of the other macro
 straps, because wider straps get generated M4 to M5 vias whose 96 nm M4
 landing breaks the kit's rule on even multiples of the M4 width. The routed
 slice has a static drop of 0.12% on each supply with its memory clocks
-gated (run clean-9), and had 0.29%, worst at ``g_pong[0]``, with them free
+gated (run clean-10), and had 0.29%, worst at ``g_pong[0]``, with them free
 (run clean-4).
 
 The specification's static IR drop of 3% is shared as 0.5% inside a slice
@@ -713,8 +713,8 @@ lattice offset by 25 um in both axes, and no bump reaches into the PLL
 keep-out. Each 16 um pad feeds the M9 straps of its net that lie wholly
 under it, at three points along the pad. With every slice drawing the
 30.6 mW of its own sign-off run, the top's drop is 0.64% on VDD, worst over
-slice 2, and 1.90% on VSS, worst at the clock gates' buffer in the spine's
-middle (run clean-9, release 1.5). With the 56.4 mW slices of release 1.3
+slice 2, and 2.00% on VSS, worst at the clock gates' buffer in the spine's
+middle (run clean-10, release 1.5). With the 56.4 mW slices of release 1.3
 it was 1.18% and 1.91% (run clean-4).
 
 ``clk`` enters at the south edge and climbs the middle of the spine strip
@@ -808,7 +808,7 @@ and their nets 0.02 mW. The estimate for release 1.5, made from the
 activity of release 1.4 with nothing else changed, is 30.99 mW a slice
 and 254.38 mW for the engine (6.43 mW of the top's own cells and eight
 slices), against goals of 40 mW and 330 mW. Release 1.5's sign-off measured 30.60 mW
-a slice and 251.17 mW for the engine (run clean-9). The slice's clock power fell
+a slice and 251.25 mW for the engine (run clean-10). The slice's clock power fell
 by 0.35 mW, which the estimate left out, 0.18 mW of it in the ten macro
 buffers that the gates replace. Of the slice's 30.99 mW, the
 fixed share is 19.80 mW and the macros' leakage 1.29 mW.

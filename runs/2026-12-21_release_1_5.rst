@@ -1,6 +1,6 @@
-==================================
-Run record: release 1.5 (clean-9)
-==================================
+===================================
+Run record: release 1.5 (clean-10)
+===================================
 
 Release 1.5 is a power recovery on a new base. Release 1.4's meter change
 stands in the RTL, the testbench and the cases, and each memory wrapper
@@ -9,21 +9,24 @@ so a macro's clock pin toggles only in the cycles that access it (Mixing
 Engine Specification, sections 3.1, 9, 10.3 and 10.5). Both levels were
 laid out again with release 1.3's floorplan, outline and pins.
 
-One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
-94606f7 into an empty build folder (run clean-9, 80 minutes at 4 layout
-threads) ended in SIGNOFF PASS at ``mix_slice`` (28 checks passed) and
-``mix_engine`` (30), with the lock passing on release 1.4's testbench and
-cases, and every one of the project's checks passed: four-state unknowns
-after reset, scan shift through all 272 chains, SLVT share, the seven-stage
-bound at every slice, the floorplan, scan and spare targets, flat timing at
-all eight slice positions in both modes, and the hold cells at most 300 at
-each level. ``make handoff`` on the same build (run hand-7) stopped at the
-comparison of the engine's abstract with release 1.3's: the top's pin
-placer had put 552 of the 748 pins elsewhere on their edges, and release
-1.3's pin places were not held. ``make -k handoff`` built every other view.
-The top now takes every pin's place from release 1.3's pin table (commit
-0146059). A trial top on the same slice (top-14) gives an abstract equal to
-release 1.3's pin by pin, but no clean run has signed it off yet.
+One ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
+commit 94ffe76 into an empty build folder (run clean-10) ended in SIGNOFF
+PASS at ``mix_slice`` (28 checks passed) and ``mix_engine`` (30), with the
+lock passing on release 1.4's testbench and cases, and every one of the
+project's checks passed: four-state unknowns after reset, scan shift
+through all 272 chains, SLVT share, the seven-stage bound at every slice,
+the floorplan, scan and spare targets, flat timing at all eight slice
+positions in both modes, and the hold cells at most 300 at each level.
+``make handoff`` on the same build (run hand-8) built all 30 views and
+found both levels' abstracts equal to release 1.3's, pin by pin.
+
+The first release run, of commit 94606f7 (clean-9, 80 minutes), passed
+sign-off at both levels with the same slice, figure for figure, but its
+hand-off (hand-7) stopped at the comparison of the engine's abstract with
+release 1.3's: the top's pin placer had put 552 of the 748 pins elsewhere
+on their edges, and release 1.3's pin places were not held. The top now
+takes every pin's place from release 1.3's pin table (commit 0146059,
+trial top-14), and clean-10 is that layout.
 
 Power
 =====
@@ -38,7 +41,7 @@ rests on the kit's typical-only memory view is an estimate, and so is the
 measured sign-off power, for the same reason.
 
 The sign-off power of both releases is compared below
-(``scripts/power_breakdown.py``, runs clean-8 and clean-9, typical corner,
+(``scripts/power_breakdown.py``, runs clean-8 and clean-10, typical corner,
 63,836 cycles of the workload).
 
 .. table:: Power by group, release 1.4 against 1.5 (mW)
@@ -55,8 +58,8 @@ The sign-off power of both releases is compared below
    Slice, sequential                         5.43       5.41      -0.02
    Slice, combinational                      0.28       0.24      -0.04
    Slice, macros                            48.09      22.38     -25.70
-   Engine, top's own cells                   6.43       6.36      -0.07
-   Engine                                  460.16     251.17    -208.99
+   Engine, top's own cells                   6.43       6.44      +0.01
+   Engine                                  460.16     251.25    -208.91
    ===================================  =========  =========  =========
 
 The macros of a slice, fixed share included, are compared by kind below.
@@ -82,7 +85,7 @@ The estimate and the measured figures stand side by side below.
    Figure                  Estimate      Measured      Goal
    ======================  ============  ============  ===============
    Slice                   30.99 mW      30.60 mW      at most 40.0 mW
-   Engine                  254.38 mW     251.17 mW     at most 330 mW
+   Engine                  254.38 mW     251.25 mW     at most 330 mW
    Macro clock pins        1.28 mW       not reported  n/a
    ======================  ============  ============  ===============
 
@@ -150,6 +153,12 @@ lane-1, top-11 and top-12
    cells with the lead set in the ECO stage and 409 with it set in the route
    stage (92 on the slices' outputs). The gates were taken out.
 
+top-14
+   The top with every pin placed from release 1.3's table, on gate-6's
+   slice: abstract equal to release 1.3's, setup +60.3 ps, hold +7.1 ps,
+   lead 24.4 ps and 204 hold cells; sign-off's slack, clocks and electrical
+   checks passed on it.
+
 gate-6 and top-13
    The slice of gate-5 again, and the top with the lead aimed in the route
    stage before its hold repair: routed lead 26.5 ps, no ECO step, setup
@@ -174,9 +183,9 @@ release 1.4 (clean-8, whose top was the meter ECO).
    =====  ======  ========  ========  ====================================================================
    Slice  Setup   +65.8 ps  +67.2 ps  ``g_lane[0].u_mult.stage2_q[0]`` to ``product[47]`` (multiplier)
    Slice  Hold    +7.1 ps   +7.0 ps   ``g_entry[19].stored_sample[19]`` to a scan input, FF
-   Top    Setup   +27.9 ps  +38.8 ps  ``in_data[32]`` to ``u_input_port.head_onehot[0]``
-   Top    Hold    +7.6 ps   +7.1 ps   ``u_cfg_tree.half_valid[5]`` to a scan input, FF
-   Flat   Setup   +28.3 ps  +36.9 ps  all eight slice positions, func at SS
+   Top    Setup   +27.9 ps  +60.1 ps  ``in_data[8]`` to ``u_input_port.head_data[8]``
+   Top    Hold    +7.6 ps   +7.1 ps   ``u_return_tree.row_data[67]`` to a scan input, FF
+   Flat   Setup   +28.3 ps  +67.0 ps  all eight slice positions, func at SS
    Flat   Hold    +7.1 ps   +7.1 ps   func and shift at FF
    =====  ======  ========  ========  ====================================================================
 
@@ -185,25 +194,23 @@ the worst enable slack at SS is +85.4 ps (``g_coef[1]``, from the register
 state machine), against the gate's own clock. The worst hold at a memory
 input at FF is +7.2 ps (``g_hist[0]``, from ``u_resampler.tap_address``),
 with the macro's clock at 171.1 ps against the registers' 134 to 160 ps.
-The top's setup rose 10.9 ps on the sample inputs, whose paths carry its
-worst setup and now hold one delay cell where a BUFx2 and a delay cell
-stood. Port skew
-is 48.0 ps at the slice (limit 50) and 28.7 ps at the top.
+The top's setup rose from +27.9 to +60.1 ps on the sample inputs, whose paths carry its worst setup. The flow gave +39.8 ps with the pin placer's places (top-13) and +60.3 ps with release 1.3's (top-14), and the hold cells on those paths are one delay cell where a BUFx2 and a delay cell stood. Port skew is 48.0 ps at the slice (limit 50) and 29.2 ps
+at the top.
 
-The hand-off's views of the engine (hand-7) lie within +0.2 ps of flat
+The hand-off's views of the engine (hand-8) lie within +0.2 ps of flat
 timing at every arc in both modes at SS, TT and FF, its flat timing gives
-+38.7 ps of setup and +7.1 ps of hold, and every written constraint file
++60.3 ps of setup and +7.1 ps of hold, and every written constraint file
 gives each endpoint and port its original's slack.
 
 The static drop is 0.12% on each supply in the slice and 0.64% on VDD and
-1.90% on VSS at the top, so 0.76% and 2.02% summed, where release 1.4 gave
+2.00% on VSS at the top, so 0.76% and 2.12% summed, where release 1.4 gave
 1.47% and 2.21%.
 
 Hold cells
 ==========
 
 ``make hold-buffers`` sorts every hold buffer and delay cell by the endpoint
-of its worst hold path. The counts of clean-9 are given below.
+of its worst hold path. The counts of clean-10 are given below.
 
 .. table:: Hold cells by class
 
@@ -211,10 +218,10 @@ of its worst hold path. The counts of clean-9 are given below.
    Class        Slice, 1.4    Slice, 1.5    Top, 1.4      Top, 1.5
    ===========  ============  ============  ============  ============
    Memory       135           39            0             0
-   Input port   244           116           198           141
-   Scan input   121           43            77            98
-   Register     0             0             1             0
-   Total        500           198           276           239
+   Input port   244           116           198           137         
+   Scan input   121           43            77            66          
+   Register     0             0             1             1           
+   Total        500           198           276           204          
    ===========  ============  ============  ============  ============
 
 In the slice the memory gates' leads, chosen on the estimated wires, took
@@ -227,11 +234,8 @@ What failed or went unchecked
 =============================
 
 - The hand-off's comparison of the engine's abstract with release 1.3's
-  failed in hand-7: 552 pins moved along their edges. The fix (commit
-  0146059) was checked on trial top-14 only: the comparison passes, setup
-  +60.3 ps, hold +7.1 ps and 204 hold cells in the flow, and sign-off's
-  slack, clocks and electrical checks on that layout. No clean run has
-  signed it off, so release 1.5's pins are not release 1.3's.
+  failed in hand-7 on clean-9's layout, whose pins had moved; clean-10,
+  with the pins placed from release 1.3's table, passed it (hand-8).
 - The memory draw catches 24 of 30 against 26 (pending list).
 - The slice's port skew is 48.0 ps against 50.
 - The bench's twelve runs took 51 s in CI under load (ci-17), against the
@@ -241,6 +245,6 @@ What failed or went unchecked
   every idle edge unknown (Mixing Engine Design Review, finding G-3). No
   assertion checks it.
 - The route stage of the top aimed the bus output registers' lead from
-  -9.8 to 26.8 ps (one pad resized) before its hold repair, and the ECO
-  stage read 26.5 ps and made no round. The slice's ECO stage mended one
+  8.8 to 24.5 ps (one pad resized) before its hold repair, and the ECO
+  stage read 24.4 ps and made no round. The slice's ECO stage mended one
   hold end in one round.

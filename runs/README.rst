@@ -108,10 +108,16 @@ beside this file.
    flat-7     engine   94606f7   flat timing  +36.9   0      +7.1    n/a       n/a   n/a            eight positions, both modes
    hand-7     engine   94606f7   hand-off     n/a     n/a    n/a     n/a       n/a   n/a            top abstract off release 1.3's pins
    top-14     top      0146059   layout       +60.3   0      +7.1    n/a       n/a   n/a            pins from release 1.3's table
+   ci-18      engine   0146059   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 10 min 26 s
+   clean-10   engine   94ffe76   clean run    +60.1   0      +7.1    n/a       0     2,482          release 1.5, PASS at both levels
+   flat-8     engine   94ffe76   flat timing  +67.0   0      +7.1    n/a       n/a   n/a            eight positions, both modes
+   hand-8     engine   94ffe76   hand-off     +60.3   0      +7.1    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-9 is the sign-off of record (release 1.5). Its row gives the
-top's figures. Its slice gives +67.2 ps of setup and +7.0 ps of hold with
+Run clean-10 is the sign-off of record (release 1.5). Its row gives the
+top's figures, and its slice is clean-9's, figure for figure. Run clean-9
+passed sign-off at commit 94606f7, but its engine pins had moved from
+release 1.3's places, which hand-7 found. Its slice gives +67.2 ps of setup and +7.0 ps of hold with
 5,290 um2 of cells and 30.60 mW, and the engine 251.17 mW. The trials
 gate-1 to top-14 are those of release 1.5 and ran on the working tree, and
 their slack is that of the flow's own extraction (record of release 1.5).

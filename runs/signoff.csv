@@ -1,19 +1,19 @@
 name,figure,value
 mix_engine,bench_busy_cycles,2102
 mix_engine,bench_overruns,0
-mix_engine,cell_area_um2,2483.09
+mix_engine,cell_area_um2,2482.08
 mix_engine,core_area_um2,346516
 mix_engine,die_area_um2,346747
 mix_engine,excepted_endpoints,884
 mix_engine,exceptions,14
-mix_engine,hold_slack_ns,0.007113
+mix_engine,hold_slack_ns,0.007081
 mix_engine,max_delays_ns,1
 mix_engine,period_ns,1
-mix_engine,power_mw,251.173
-mix_engine,setup_slack_ns,0.038811
+mix_engine,power_mw,251.247
+mix_engine,setup_slack_ns,0.06006
 mix_engine,synth_cells,9893
 mix_engine,timed_endpoints,16362
-mix_engine,wire_length_um,567142
+mix_engine,wire_length_um,568072
 mix_slice,bench_busy_cycles,2102
 mix_slice,bench_overruns,0
 mix_slice,cell_area_um2,5289.93
