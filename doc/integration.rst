@@ -365,16 +365,16 @@ files are plain SDC instead, which any timer reads as it is. Each was written
 after the clock tree from its level's routed database, with the parasitics
 of SS, TT and FF read together and the clocks propagated, so every budget
 names as its reference pin the register nearest the mean at all three
-corners. These registers are listed below (run hand-5).
+corners. These registers are listed below (run hand-8).
 
 .. table:: Reference registers of the port budgets
 
    ============================  ===========  ==========================================================
    Files                         Clock        Register
    ============================  ===========  ==========================================================
-   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_reg_bridge.u_return_tree.row_data[101]$_DFF_P_``
-   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.hold_wdata[27]$_DFFE_PP_``
-   ``sdc/mix_slice*.sdc``        ``clk``      ``u_resampler.g_lane[1].operand_coef[4]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``clk``      ``u_spine.u_reg_bridge.u_unit_return_pipe.stage[16]$_DFF_P_``
+   ``sdc/mix_engine*.sdc``       ``reg_clk``  ``u_spine.u_reg_bridge.reg_rdata[20]$_DFFE_PP_``
+   ``sdc/mix_slice*.sdc``        ``clk``      ``u_regs.cfg_rdata[20]$_SDFF_PP0_``
    ============================  ===========  ==========================================================
 
 Read on the same database with the same three corners, each written file
