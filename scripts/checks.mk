@@ -6,7 +6,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 
 .PHONY: checks check-unknowns check-scan-shift check-targets check-floorplan flat-timing check-faults
 
-checks: check-unknowns check-scan-shift check-targets check-floorplan flat-timing hold-buffers
+checks: check-unknowns check-scan-shift check-targets check-floorplan flat-timing hold-buffers clock-budget
 
 # ============================================================================
 # Unknowns after reset, on the RTL
@@ -112,6 +112,25 @@ hold-buffers-top:
 	$(call hold_buffers,$(TOP_BACKEND_ENV),mix_engine,$(HOLD_TOP),$(HOLD_TOP_SPEF))
 
 # ============================================================================
+# Slice clock budget at the port registers, on the routed slice
+# ============================================================================
+
+BUDGET_SLICE    ?= $(BUILD)/mix_slice/pnr/6_final
+BUDGET_SPEF     ?= $(BUDGET_SLICE).spef
+BUDGET_SDC      ?= constraints/mix_slice.sdc
+BUDGET_OVERRIDE ?=
+BUDGET_DIR       = $(CHECKS_DIR)/clock_budget
+
+.PHONY: clock-budget
+clock-budget: PNR_LOG = $(BUDGET_DIR)/run.log
+clock-budget:
+	@mkdir -p $(BUDGET_DIR)
+	@$(SLICE_BACKEND_ENV) FLOW_SDC=$(BUDGET_SDC) BUDGET_DB=$(BUDGET_SLICE).odb BUDGET_SPEF=$(BUDGET_SPEF) \
+	  BUDGET_OVERRIDE="$(BUDGET_OVERRIDE)" $(PNR) scripts/clock_budget.tcl > $(BUDGET_DIR)/clock_budget.log 2>&1 \
+	  || { grep 'clock_budget: ' $(BUDGET_DIR)/clock_budget.log || tail -n 20 $(BUDGET_DIR)/clock_budget.log; exit 1; }
+	@grep '^clock_budget: ' $(BUDGET_DIR)/clock_budget.log
+
+# ============================================================================
 # Each check on its bad input
 # ============================================================================
 
@@ -175,6 +194,13 @@ check-faults:
 	    > $(FAULTS_DIR)/hold_buffers_spef.log 2>&1 || { echo "hold_buffers passed a missing SPEF"; exit 1; }
 	@grep -q 'hold_buffers: FAIL  .*/no_such.spef does not exist' $(FAULTS_DIR)/hold_buffers_spef.log \
 	  && echo "hold_buffers: fails on a missing SPEF as it should"
+	@! $(MAKE) --no-print-directory clock-budget CHECKS_DIR=$(FAULTS_DIR) \
+	    BUDGET_SLICE=$(FAULTS_DIR)/hold_buffers_cut BUDGET_SPEF=$(FAULTS_DIR)/hold_buffers_cut.spef \
+	    BUDGET_SDC=tests/faults/hold_buffers_cut.sdc \
+	    > $(FAULTS_DIR)/clock_budget.log 2>&1 || { echo "clock_budget passed its bad input"; exit 1; }
+	@grep -q "clock_budget: FAIL  SS: the port registers' mean arrival is [0-9.]* ps against a budget of 258.0 ps" \
+	    $(FAULTS_DIR)/clock_budget.log \
+	  && echo "clock_budget: fails on the small slice of tests/faults/hold_buffers_cut.v as it should"
 	@sed '/^ *- spare_0_low /s/ ( spare_0_nand_0 A )//' $(SLICE_PNR)/5_stitch.def > $(FAULTS_DIR)/spare_open.def
 	@! $(PYTHON) scripts/check_floorplan.py slice $(FAULTS_DIR)/spare_open.def > $(FAULTS_DIR)/spare_open.log 2>&1 \
 	  || { echo "check_floorplan passed a spare input left open"; exit 1; }

@@ -57,7 +57,7 @@ $(SLICE_PNR)/.5_stitch.inputs: $(SLICE_FLOW)/scan_stitch.tcl flow/common/spares.
 $(SLICE_PNR)/5_stitch.odb: $(SLICE_PNR)/4_place.odb $(SLICE_PNR)/.5_stitch.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,scan_stitch,5_stitch)
 
-$(SLICE_PNR)/.6_cts.inputs: $(SLICE_FLOW)/cts.tcl $(SLICE_BACKEND_COMMON) FORCE
+$(SLICE_PNR)/.6_cts.inputs: $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clock_budget.tcl $(SLICE_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
 
 $(SLICE_PNR)/6_cts.odb: $(SLICE_PNR)/5_stitch.odb $(SLICE_PNR)/.6_cts.inputs
@@ -70,7 +70,7 @@ $(SLICE_PNR)/7_route.odb: $(SLICE_PNR)/6_cts.odb $(SLICE_PNR)/.7_route.inputs
 	@echo "$(SLICE_PNR): $(@F)"; $(call backend_stage,route,7_route)
 
 # Last repairs on the routed database, which change it only where it misses
-$(SLICE_PNR)/.8_eco.inputs: $(SLICE_FLOW)/eco.tcl flow/common/eco_checks.tcl $(SLICE_BACKEND_COMMON) FORCE
+$(SLICE_PNR)/.8_eco.inputs: $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/clock_budget.tcl flow/common/eco_checks.tcl $(SLICE_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
 
 $(SLICE_PNR)/8_eco.odb: $(SLICE_PNR)/7_route.odb $(SLICE_PNR)/.8_eco.inputs
@@ -98,7 +98,7 @@ $(SLICE_PNR)/6_final.gds: $(SLICE_PNR)/6_final.def $(SLICE_PNR)/.6_final_gds.inp
 
 # Each corner's view is written in a session of its own, so that no other
 # corner's delays leak into it. The views share one signature.
-$(SLICE_VIEWS)/.views.inputs: $(SLICE_FLOW)/views.tcl $(SLICE_BACKEND_COMMON) FORCE
+$(SLICE_VIEWS)/.views.inputs: $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/clock_budget.tcl $(SLICE_BACKEND_COMMON) FORCE
 	+@$(call inputs_signature,$(SLICE_BACKEND_SETTINGS))
 
 $(SLICE_VIEWS)/mix_slice.lef: $(SLICE_PNR)/6_final.def $(SLICE_VIEWS)/.views.inputs

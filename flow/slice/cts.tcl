@@ -2,6 +2,7 @@
 # cts.tcl : slice clock tree, timing and hold repair
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_budget.tcl]
 
 read_corners {SS FF}
 read_db $::env(RESULTS_DIR)/5_stitch.odb
@@ -44,6 +45,52 @@ foreach inst [$block getInsts] {
     lappend macro_gates [list $gate $inst]
   }
 }
+
+# Each register clock gate sits at the middle of the registers that it
+# clocks, so that its branch of the tree is short and its arrival near that
+# of the ungated leaves around it
+proc clock_gate_loads {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set loads [clock_gate_loads $inst]
+  if {![llength $loads]} {
+    error "[$inst getName] clocks nothing"
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+  lappend register_gates $inst
+}
+detailed_placement
+puts "register clock gates: [llength $register_gates] placed at their registers"
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -288,24 +335,47 @@ proc gated_leaf {inst} {
   expr {[lsearch -exact $::ungated_nets [[[$inst findITerm CLK] getNet] getName]] < 0}
 }
 
-# The first ungated leaf met in search order goes to the end of the chain
+# A chain end goes on a leaf that no clock gate feeds and whose arrival at
+# FF lies within the window of the port registers' mean. The first such
+# leaf met in search order goes to the end of the chain, else the leaf
+# nearest the mean, ungated ones first.
+set end_window 6.0
+
+proc end_rank {inst position} {
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  if {![dict exists $::leaf_middle $leaf]} {
+    dict set ::leaf_middle $leaf [clock_pin_arrival [$inst getName] ff]
+  }
+  set off [expr {abs([dict get $::leaf_middle $leaf] - $::port_mean_ff)}]
+  set rank [expr {$off <= $::end_window ? $position : 100000 + $off}]
+  expr {[gated_leaf $inst] ? $rank + 1000000 : $rank}
+}
+
+proc end_leaf {inst} {
+  expr {[end_rank $inst 0] < 100000}
+}
+
 proc leaf_to_end {order search} {
+  set chosen {}
+  set position 0
   foreach inst $search {
-    if {![gated_leaf $inst]} {
-      set leaf [[$inst findITerm CLK] getNet]
-      set keep {}
-      set move {}
-      foreach member $order {
-        if {[[$member findITerm CLK] getNet] eq $leaf} {
-          lappend move $member
-        } else {
-          lappend keep $member
-        }
-      }
-      return [concat $keep $move]
+    set rank [end_rank $inst $position]
+    if {$chosen eq "" || $rank < [lindex $chosen 0]} {
+      set chosen [list $rank $inst]
+    }
+    incr position
+  }
+  set leaf [[[lindex $chosen 1] findITerm CLK] getNet]
+  set keep {}
+  set move {}
+  foreach member $order {
+    if {[[$member findITerm CLK] getNet] eq $leaf} {
+      lappend move $member
+    } else {
+      lappend keep $member
     }
   }
-  return $order
+  concat $keep $move
 }
 
 proc location {inst} {
@@ -315,6 +385,9 @@ proc location {inst} {
 
 estimate_parasitics -placement
 set leaf_arrival {}
+set leaf_middle  {}
+set ends_outside 0
+lassign [port_clock_arrival [port_registers] ff] port_mean_ff
 set reordered 0
 set links_before 0
 set links_after 0
@@ -388,13 +461,18 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 
   # Both ends of a chain are port registers, which sign-off holds within
   # 50 ps of the mean clock arrival. A leaf behind a clock gate comes later
-  # by the gate's delay, over 50 ps at SS, so the nearest ungated leaf's
-  # flip-flops are moved to a gated end.
-  if {[gated_leaf [lindex $new_order end]]} {
+  # by the gate's delay, over 50 ps at SS, and some ungated leaves far from
+  # the root came 46 ps late, so an end outside the window takes the
+  # flip-flops of the nearest leaf inside it.
+  if {![end_leaf [lindex $new_order end]]} {
     set new_order [leaf_to_end $new_order [lreverse $new_order]]
   }
-  if {[gated_leaf [lindex $new_order 0]]} {
-    set new_order [lreverse [leaf_to_end [lreverse $new_order] $new_order]]
+  if {![end_leaf [lindex $new_order 0]]} {
+    set end_net [[[lindex $new_order end] findITerm CLK] getNet]
+    set search  [lmap inst $new_order { expr {[[$inst findITerm CLK] getNet] eq $end_net ? [continue] : $inst} }]
+    if {[llength $search]} {
+      set new_order [lreverse [leaf_to_end [lreverse $new_order] $search]]
+    }
   }
 
   # A chain must not end on a synchronizer's first stage
@@ -407,6 +485,12 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     set tail      [lindex $new_order $last]
     set new_order [lreplace $new_order $last $last]
     lappend new_order $tail
+  }
+
+  foreach end [list [lindex $new_order 0] [lindex $new_order end]] {
+    if {![end_leaf $end]} {
+      incr ends_outside
+    }
   }
 
   foreach inst $order {
@@ -447,6 +531,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "scan order: %d flip-flops, links between leaves %d before and %d after, link length %.0f um before and %.0f um after" \
   $reordered $links_before $links_after [expr {$wire_before / double($dbu)}] [expr {$wire_after / double($dbu)}]]
+puts [format "scan order: %d chain ends outside %.1f ps of the port registers' mean at FF, %.1f ps" \
+  $ends_outside $end_window $port_mean_ff]
+
+# ============================================================================
+# Clock budget at the port registers
+# ============================================================================
+
+# The estimated wires of this stage put the port registers 24.8 ps later at
+# SS and 11.0 ps later at FF than the extracted wires of the routed slice
+# did (release 1.5, run clean-10), so the budget is aimed that much later
+# here and set right on the extracted wires of the ECO stage.
+hold_clock_budget cts {ss 24.8 ff 11.0} -placement
+detailed_placement
 
 # ============================================================================
 # Timing repair behind the tree
@@ -481,6 +578,29 @@ foreach corner {ss ff} {
   report_checks -path_delay max -corner $corner -group_path_count 1 -format end
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
+# Register clock gates: enable slack, registers and their arrivals
+lassign [port_clock_arrival [port_registers] ss] port_mean_ss
+lassign [port_clock_arrival [port_registers] ff] port_mean_ff
+puts [format "port registers: mean arrival %.1f ps at SS and %.1f ps at FF" $port_mean_ss $port_mean_ff]
+puts [format "%-40s %6s %8s %17s %17s" Gate Loads Enable "Leaves SS" "Leaves FF"]
+foreach gate $register_gates {
+  set name [$gate getName]
+  set arrivals {ss {} ff {}}
+  foreach load [clock_gate_loads $gate] {
+    if {[[$load getMaster] isSequential]} {
+      foreach scene {ss ff} {
+        dict lappend arrivals $scene [clock_pin_arrival [$load getName] $scene]
+      }
+    }
+  }
+  set ss [dict get $arrivals ss]
+  set ff [dict get $arrivals ff]
+  puts [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $name [llength $ss] \
+    [worst_slack -to [get_pins $name/ENA] -path_delay max -corner ss] \
+    [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] \
+    [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
+}
+
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
   > $::env(REPORTS_DIR)/6_cts.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORTS_DIR)/6_cts.rpt

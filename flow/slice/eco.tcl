@@ -2,6 +2,7 @@
 # eco.tcl : last repairs of the routed slice on extracted wires
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_budget.tcl]
 source [file join [file dirname [info script]] .. common extraction.tcl]
 source [file join [file dirname [info script]] .. common eco_checks.tcl]
 
@@ -25,6 +26,50 @@ set report $::env(REPORTS_DIR)/8_eco.rpt
 file delete $report
 set counts [eco_violations {ss} {ff} $hold_floor]
 eco_report $report "routed" $counts
+
+# ============================================================================
+# Clock budget
+# ============================================================================
+
+# The tree stage aimed at the budget on estimated wires. Where the extracted
+# wires leave the port registers' mean more than 4 ps off it,
+# pads at the root are set again, with each corner's difference between
+# the estimated and the extracted wires measured here, and routed.
+set budget_registers [port_registers]
+lassign [budget_distance $budget_registers {ss 0.0 ff 0.0}] budget_off budget_text
+puts "clock budget, routed:$budget_text"
+if {$budget_off > 0.8} {
+  set extracted {}
+  dict for {scene budget} $slice_clock_budget {
+    dict set extracted $scene [lindex [port_clock_arrival $budget_registers $scene] 0]
+  }
+  estimate_parasitics -placement
+  set offsets {}
+  dict for {scene mean} $extracted {
+    dict set offsets $scene [expr {[lindex [port_clock_arrival $budget_registers $scene] 0] - $mean}]
+  }
+  remove_fillers
+  global_route -start_incremental
+  hold_clock_budget eco $offsets -placement
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_eco_congestion.rpt
+  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                    DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                    FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement
+  detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+  check_antennas
+
+  read_extracted_parasitics budget
+  read_constraints
+  add_input_hold_margin
+  lassign [budget_distance $budget_registers {ss 0.0 ff 0.0}] budget_off budget_text
+  puts "clock budget, routed again:$budget_text"
+  set counts [eco_violations {ss} {ff} $hold_floor]
+  eco_report $report "after the clock budget" $counts
+}
 
 # ============================================================================
 # Repair

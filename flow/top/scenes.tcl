@@ -161,8 +161,10 @@ proc root_net {buffer} {
 }
 
 # Insertion delay of the slice's clock pin in its timing view of a corner,
-# midway between the earliest and the latest register, at a rising slew.
-# The view's own table is read, since the slice changes apart from the top.
+# at a rising slew: the slice's clock budget at its port registers, which
+# counts from an ideal edge, and what the pin's slew adds to the midpoint of
+# the view's earliest and latest register. The view's own text is read,
+# since the slice changes apart from the top.
 proc slice_insertion {corner slew} {
   set view $::env(SLICE_TIMING_$corner)
   set file [open $view]
@@ -175,7 +177,11 @@ proc slice_insertion {corner slew} {
   if {$start < 0} {
     error "no clock pin in $view"
   }
+  if {![regexp -start $start {port_clock_budget : ([0-9.]+);} $text -> budget]} {
+    error "no clock budget on the clock pin in $view"
+  }
   set sum 0.0
+  set ideal 0.0
   foreach type {min_clock_tree_path max_clock_tree_path} {
     set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $type]
     if {![regexp -start $start $pattern $text -> template values]} {
@@ -198,9 +204,10 @@ proc slice_insertion {corner slew} {
         break
       }
     }
-    set sum [expr {$sum + $delay}]
+    set sum   [expr {$sum + $delay}]
+    set ideal [expr {$ideal + [lindex $values 0]}]
   }
-  expr {$sum / 2}
+  expr {$budget + ($sum - $ideal) / 2}
 }
 
 # Mean arrival at the slices' registers: the clock pin's arrival and the
