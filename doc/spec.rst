@@ -841,6 +841,35 @@ more on the sample inputs, 409 in all against a goal of 300. The banks with load
 activity that the sign-off's workload does not resolve, and would move the
 view the same way. Operands held still would save less than a gate costs.
 
+Release 1.6 gates the register banks by their enables (section 9). The
+estimate below was made from the sign-off of release 1.5 (run clean-10)
+and a simulation of its workload on the gated RTL, before that RTL was laid
+out. A flip-flop clocked in every cycle costs 1.210 uW at its clock pin and
+0.494 uW of leaf buffer in that run, and a gate 0.37 uW and 1.08 uW for
+each share of enabled cycles. Each gated flip-flop keeps its enabled share
+of its clock power.
+
+.. table:: Estimate of the new register gates of a slice
+
+   ===============  =====  ==========  ====================  ============
+   Unit             Gates  Flip-flops  Share of cycles       Saving (mW)
+   ===============  =====  ==========  ====================  ============
+   ``resampler``        7       1,429  0.012 to 0.388               1.711
+   ``ratio_servo``      6         694  0.018 to 0.371               1.063
+   ``slice_intake``     6         507  0.006 to 0.006               0.851
+   ``crosspoint``       3         514  0.008 to 0.388               0.582
+   ``slice_regs``       2          77  0.003 to 0.022               0.128
+   ``frame_control``    2          57  0.002                        0.095
+   Slice               26       3,278                               4.430
+   ===============  =====  ==========  ====================  ============
+
+The estimate is 26.17 mW a slice and 215.81 mW for the engine, against
+goals of 28.0 mW and 232 mW, with the spine's gates not yet counted. The
+multiplier lanes of the resampler and the crosspoint are enabled in 38.8%
+of cycles, while a product is in them, and the banks with load enables in
+under 3%. Like the figures of release 1.5, the estimate rests on the kit's
+typical-only memory view.
+
 11. Spare Cells
 ===============
 
