@@ -856,7 +856,7 @@ of its clock power.
    ===============  =====  ==========  ====================  ============
    ``resampler``        7       1,429  0.012 to 0.388               1.711
    ``ratio_servo``      6         694  0.018 to 0.371               1.063
-   ``slice_intake``     6         507  0.006 to 0.006               0.851
+   ``slice_intake``     6         507  0.006 to 0.012               0.851
    ``crosspoint``       3         514  0.008 to 0.388               0.582
    ``slice_regs``       2          77  0.003 to 0.022               0.128
    ``frame_control``    2          57  0.002                        0.095
