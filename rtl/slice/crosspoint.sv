@@ -122,15 +122,22 @@ module crosspoint (
     gains <= gain_read_data;
 
   // A read that lost its port to a ping-pong write gives zero
-  always_ff @(posedge clk) begin
-    if (read1_mix) begin
-      if (!read1_grant)
-        sample <= '0;
-      else if (source)
-        sample <= pong_read_odd;
-      else
-        sample <= pong_read_even;
-    end
+  logic sample_clock;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (read1_mix),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    if (!read1_grant)
+      sample <= '0;
+    else if (source)
+      sample <= pong_read_odd;
+    else
+      sample <= pong_read_even;
   end
 
   // --------------------------------------------------------------------------
@@ -140,11 +147,8 @@ module crosspoint (
   logic [15:0] operand_gain;
   logic [43:0] product;
   logic [3:0]  product_delay;
-
-  always_ff @(posedge clk) begin
-    operand_sample <= sample;
-    operand_gain   <= gains[read2_bus];
-  end
+  logic        mult_busy;
+  logic        mult_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -153,13 +157,30 @@ module crosspoint (
       product_delay <= {product_delay[2:0], read2_valid};
   end
 
+  // Operands and multiplier stages are clocked only while a product is in
+  // them. The product is added only under product_delay[3], so they may hold
+  // between products.
+  assign mult_busy = read2_valid || product_delay[2:0] != 3'b000;
+
+  clock_gate u_mult_gate (
+    .clk         (clk),
+    .enable      (mult_busy),
+    .test_enable (scan_en),
+    .gated_clk   (mult_clock)
+  );
+
+  always_ff @(posedge mult_clock) begin
+    operand_sample <= sample;
+    operand_gain   <= gains[read2_bus];
+  end
+
   // The addend of two rounds the product before the shift by two
   booth_mult #(
     .A_WIDTH (28),
     .B_WIDTH (16),
     .ADDEND  (44'd2)
   ) u_mult (
-    .clk          (clk),
+    .clk          (mult_clock),
     .multiplicand (operand_sample),
     .multiplier   (operand_gain),
     .product      (product)
@@ -207,14 +228,29 @@ module crosspoint (
   // --------------------------------------------------------------------------
   // Transfer
   // --------------------------------------------------------------------------
+  logic psum_clock;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       psum_valid <= 1'b0;
-      psum_data  <= '0;
-    end else begin
+    else
       psum_valid <= transfer;
-      psum_data  <= transfer ? head : '0;
-    end
+  end
+
+  // The data is zero outside a transfer, so it is clocked in the transfer
+  // and once after it to clear
+  clock_gate u_psum_gate (
+    .clk         (clk),
+    .enable      (transfer || psum_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (psum_clock)
+  );
+
+  always_ff @(posedge psum_clock) begin
+    if (!rst_n)
+      psum_data <= '0;
+    else
+      psum_data <= transfer ? head : '0;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module frame_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ready,
   input  logic        frame_start,
 
@@ -47,6 +48,8 @@ module frame_control
   logic        frame_parity;
   logic        pass_active;
   logic [12:0] busy_count;
+  logic        cutoff_clock;
+  logic        load_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,11 +57,8 @@ module frame_control
       pass_active  <= 1'b0;
       pass_start   <= 1'b0;
       pass_parity  <= 1'b0;
-      pass_cutoff  <= '0;
       overrun      <= 1'b0;
       busy_count   <= '0;
-      busy_last    <= '0;
-      busy_most    <= '0;
     end else begin
       pass_start <= 1'b0;
       overrun    <= 1'b0;
@@ -75,7 +75,6 @@ module frame_control
           pass_active <= 1'b1;
           pass_start  <= 1'b1;
           pass_parity <= !frame_parity;
-          pass_cutoff <= cutoff_now;
         end
       end
 
@@ -85,12 +84,42 @@ module frame_control
       else if (pass_active && busy_count != '1)
         busy_count <= busy_count + 13'd1;
 
-      if (pass_done) begin
+      if (pass_done)
         pass_active <= 1'b0;
-        busy_last   <= busy_count;
-        if (busy_count > busy_most)
-          busy_most <= busy_count;
-      end
+    end
+  end
+
+  // Cutoff of the pass
+  clock_gate u_cutoff_gate (
+    .clk         (clk),
+    .enable      (frame_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cutoff_clock)
+  );
+
+  always_ff @(posedge cutoff_clock) begin
+    if (!rst_n)
+      pass_cutoff <= '0;
+    else if (frame_start && ready && !pass_active)
+      pass_cutoff <= cutoff_now;
+  end
+
+  // Load of the last pass and the busiest
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (pass_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    if (!rst_n) begin
+      busy_last <= '0;
+      busy_most <= '0;
+    end else begin
+      busy_last <= busy_count;
+      if (busy_count > busy_most)
+        busy_most <= busy_count;
     end
   end
 

@@ -4,6 +4,7 @@
 module interpolator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Filter sums of one input
   input  logic        start,
@@ -75,11 +76,16 @@ module interpolator (
   // Datapath
   // --------------------------------------------------------------------------
   // Only the operands and the product have loads. The difference, the
-  // interpolated value and the rounded sample load every cycle, because their
-  // operands hold while the next step reads them.
+  // interpolated value and the rounded sample load in every busy cycle,
+  // because their operands hold while the next step reads them.
   logic        multiplying;
+  logic        take;
+  logic        busy;
+  logic        operand_clock;
+  logic        busy_clock;
   logic [32:0] shifted;
 
+  assign take    = state == S_IDLE && start;
   assign shifted = 33'(($signed(interpolated) + 37'sd8) >>> 4);
 
   always_ff @(posedge clk) begin
@@ -89,20 +95,41 @@ module interpolator (
       multiplying <= state == S_DIFF || (state == S_MULTIPLY && step != 4'd9);
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_IDLE && start) begin
-      low     <= sum_low[52:18];
-      high    <= sum_high[52:18];
-      muted   <= silent;
-      weight  <= fraction;
-      address <= index;
-    end else if (multiplying) begin
-      weight  <= {weight[8:0], 1'b0};
-    end
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    low     <= sum_low[52:18];
+    high    <= sum_high[52:18];
+    muted   <= silent;
+    address <= index;
   end
 
-  // Product of difference and fraction, most significant bit first
   always_ff @(posedge clk) begin
+    if (take)
+      weight <= fraction;
+    else if (multiplying)
+      weight <= {weight[8:0], 1'b0};
+  end
+
+  // In an idle cycle every register below already holds what it would load,
+  // because the step and the product were cleared in the last busy cycle.
+  // The reset clocks them too, so that they start cleared as before.
+  assign busy = state != S_IDLE || !rst_n;
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clock)
+  );
+
+  // Product of difference and fraction, most significant bit first
+  always_ff @(posedge busy_clock) begin
     if (multiplying) begin
       scaled <= {scaled[44:0], 1'b0} + (weight[9] ? {{10{difference[35]}}, difference} : 46'd0);
       step   <= step + 4'd1;
@@ -112,7 +139,7 @@ module interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clock) begin
     difference   <= {high[34], high} - {low[34], low};
     interpolated <= {{2{low[34]}}, low} + {scaled[45], scaled[45:10]};
     if ($signed(shifted) > 33'sd134217727)

@@ -160,6 +160,7 @@ module mix_slice
   frame_control u_frame (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .ready       (ready),
     .frame_start (frame_start),
     .pass_start  (pass_start),
@@ -203,6 +204,7 @@ module mix_slice
   ratio_servo u_servo (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .pass_start      (pass_start),
     .pass_cutoff     (pass_cutoff),
     .input_enable    (input_enable),

@@ -6,6 +6,7 @@ module ratio_servo
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Frame pass
   input  logic         pass_start,
@@ -140,7 +141,16 @@ module ratio_servo
       pass_next <= pass_next + 7'd1;
   end
 
-  always_ff @(posedge clk) begin
+  logic job_clock;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (take_pass || take_arrival),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
     if (take_pass) begin
       job_pass  <= 1'b1;
       job_input <= pass_next[5:0];
@@ -210,10 +220,20 @@ module ratio_servo
   endfunction
 
   logic late_now;
+  logic word_load;
+  logic word_clock;
 
-  assign late_now = cut_valid && earlier(job_stamp, cut_time);
+  assign late_now  = cut_valid && earlier(job_stamp, cut_time);
+  assign word_load = state == S_READ || state == S_EVAL || state == S_PICK || state == S_C4;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     case (state)
       S_READ: begin
         mode      <= ram_read_data[MODE_LSB +: 2];
@@ -296,10 +316,32 @@ module ratio_servo
   // --------------------------------------------------------------------------
   // Commit and pass arithmetic
   // --------------------------------------------------------------------------
-  // These registers load every cycle without a state decode. Their operands
-  // hold from S_C1 to S_C4 and through S_N1, so each step finds the result of
-  // the one before.
+  // These registers load without a state decode. Their operands hold from
+  // S_C1 to S_C4 and through S_N1, so each step finds the result of the one
+  // before.
+  //
+  // They are three levels deep and change only after the word register or
+  // the pass cutoff has changed, so they are clocked for three cycles after a
+  // word load and while pass_start marks a new cutoff. Outside that window
+  // each already holds what it would load.
+  logic [2:0] settle;
+  logic       arithmetic_clock;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      settle <= '0;
+    else
+      settle <= {settle[1:0], word_load};
+  end
+
+  clock_gate u_arithmetic_gate (
+    .clk         (clk),
+    .enable      (settle != 3'b000 || pass_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arithmetic_clock)
+  );
+
+  always_ff @(posedge arithmetic_clock) begin
     predicted   <= ref_time + 39'(period);
     interval    <= commit_stamp - ref_time[38:8];
     error       <= {commit_stamp, 8'h00} - predicted;
@@ -428,6 +470,8 @@ module ratio_servo
   servo_divider u_divider (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .job_window      (state == S_EVAL || state == S_N2),
     .job_valid       (div_valid),
     .job_silent      (div_silent),
     .job_high        (div_high),

@@ -114,11 +114,6 @@ module resampler #(
   always_ff @(posedge clk) begin
     if (pass_start)
       parity <= pass_parity;
-    if (begin_input) begin
-      current_input <= started[5:0];
-      current_base  <= position_base;
-      current_phase <= position_phase;
-    end
   end
 
   // Tap reads, newest word first. The request leaves from registers, so
@@ -206,13 +201,28 @@ module resampler #(
   // Bank select, then the first register
   logic [3:0][23:0] hist_word;
   logic [3:0][23:0] prev_word;
+  logic             hist_clock;
+  logic             prev_clock;
 
-  always_ff @(posedge clk) begin
-    if (read1_valid)
-      hist_word <= hist_read_data[read1_bank][95:0];
-    if (read2_valid)
-      prev_word <= hist_word;
-  end
+  clock_gate u_hist_gate (
+    .clk         (clk),
+    .enable      (read1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hist_clock)
+  );
+
+  always_ff @(posedge hist_clock)
+    hist_word <= hist_read_data[read1_bank][95:0];
+
+  clock_gate u_prev_gate (
+    .clk         (clk),
+    .enable      (read2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (prev_clock)
+  );
+
+  always_ff @(posedge prev_clock)
+    prev_word <= hist_word;
 
   // --------------------------------------------------------------------------
   // Operands of one group
@@ -320,7 +330,22 @@ module resampler #(
     assign product_index = 3'(product_cycle * 3'(NUM_MULTS) + 3'(lane));
     assign lane_valid    = product_active && 32'(product_cycle) * NUM_MULTS + lane < 8;
 
-    always_ff @(posedge clk) begin
+    // Operands and multiplier stages are clocked only while a product is in
+    // the lane. Their contents are used only under valid_delay[3], so they
+    // may hold between products.
+    logic lane_busy;
+    logic lane_clock;
+
+    assign lane_busy = lane_valid || valid_delay[2:0] != 3'b000;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_busy),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
       if (product_index[0]) begin
         operand_coef <= coef_high[product_index[2:1]];
         operand_tap  <= taps_high[product_index[2:1]];
@@ -344,7 +369,7 @@ module resampler #(
       .A_WIDTH (24),
       .B_WIDTH (24)
     ) u_mult (
-      .clk          (clk),
+      .clk          (lane_clock),
       .multiplicand (operand_coef),
       .multiplier   (operand_tap),
       .product      (product)
@@ -409,6 +434,7 @@ module resampler #(
   logic [1:0]       context_count;
   logic [1:0][16:0] context_entry;
   logic [16:0]      context_head;
+  logic             context_clock;
 
   assign context_push = begin_input;
   assign context_pop  = last_delay[4];
@@ -421,7 +447,20 @@ module resampler #(
       context_count <= context_count + 2'(context_push) - 2'(context_pop);
   end
 
-  always_ff @(posedge clk) begin
+  // The current input loads with the push, so it shares the context's gate
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_push || context_pop),
+    .test_enable (scan_en),
+    .gated_clk   (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    if (begin_input) begin
+      current_input <= started[5:0];
+      current_base  <= position_base;
+      current_phase <= position_phase;
+    end
     if (context_pop)
       context_entry[0] <= context_entry[1];
     if (context_push) begin
@@ -438,6 +477,7 @@ module resampler #(
   interpolator u_interpolator (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (context_pop),
     .sum_low  (total_low),
     .sum_high (total_high),

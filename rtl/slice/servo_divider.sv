@@ -4,8 +4,11 @@
 module servo_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
-  // Job from the servo pass
+  // Job from the servo pass. job_window is high in every cycle in which
+  // job_valid can be, and is decoded from the servo's state alone.
+  input  logic        job_window,
   input  logic        job_valid,
   input  logic        job_silent,
   input  logic        job_high,
@@ -33,6 +36,7 @@ module servo_divider (
   logic [23:0] slot_divisor;
   logic [5:0]  slot_newest;
   logic        slot_take;
+  logic        slot_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -43,7 +47,14 @@ module servo_divider (
       slot_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (job_window),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
     if (job_valid) begin
       slot_silent    <= job_silent;
       slot_high      <= job_high;
@@ -78,6 +89,7 @@ module servo_divider (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        quotient_bit;
   logic [15:0] quotient_next;
+  logic        divide_clock;
 
   assign doubled       = {remainder, 1'b0};
   assign difference    = {1'b0, doubled} - {2'b00, divisor};
@@ -98,7 +110,14 @@ module servo_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (slot_valid || busy),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clock)
+  );
+
+  always_ff @(posedge divide_clock) begin
     if (slot_take) begin
       step      <= '0;
       silent    <= slot_silent;
@@ -121,6 +140,7 @@ module servo_divider (
   logic             queue_pop;
   logic [1:0][22:0] queue_entry;
   logic [22:0]      finished;
+  logic             queue_clock;
 
   // A silent input reads from slot 0, so that no unknown address reaches a bank
   assign finished = silent ? {1'b1, 22'd0} : {1'b0, 6'(newest - 6'd2 + 6'(high)), quotient_next};
@@ -136,7 +156,14 @@ module servo_divider (
   end
 
   // Entry 0 is the head
-  always_ff @(posedge clk) begin
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (finish || queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
     if (queue_pop)
       queue_entry[0] <= queue_entry[1];
     if (finish) begin

@@ -47,10 +47,14 @@ module slice_intake
   // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
+  // The port and beat registers are clocked only with a beat. Every reader
+  // of them is qualified by port_valid, beat_valid or push, so between beats
+  // they may hold the last one instead of following the pins.
   logic        port_valid;
   logic [5:0]  port_input;
   logic [23:0] port_sample;
   logic [30:0] port_stamp;
+  logic        port_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -59,7 +63,14 @@ module slice_intake
       port_valid <= smp_valid;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
     port_input  <= smp_input;
     port_sample <= smp_sample;
     port_stamp  <= smp_time;
@@ -80,6 +91,7 @@ module slice_intake
   logic             push;
   logic [63:0][5:0] slot_count;
   logic [5:0]       slot_after;
+  logic             beat_clock;
   logic             slot_clock;
 
   // Beats before the slice is ready are dropped too
@@ -93,7 +105,14 @@ module slice_intake
       beat_valid <= port_valid && input_enable[port_input];
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (port_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     beat_input  <= port_input;
     beat_sample <= port_sample;
     beat_stamp  <= port_stamp;
@@ -215,6 +234,7 @@ module slice_intake
   logic [1:0]  next_position;
   logic [23:0] next_sample;
   logic        next_load;
+  logic        next_clock;
 
   assign next_load = fetch_ptr != write_ptr && (!next_valid || fetch_go);
 
@@ -232,7 +252,16 @@ module slice_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens whenever the queue holds an entry not yet fetched, which
+  // keeps the grant out of its enable
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (fetch_ptr != write_ptr),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
     if (next_load) begin
       next_word     <= {entry_input[fetch_index][1:0], entry_input[fetch_index][5:2],
                         entry_slot[fetch_index][5:2]};
@@ -246,6 +275,7 @@ module slice_intake
   logic [9:0]  flight_word;
   logic [1:0]  flight_position;
   logic [23:0] flight_sample;
+  logic        flight_clock;
 
   // Store buffer, entry 0 first
   logic [1:0]            buffer_valid;
@@ -256,6 +286,7 @@ module slice_intake
   logic                  buffer_pop;
   logic [1:0]            buffer_used;
   logic                  word_busy;
+  logic                  buffer_clock;
 
   assign buffer_pop  = buffer_valid[0] && store_grant;
   assign buffer_used = 2'(buffer_valid[0]) + 2'(buffer_valid[1]) + 2'(flight_valid);
@@ -275,7 +306,14 @@ module slice_intake
       flight_valid <= fetch_go;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clock)
+  );
+
+  always_ff @(posedge flight_clock) begin
     if (fetch_go) begin
       flight_word     <= next_word;
       flight_position <= next_position;
@@ -301,7 +339,14 @@ module slice_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (flight_valid || buffer_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
     if (buffer_pop) begin
       buffer_word[0]     <= buffer_word[1];
       buffer_position[0] <= buffer_position[1];
@@ -350,6 +395,7 @@ module slice_intake
   // The head is held in a register, so that the servo's RAM address comes
   // from a flop rather than through the queue's read mux
   logic [PTR_WIDTH-1:0] record_index;
+  logic                 record_clock;
 
   assign record_index = record_ptr[PTR_WIDTH-1:0];
   assign head_load    = record_ptr != sample_ptr && (!arrival_valid || arrival_ready);
@@ -364,7 +410,14 @@ module slice_intake
       arrival_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_ptr != sample_ptr),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     if (head_load) begin
       arrival_input <= entry_input[record_index];
       arrival_stamp <= entry_stamp[record_index];

@@ -66,6 +66,7 @@ module slice_regs (
   logic [11:0] held_addr;
   logic [31:0] held_data;
   logic        finish;
+  logic        held_clock;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n)
@@ -76,12 +77,17 @@ module slice_regs (
       held <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      held_write <= cfg_write;
-      held_addr  <= cfg_addr;
-      held_data  <= cfg_wdata;
-    end
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_write <= cfg_write;
+    held_addr  <= cfg_addr;
+    held_data  <= cfg_wdata;
   end
 
   // Decode
@@ -294,6 +300,7 @@ module slice_regs (
   // Acknowledge
   // --------------------------------------------------------------------------
   logic [31:0] local_data;
+  logic        read_clock;
 
   always_comb begin
     case (offset)
@@ -310,11 +317,27 @@ module slice_regs (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      cfg_ack <= 1'b0;
+    else
+      cfg_ack <= finish;
+  end
+
+  // Read data is zero but in the acknowledge cycle. It loads only while a
+  // request is held or a RAM access runs, so it is clocked then and once more
+  // to clear. The state is named as well, because held takes the port's
+  // reset a cycle before the sequence takes the slice's.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (held || state != S_IDLE || cfg_ack || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (!rst_n) begin
-      cfg_ack   <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack   <= finish;
       cfg_rdata <= '0;
       if (local_access && !held_write)
         cfg_rdata <= local_data;
