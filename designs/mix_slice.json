@@ -18,6 +18,7 @@
     "rtl/slice/resampler.sv",
     "rtl/slice/servo_divider.sv",
     "rtl/slice/slice_intake.sv",
+    "rtl/slice/slice_read_checks.sv",
     "rtl/slice/slice_regs.sv"
   ],
   "inc": [],

@@ -432,4 +432,21 @@ module mix_slice
     );
   end
 
+  // Read data taken only in the cycle after a read
+  slice_read_checks u_read_checks (
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_mode    (scan_mode),
+    .hist_enable  (hist_enable),
+    .hist_write   (hist_write),
+    .coef_enable  (coef_enable),
+    .coef_write   (coef_write),
+    .gain_enable  (gain_enable),
+    .gain_write   (gain_write),
+    .servo_enable (servo_enable),
+    .servo_write  (servo_ram_write),
+    .pong_enable  (pong_enable),
+    .pong_write   (pong_write)
+  );
+
 endmodule
