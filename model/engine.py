@@ -321,6 +321,11 @@ class Engine:
             if regmap.SPINE_METER <= offset < regmap.SPINE_METER + NUM_BUSES:
                 return self.meters[offset - regmap.SPINE_METER].register()
             return 0
+        # No pass has ended before the first frame after rst_n, so both
+        # fields of LOAD still hold their reset value of zero
+        in_slice = 1 <= region <= NUM_SLICES or region == regmap.BROADCAST_REGION
+        if in_slice and offset == regmap.SLICE_LOAD and self.frames == 0:
+            return 0
         if 1 <= region <= NUM_SLICES:
             return self.slices[region - 1].read(offset)
         if region == regmap.BROADCAST_REGION:

@@ -14,7 +14,7 @@ import regmap
 from engine import (CROSSPOINT_END, FIGURE_LOAD, FIGURE_OVERRUNS, HELD,
                     IMMEDIATE, LATE, OP_CODES, PASS_END, SEGMENT_ENDS, Beat,
                     CaseError, RegOp, Scenario, busy_bound, run, within_rates)
-from servo import ServoWord
+from servo import P_MIN, ServoWord
 from spine import meter_code
 from timebase import (FRAME_PIPE_STAGES, FRAME_SHORT, NUM_BUSES, NUM_INPUTS,
                       NUM_SLICES, SLICE_INPUTS, cutoff, epoch, frame_at,
@@ -1613,6 +1613,267 @@ def check_meter_reset(plan, result):
                                 f"gave {result.reads[n]:#05x}")
 
 
+# ============================================================================
+# Release 1.6: register banks loaded first after each reset
+# ============================================================================
+
+# One input of each history bank, all in ENABLE_LO and each on every bus,
+# so that every product that a multiplier holds at a reset is live
+LOAD_LOCALS = (12, 13, 14, 15)
+
+# The first two stamps of each stream lie before frame 1's cutoff, so that
+# frame 1's pass already finds the input tracking. Its window then holds
+# only cleared history and gives zero, and frame 2's pass starts at the
+# first sample.
+LOAD_FIRST_STAMP = 300
+LOAD_CUTOFF_GUARD = 16
+
+# In this bench the second access after rst_n, raised once the first has
+# closed its handshake, is acknowledged at T 396
+SECOND_ACK = 396
+
+# rst_n ends the first segment while bus 16 of transfer 4 is in the
+# partial-sum path, so that the spine's bus pipeline holds signal across
+# the reset and buses 0 to 15 of transfer 4 are heard. The next two end in
+# frame 4 once the resampler and the crosspoint have reached input 14, which
+# they do 476 and 480 cycles after the frame start by the cycle counts of a
+# pass, so that their multipliers hold products of live inputs.
+LOAD_RESET_BUS = 16
+LOAD_PASS_RESET = 476
+LOAD_SEGMENTS = 4
+
+# The bench's next T 0 comes 25 cycles after a reset's start. A segment is
+# made a whole number of reg_clk periods long, so that reg_clk keeps its
+# phase to the time base and the first access is acknowledged at HELD_ACK
+# after every reset.
+RESET_SPAN = 25
+REG_CLK_CYCLES = 10
+
+
+def load_reset_time(time):
+    return time + (-(time + RESET_SPAN)) % REG_CLK_CYCLES
+
+
+# Reads after rst_n that must be done before frame 0 starts
+FIRST_READ_DEADLINE = 1000
+
+
+# Frame 2's phase of a stream, each arrival recorded before the pass that
+# commits it
+def frame_two_phase(stamps):
+    word = ServoWord()
+    added = 0
+    for k in range(3):
+        while added < len(stamps) and stamps[added] < cutoff(k):
+            word.arrive(stamps[added], added % 64)
+            added += 1
+        outcome = word.frame_pass(cutoff(k))
+    return outcome.phase
+
+
+def case_first_load():
+    plan = Plan("first_load", 117)
+    rng = plan.rng
+    enable = regmap.broadcast(regmap.SLICE_ENABLE)
+    unmapped = regmap.spine(0x004)
+    mask = sum(1 << local for local in LOAD_LOCALS)
+    reset_of = {0: load_reset_time(output_cycle(2, LOAD_RESET_BUS))}
+    reset_of[1] = reset_of[2] = load_reset_time(frame_start(4) + LOAD_PASS_RESET)
+    plan.stamps = {}
+    plan.targets = []
+    plan.heard = []
+
+    def slice_address(s, offset):
+        return regmap.address(regmap.slice_region(s), offset)
+
+    # One beat a cycle, bank after bank and slice after slice in each bank
+    def traffic(seg, first, end):
+        for bank, local in enumerate(LOAD_LOCALS):
+            for s in range(NUM_SLICES):
+                time = first + NUM_SLICES * bank + s
+                number = s * SLICE_INPUTS + local
+                stamp = time - rng.randrange(max(60, time - LOAD_FIRST_STAMP), 250)
+                period = rng.randrange(P_MIN, cutoff(1) - LOAD_CUTOFF_GUARD - stamp)
+                stamps = periodic_stamps(stamp, period, end)
+                source = random_source(rng)
+                plan.beats.append(Beat(seg, time, stamp + BEAT_LAG, stamp, number, source(0) & 0xFFFFFF))
+                add_stream(plan, seg, number, stamps[1:], source, first_index=1)
+                plan.stamps[(seg, number)] = stamps
+
+    def bus_gains():
+        return {(local, bus): rng.choice((1, -1)) * rng.randrange(0x0080, 0x0200)
+                for local in LOAD_LOCALS for bus in range(NUM_BUSES)}
+
+    def gain_word():
+        return (rng.randrange(0x0200, 0x0700) | rng.randrange(0x0200, 0x0700) << 16) ^ rng.choice(
+            (0, 0xFFFF, 0xFFFF0000))
+
+    # Accesses after rst_n that follow the first: LATES of the slice read
+    # last before the reset, whose read data must not survive it, then
+    # LOAD and STATUS
+    def first_reads(seg, watched):
+        plan.cursor[seg] = max(plan.free_at(seg), HELD_ACK)
+        plan.read(seg, 0, FIRST_READ_DEADLINE, slice_address(watched, regmap.SLICE_LATES))
+        plan.read(seg, 0, FIRST_READ_DEADLINE, slice_address((watched + 3) % NUM_SLICES, regmap.SLICE_LOAD))
+        plan.read(seg, 0, FIRST_READ_DEADLINE, slice_address((watched + 5) % NUM_SLICES, regmap.SLICE_STATUS))
+
+    # Write in the first reg_clk cycle after reg_rst_n, which cuts an
+    # unmapped write, placed in the first window with room for both
+    def port_write(seg, windows, addr, data):
+        for start, last in windows:
+            start = max(start, plan.free_at(seg))
+            if start + 2 * ACCESS_CYCLES + 40 <= last:
+                plan.port_reset(seg, start, unmapped, 0)
+                plan.write(seg, start, last, addr, data, flags=IMMEDIATE)
+                return
+        raise CaseError(f"first_load: no window for the write to {addr:#06x}")
+
+    # A coefficient and ENGINE_ID read last before rst_n, so that both the
+    # slice's and the bridge's read data hold a value that reads after the
+    # reset cannot give
+    def last_reads(seg, watched, offset):
+        plan.read(seg, 0, reset_of[seg] - 50, slice_address(watched, offset))
+        plan.read(seg, 0, reset_of[seg] - 50, regmap.spine(regmap.SPINE_ID))
+        if plan.free_at(seg) > reset_of[seg] - 50:
+            raise CaseError(f"first_load: segment {seg} runs past its reset")
+
+    def target_phase(seg, s, local):
+        number = s * SLICE_INPUTS + local
+        phase = frame_two_phase(plan.stamps[(seg, number)])
+        plan.targets.append((seg, number, phase))
+        return regmap.coef_offset(phase, 0)
+
+    watched = rng.sample(range(NUM_SLICES), LOAD_SEGMENTS)
+    gains = bus_gains()
+
+    # Segment 0: ENABLE in the first reg_clk cycle after the power-up reset
+    # and beats from the cycle after its acknowledge, then the filter. Its
+    # tap 0 falls with the phase, so that stamps and fraction are heard.
+    plan.write(0, 0, HELD_ACK, enable, mask, flags=IMMEDIATE)
+    traffic(0, HELD_ACK + 1, reset_of[0] - TRAFFIC_LEAD)
+    first_reads(0, watched[0])
+    plan.read(0, 0, FIRST_READ_DEADLINE, regmap.spine(regmap.SPINE_FRAMES))
+    clear_coefficients(plan, 0, 0, frame_start(1) - 100)
+    table = {(p, 0): lane_value(rng, UNIT - p * 0x6000) for p in range(64)}
+    load_coefficients(plan, 0, 0, frame_start(2) - 100, table)
+
+    # The gains, split around reg_rst_n and tap 0 of the phase that an
+    # input takes in frame 2. Frame 1's samples are zero, so only frame 2's
+    # mix needs them all.
+    windows = coef_windows(2, 3)
+    words = sorted(gain_words(gains).items())
+    room = (windows[0][0] - plan.free_at(0) - 40) // ACCESS_CYCLES
+    if not 0 < room < len(words):
+        raise CaseError(f"first_load: {room} gain writes fit before reg_rst_n")
+    for n, ((local, pair), word) in enumerate(words):
+        if n == room:
+            offset = target_phase(0, 2, LOAD_LOCALS[1])
+            port_write(0, windows, regmap.broadcast(offset),
+                       lane_value(rng, rng.randrange(0x100000, 0x200000)))
+            plan.read(0, 0, reset_of[0] - 50, slice_address(6, offset))
+        plan.write(0, 0, frame_start(3) - 100,
+                   regmap.broadcast(regmap.SLICE_GAIN + 16 * local + pair), word)
+
+    # reg_rst_n, then the SHIFT of a bus heard in transfer 4
+    bus = rng.randrange(16)
+    port_write(0, output_quiet_windows(3, 4), regmap.spine(regmap.SPINE_SHIFT + bus), rng.randrange(1, 8))
+    plan.read(0, 0, reset_of[0] - 50, regmap.spine(regmap.SPINE_SHIFT + bus))
+    plan.heard.append((0, bus))
+    last_reads(0, watched[1], offset)
+    plan.ops.append(RegOp("reset", 0, reset_of[0], duration=20))
+
+    # Segment 1: the same after rst_n in mid-traffic, with the lock words of
+    # frame 1's pass and LOAD after it
+    plan.write(1, 0, HELD_ACK, enable, mask, flags=IMMEDIATE)
+    traffic(1, HELD_ACK + 1, reset_of[1] - TRAFFIC_LEAD)
+    first_reads(1, watched[1])
+    load_gains(plan, 1, 0, frame_start(2) - 100, gains)
+    windows = pass_done_windows(1, 2)
+    for s in rng.sample(range(NUM_SLICES), 3):
+        plan.in_window("read", 1, windows, slice_address(s, regmap.SLICE_LOCK))
+    for s in rng.sample(range(NUM_SLICES), 2):
+        plan.read(1, 0, frame_start(2) + 1000, slice_address(s, regmap.SLICE_LOAD), flags=FIGURE_LOAD)
+
+    # reg_rst_n, then a gain word of buses heard in transfer 4, and MUTE of
+    # some of them
+    local, pair = LOAD_LOCALS[0], 8
+    offset = regmap.gain_offset(local, pair)
+    port_write(1, gain_windows(2, 3), regmap.broadcast(offset), gain_word())
+    plan.read(1, 0, reset_of[1] - 50, slice_address(4, offset))
+    plan.heard += [(1, pair), (1, pair + 1)]
+    muted = rng.sample(range(16), 5)
+    port_write(1, output_quiet_windows(3, 4), regmap.spine(regmap.SPINE_MUTE),
+               sum(1 << bus for bus in muted) | rng.getrandbits(16) << 16)
+    plan.read(1, 0, reset_of[1] - 50, regmap.spine(regmap.SPINE_MUTE))
+    plan.heard += [(1, bus) for bus in muted]
+    last_reads(1, watched[2], offset)
+    plan.ops.append(RegOp("reset", 1, reset_of[1], duration=20))
+
+    # Segments 2 and 3: a beat offered through rst_n, taken when in_ready
+    # first rises and dropped, as no input is enabled yet. A coefficient,
+    # then a gain word, written in the first reg_clk cycle after rst_n, and
+    # ENABLE after it.
+    for seg in (2, 3):
+        s = rng.randrange(NUM_SLICES)
+        plan.beats.append(Beat(seg, 0, 900, rng.randrange(200), s * SLICE_INPUTS + LOAD_LOCALS[seg - 2],
+                               rng.randrange(1 << 24), HELD))
+        traffic(seg, SECOND_ACK + 1, reset_of[seg] - TRAFFIC_LEAD if seg < 3 else output_cycle(2, 31))
+    offset = target_phase(2, 5, LOAD_LOCALS[3])
+    plan.write(2, 0, HELD_ACK, regmap.broadcast(offset), lane_value(rng, rng.randrange(0x100000, 0x200000)),
+               flags=IMMEDIATE)
+    plan.write(2, 0, SECOND_ACK, enable, mask)
+    first_reads(2, watched[2])
+    load_gains(plan, 2, 0, frame_start(2) - 100, gains)
+    plan.read(2, 0, reset_of[2] - 50, slice_address(1, offset))
+    last_reads(2, watched[3], offset)
+    plan.ops.append(RegOp("reset", 2, reset_of[2], duration=20))
+
+    local, pair = LOAD_LOCALS[2], 4
+    offset = regmap.gain_offset(local, pair)
+    plan.write(3, 0, HELD_ACK, regmap.broadcast(offset), gain_word(), flags=IMMEDIATE)
+    plan.write(3, 0, SECOND_ACK, enable, mask)
+    first_reads(3, watched[3])
+    load_gains(plan, 3, 0, frame_start(2) - 100, {key: gain for key, gain in gains.items()
+                                                  if key[0] != local or key[1] >> 1 != pair >> 1})
+    plan.read(3, 0, frame_start(2), slice_address(7, offset))
+    plan.heard += [(3, pair), (3, pair + 1)]
+
+    # Status of every slice once transfer 4 has left
+    start = output_cycle(2, NUM_BUSES - 1) + 10
+    end = start + 2 * NUM_SLICES * ACCESS_CYCLES + 200
+    for s in range(NUM_SLICES):
+        plan.read(3, start, end - 50, slice_address(s, regmap.SLICE_LATES))
+        plan.read(3, start, end - 50, slice_address(s, regmap.SLICE_STATUS))
+    plan.end(3, end)
+    return plan
+
+
+# Every input is live in frame 1 after each reset and starts at its first
+# sample in frame 2, each written coefficient is the tap 0 of its input's
+# phase there, and every bus whose shift, mute or gain was written carries
+# signal in transfer 4
+def check_first_load(plan, result):
+    outcomes = {}
+    for seg, k, s, local, outcome in result.passes:
+        outcomes[(seg, k, s * SLICE_INPUTS + local)] = outcome
+    for seg in range(LOAD_SEGMENTS):
+        for local in LOAD_LOCALS:
+            for s in range(NUM_SLICES):
+                number = s * SLICE_INPUTS + local
+                first = outcomes.get((seg, 1, number))
+                second = outcomes.get((seg, 2, number))
+                if first is None or first.silent or second is None or second.silent or second.base:
+                    raise CaseError(f"first_load: input {number} of segment {seg} is not live "
+                                    f"from its first sample")
+    for seg, number, phase in plan.targets:
+        if outcomes[(seg, 2, number)].phase != phase:
+            raise CaseError(f"first_load: input {number} of segment {seg} misses phase {phase}")
+    levels = {(seg, frame_at(cycle), bus): value for seg, cycle, bus, value, _ in result.levels}
+    for seg, bus in plan.heard:
+        if not levels.get((seg, 4, bus)):
+            raise CaseError(f"first_load: bus {bus} silent in transfer 4 of segment {seg}")
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -1628,6 +1889,7 @@ CASES = {
     "meter": case_meter,
     "first_access": case_first_access,
     "meter_reset": case_meter_reset,
+    "first_load": case_first_load,
 }
 
 CHECKS = {
@@ -1637,17 +1899,20 @@ CHECKS = {
     "meter": check_meter,
     "first_access": check_first_access,
     "meter_reset": check_meter_reset,
+    "first_load": check_first_load,
 }
 
 # Runs by the release that last changed them. From release 1.4 on the meter
 # sees a muted bus as zero, which changes the mute run's METER reads.
-# Release 1.5 adds the runs of the memories and meters after each reset. A
+# Release 1.5 adds the runs of the memories and meters after each reset,
+# and release 1.6 the run of the register banks loaded first after it. A
 # run changed after release 1.3 names its release in its header, so that the
 # header gives the command that wrote it.
 RELEASE_RUNS = {
     "1.3": set(CASES) - {"meter"},
     "1.4": {"mute", "meter"},
     "1.5": {"first_access", "meter_reset"},
+    "1.6": {"first_load"},
 }
 RELEASES = sorted(RELEASE_RUNS)
 

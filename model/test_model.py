@@ -372,6 +372,21 @@ class WholeEngine(unittest.TestCase):
         self.assertEqual(result.outputs[NUM_BUSES + 31][1], frame_start(1) + 11 + 31)
 
 
+    # LOAD reads zero until the first frame after each rst_n, and is range
+    # checked after it
+    def test_load_before_first_frame(self):
+        load = regmap.address(4, regmap.SLICE_LOAD)
+        scenario = Scenario("load after reset")
+        scenario.read(0, 300, 900, load)
+        scenario.read(0, 300, 900, regmap.broadcast(regmap.SLICE_LOAD))
+        scenario.read(0, frame_start(0) + 4800, frame_start(1) - 100, load)
+        scenario.ops.append(RegOp("reset", 0, frame_start(1), duration=20))
+        scenario.read(1, 300, 1000, load, flags=IMMEDIATE)
+        scenario.ops.append(RegOp("end", 1, 2000))
+        result = run(scenario)
+        self.assertEqual([result.reads[n] for n in (0, 1, 2, 4)], [0, 0, None, 0])
+
+
 # One input of slice 2 on buses 6 and 7, with the gain word of its bus pair
 def tone_scenario(name, sample, gain_word):
     scenario = Scenario(name)
