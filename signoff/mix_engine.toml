@@ -115,8 +115,15 @@ name  = "pingpong_gate_off"
 patch = "tests/faults/pingpong_gate_off.patch"
 fails = "bench:run/test=output"
 
-# Release 1.5's runs, beside the twelve that the design's bench may hold
+# A register block that takes a memory's word a cycle after the read,
+# which the read data assertions catch at its first register read
+[[fault]]
+name  = "register_read_late"
+patch = "tests/faults/register_read_late.patch"
+fails = "bench:run/test=registers"
+
+# Runs of releases 1.5 and 1.6, beside the twelve that the design's bench may hold
 [[extra_bench]]
 top      = "mix_engine_tb"
 files    = ["tb/mix_engine_tb.sv"]
-plusargs = ["+test=first_access", "+test=meter_reset"]
+plusargs = ["+test=first_access", "+test=meter_reset", "+test=first_load"]
