@@ -6,7 +6,6 @@ module bus_adder
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
 
   input  logic [NUM_SLICES-1:0]    psum_valid,
   input  logic [NUM_SLICES*48-1:0] psum_data,
@@ -74,10 +73,6 @@ module bus_adder
   // Shift of every bus
   logic [NUM_BUSES-1:0][2:0]        shift;
   logic                             shift_select;
-  logic                             shift_load;
-  logic                             shift_clock;
-  logic                             mute_load;
-  logic                             mute_clock;
 
   // --------------------------------------------------------------------------
   // Cycles 1 and 2: retiming, no logic between the rows and mid-height
@@ -203,17 +198,10 @@ module bus_adder
   end
 
   // One MUTE value serves all 32 buses of a transfer
-  assign mute_load = total_valid && (total_bus == 5'd0);
-
-  clock_gate u_mute_gate (
-    .clk         (clk),
-    .enable      (mute_load),
-    .test_enable (scan_en),
-    .gated_clk   (mute_clock)
-  );
-
-  always_ff @(posedge mute_clock) begin
-    transfer_mute <= mute;
+  always_ff @(posedge clk) begin
+    if (total_valid && (total_bus == 5'd0)) begin
+      transfer_mute <= mute;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -261,19 +249,11 @@ module bus_adder
   // SHIFT registers
   // --------------------------------------------------------------------------
   assign shift_select = reg_valid & (reg_offset[7:5] == 3'b010);
-  assign shift_load   = shift_select & reg_write;
 
-  clock_gate u_shift_gate (
-    .clk         (clk),
-    .enable      (shift_load | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (shift_clock)
-  );
-
-  always_ff @(posedge shift_clock) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift <= '0;
-    end else begin
+    end else if (shift_select && reg_write) begin
       shift[reg_offset[4:0]] <= reg_wdata;
     end
   end

@@ -131,7 +131,6 @@ module mix_spine
     .reg_rdata   (reg_rdata),
     .clk         (clk),
     .rst_n       (engine_rst_n),
-    .scan_en     (scan_en),
     .slice_ready (slice_ready),
     .all_ready   (all_ready),
     .frame_count (frame_count),
@@ -153,7 +152,6 @@ module mix_spine
   bus_adder u_bus_adder (
     .clk           (clk),
     .rst_n         (north_rst_n),
-    .scan_en       (scan_en),
     .psum_valid    (psum_valid),
     .psum_data     (psum_data),
     .reg_valid     (unit_valid),

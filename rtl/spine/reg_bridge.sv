@@ -17,7 +17,6 @@ module reg_bridge
   // Engine side, clk
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
   input  logic [NUM_SLICES-1:0]    slice_ready,
   input  logic                     all_ready,
   input  logic [31:0]              frame_count,
@@ -92,7 +91,6 @@ module reg_bridge
   logic [31:0]           gathered;
   logic [31:0]           rdata_hold;
   logic                  mute_write;
-  logic                  mute_clock;
 
   logic [NUM_SLICES-1:0] issue_valid;
   logic                  issue_unit;
@@ -266,17 +264,10 @@ module reg_bridge
   assign mute_write = (engine_state == ENG_DECODE) & capture_write & capture_mapped
                     & (capture_region == 4'd0) & (capture_offset == 12'h003);
 
-  clock_gate u_mute_gate (
-    .clk         (clk),
-    .enable      (mute_write | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (mute_clock)
-  );
-
-  always_ff @(posedge mute_clock) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mute <= '0;
-    end else begin
+    end else if (mute_write) begin
       mute <= capture_wdata;
     end
   end
