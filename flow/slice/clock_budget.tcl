@@ -5,7 +5,7 @@
 # Mean clock arrival at the port registers from the clk pin, in ps, on
 # extracted wires, and the band that the routed slice must keep. The top
 # aims its spine registers at these figures, which the timing views carry.
-set slice_clock_budget    {ss 258.0 ff 138.0}
+set slice_clock_budget    {ss 305.0 ff 160.0}
 set slice_clock_tolerance 5.0
 
 # Root pads, and sizes of the tree's root buffer, whose steps are finer

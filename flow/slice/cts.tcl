@@ -92,8 +92,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "register clock gates: [llength $register_gates] placed at their registers"
 
+# With three quarters of the registers behind 66 gates, the builder's own
+# limit of 100 ps let the leaves spread over 33 ps at FF (trial gate-9),
+# which cost hold cells on every kind of path, so the skew is bounded
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 15
 
 # Nets of the ungated tree, and those among them that drive leaf buffers
 set tree_nets {}
@@ -329,16 +332,9 @@ proc scan_load {net} {
   return [lindex $found 0]
 }
 
-set ungated_nets [lmap candidate $tree_nets { [lindex $candidate 2] getName }]
-
-proc gated_leaf {inst} {
-  expr {[lsearch -exact $::ungated_nets [[[$inst findITerm CLK] getNet] getName]] < 0}
-}
-
-# A chain end goes on a leaf that no clock gate feeds and whose arrival at
-# FF lies within the window of the port registers' mean. The first such
-# leaf met in search order goes to the end of the chain, else the leaf
-# nearest the mean, ungated ones first.
+# A chain end goes on a leaf whose arrival at FF lies within the window of
+# the port registers' mean. The first such leaf met in search order goes to
+# the end of the chain, else the leaf nearest the mean.
 set end_window 6.0
 
 proc end_rank {inst position} {
@@ -347,8 +343,7 @@ proc end_rank {inst position} {
     dict set ::leaf_middle $leaf [clock_pin_arrival [$inst getName] ff]
   }
   set off [expr {abs([dict get $::leaf_middle $leaf] - $::port_mean_ff)}]
-  set rank [expr {$off <= $::end_window ? $position : 100000 + $off}]
-  expr {[gated_leaf $inst] ? $rank + 1000000 : $rank}
+  expr {$off <= $::end_window ? $position : 100000 + $off}
 }
 
 proc end_leaf {inst} {
@@ -376,6 +371,33 @@ proc leaf_to_end {order search} {
     }
   }
   concat $keep $move
+}
+
+# Clock gate above a leaf net, or the clock itself
+set gate_change 8.0
+set leaf_gates  {}
+
+proc leaf_gate {net} {
+  set name [$net getName]
+  if {[dict exists $::leaf_gates $name]} {
+    return [dict get $::leaf_gates $name]
+  }
+  set gate clk
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  dict set ::leaf_gates $name $gate
+  return $gate
 }
 
 proc location {inst} {
@@ -412,8 +434,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   # Leaf by leaf from the chain's first flip-flop. The next leaf is the one
   # with the flip-flop nearest the last one placed, where each ps by which
   # the leaf is clocked after the current one counts as 4 um more, because
-  # that ps comes off the link's hold. Inside a leaf the nearest flip-flop
-  # comes next.
+  # that ps comes off the link's hold. A leaf behind another clock gate
+  # counts as 8 ps later, for the derate on the clock paths that the two no
+  # longer share. Inside a leaf the nearest flip-flop comes next.
   set leaves {}
   foreach inst $order {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
@@ -421,6 +444,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set new_order {}
   lassign [location [lindex $order 0]] x y
   set current_arrival [late_arrival [get_pins "[[lindex $order 0] getName]/CLK"] ff]
+  set current_gate [leaf_gate [[[lindex $order 0] findITerm CLK] getNet]]
   while {[dict size $leaves]} {
     set best {}
     dict for {leaf members} $leaves {
@@ -428,6 +452,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         dict set leaf_arrival $leaf [late_arrival [get_pins "[[lindex $members 0] getName]/CLK"] ff]
       }
       set later [expr {max(0.0, [dict get $leaf_arrival $leaf] - $current_arrival)}]
+      if {[leaf_gate [[[lindex $members 0] findITerm CLK] getNet]] ne $current_gate} {
+        set later [expr {$later + $gate_change}]
+      }
       foreach inst $members {
         lassign [location $inst] inst_x inst_y
         set distance [expr {abs($inst_x - $x) + abs($inst_y - $y) + 4 * $dbu * $later}]
@@ -438,6 +465,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     }
     set current_arrival [dict get $leaf_arrival [lindex $best 1]]
     set left [dict get $leaves [lindex $best 1]]
+    set current_gate [leaf_gate [[[lindex $left 0] findITerm CLK] getNet]]
     dict unset leaves [lindex $best 1]
     while {[llength $left]} {
       set best 0
@@ -460,9 +488,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   }
 
   # Both ends of a chain are port registers, which sign-off holds within
-  # 50 ps of the mean clock arrival. A leaf behind a clock gate comes later
-  # by the gate's delay, over 50 ps at SS, and some ungated leaves far from
-  # the root came 46 ps late, so an end outside the window takes the
+  # 50 ps of the mean clock arrival. Some leaves came 46 ps late, far from
+  # the root or behind a gate, so an end outside the window takes the
   # flip-flops of the nearest leaf inside it.
   if {![end_leaf [lindex $new_order end]]} {
     set new_order [leaf_to_end $new_order [lreverse $new_order]]
@@ -538,11 +565,11 @@ puts [format "scan order: %d chain ends outside %.1f ps of the port registers' m
 # Clock budget at the port registers
 # ============================================================================
 
-# The estimated wires of this stage put the port registers 24.8 ps later at
-# SS and 11.0 ps later at FF than the extracted wires of the routed slice
-# did (release 1.5, run clean-10), so the budget is aimed that much later
-# here and set right on the extracted wires of the ECO stage.
-hold_clock_budget cts {ss 24.8 ff 11.0} -placement
+# The estimated wires of this stage put the port registers 29.5 ps later at
+# SS and 13.7 ps later at FF than the extracted wires of the routed slice
+# did (trial gate-10), so the budget is aimed that much later here and set
+# right on the extracted wires of the ECO stage.
+hold_clock_budget cts {ss 29.5 ff 13.7} -placement
 detailed_placement
 
 # ============================================================================

@@ -72,6 +72,68 @@ if {$budget_off > 0.8} {
 }
 
 # ============================================================================
+# Hold cells left over
+# ============================================================================
+
+# The tree and route stages repair hold on estimated wires, which put the
+# clock 30 ps late at SS, and on the extracted wires many of their cells
+# hold 30 ps or more beyond the floor (trial gate-12). A cell comes out
+# where the worst hold path through it keeps the floor and 3 ps more once
+# its own delay is gone, one cell for each endpoint, and the round below
+# routes the change and repairs whatever it broke.
+proc hold_cell_delay {cell} {
+  with_output_to_variable text {report_arrival -scene ff -digits 3 [get_pins $cell/A]}
+  regexp {\(clk \^\) r ([-0-9.]+):} $text -> input
+  with_output_to_variable text {report_arrival -scene ff -digits 3 [get_pins $cell/Y]}
+  regexp {\(clk \^\) r ([-0-9.]+):} $text -> output
+  if {![info exists input] || ![info exists output]} {
+    return ""
+  }
+  expr {$output - $input}
+}
+
+set spare_holds {}
+set spare_ends  {}
+foreach cell [get_cells -quiet hold*] {
+  set name [get_full_name $cell]
+  if {![regexp {^hold\d+$} $name]} {
+    continue
+  }
+  set path [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner ff] 0]
+  set delay [hold_cell_delay $name]
+  if {$path eq "" || $delay eq ""} {
+    continue
+  }
+  set end [get_full_name [get_property $path endpoint]]
+  if {[get_property $path slack] - $delay > $hold_floor + 3.0 && [lsearch -exact $spare_ends $end] < 0} {
+    lappend spare_holds $cell
+    lappend spare_ends $end
+  }
+}
+puts "hold cells left over: [llength $spare_holds] of [llength [get_cells -quiet hold*]]"
+if {[llength $spare_holds]} {
+  remove_fillers
+  global_route -start_incremental
+  remove_buffers $spare_holds
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_eco_congestion.rpt
+  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                    DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                    FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement
+  detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+  check_antennas
+
+  read_extracted_parasitics spare_holds
+  read_constraints
+  add_input_hold_margin
+  set counts [eco_violations {ss} {ff} $hold_floor]
+  eco_report $report "after [llength $spare_holds] hold cells out" $counts
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
