@@ -41,8 +41,8 @@ include tools/tools.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
 
-.PHONY: ci-model ci-function ci-memory-draw ci-slice ci-equivalence ci-early ci-floorplan
-ci: ci-model ci-function ci-memory-draw ci-slice ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-function ci-memory-draw ci-gate-draw ci-slice ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-memory-draw ci-gate-draw ci-slice ci-equivalence ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 ci-model:
@@ -55,6 +55,9 @@ ci-function:
 
 ci-memory-draw:
 	signoff run signoff/mix_engine_memory_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/memory_draw
+
+ci-gate-draw:
+	signoff run signoff/mix_engine_gate_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/gate_draw
 
 ci-slice: synth-slice slice_stitch_checks
 
