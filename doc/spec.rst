@@ -592,6 +592,53 @@ of top-level ports. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``scan_en`` on the test
 enable. In the mode ``shift`` both clocks run at 100 MHz.
 
+From release 1.6 the register banks that load in few cycles are clocked
+through gates of their own, each enabled by its bank's load condition. Every
+enable is a register or a few gates after registers, or a slice input
+(``smp_valid``, ``cfg_valid``, ``frame_start``) within its 300 ps budget, and
+meets the gate's setup at SS without a multicycle path. A bank with a
+synchronous reset has the reset in its enable, so that it takes the reset
+while otherwise idle, and the flags and valid bits that must see every cycle
+stay on the free clock. The gated banks of a slice and the spine are listed
+below, with the share of cycles in which each enable is high in the
+sign-off's workload.
+
+.. table:: Register banks gated in release 1.6
+
+   =================  ============================================  ==========  ===================================  ========
+   Unit               Registers                                     Flip-flops  Enable                               Share
+   =================  ============================================  ==========  ===================================  ========
+   ``resampler``      Operands and multiplier stages of each lane   480 + 480   Product in the lane                  0.388
+   ``crosspoint``     Operands and multiplier stages                438         Product in the multiplier            0.388
+   ``crosspoint``     Mixed sample                                  28          Ping-pong read                       0.012
+   ``crosspoint``     Partial sum output                            48          Transfer, its clearing cycle, reset  0.008
+   ``resampler``      History words (two banks)                     96 + 96     History read returned                0.109
+   ``resampler``      Pass context                                  52          Context push or pop                  0.024
+   ``interpolator``   Operands                                      77          Start of an interpolation            0.012
+   ``interpolator``   Working registers                             148         Busy, or reset                       0.171
+   ``ratio_servo``    Job                                           44          Pass or arrival taken                0.018
+   ``ratio_servo``    State word                                    258         Word load states                     0.054
+   ``ratio_servo``    Arithmetic                                    215         Three cycles after a word load,      0.102
+                                                                                pass start, reset
+   ``servo_divider``  Slot, working registers, queue                56, 75, 46  Job window, busy, queue change        0.024 to 0.371
+   ``slice_intake``   Port, beat, fetch, flight, buffer, record     61 to 264   Each stage's valid or pointer change 0.006 to 0.012
+   ``slice_regs``     Held request, read data                       45, 32      ``cfg_valid``; request in flight,    0.003, 0.022
+                                                                                acknowledge, reset
+   ``frame_control``  Cutoffs, load figures                         31, 26      ``frame_start`` or pass end, reset   0.002
+   ``bus_adder``      Mute of each transfer, shift                  32, 96      Bus 0 of a transfer; shift write,    n/a
+                                                                                reset
+   ``reg_bridge``     Mute                                          32          Mute write, reset                    n/a
+   =================  ============================================  ==========  ===================================  ========
+
+Banks left on the free clock are counters that change in every cycle, banks
+of under 16 flip-flops, the spine's bus sums and output pipeline, which have
+no load enable and are cleared by masking, the broadcast tree, whose
+registers drive the slice pins between beats, the input port's head and
+skid registers, whose enables are high whenever the port is idle, the
+reset and ``smp_full`` pipelines, and the bridge's held crossing registers.
+A slice then has 76 clock gates and 8,535 flip-flops, 391 of them on the
+free clock, and the spine 35 gates.
+
 Each memory's clock gate is one of these, resized to ``ICGx4_ASAP7_75t_R``
 in the clock tree step because it drives the macro's 25 fF clock pin alone.
 Its enable is the macro's chip enable and its test enable is ``scan_en``. In ``scan_mode`` the scheduler
@@ -723,8 +770,8 @@ slice row. From the junction an H of its own reaches the eight slice clock
 pins through the same cells, and separate branches feed the spine's
 registers, the peak meter's clock gates and the bus output registers. The
 registers' branch is padded at its root until they meet the slices'
-registers, whose arrival is the slice pin's plus the insertion delay of
-the slice's timing view at FF. The bus output registers lead the spine's
+port registers, whose arrival is the slice pin's plus the slice's clock
+budget at FF (section 10.6). The bus output registers lead the spine's
 registers by 25 ps at SS, held between 10 and 40 ps on the extracted
 wires, which keeps them within the 50 ps that a port register may stand
 from the mean arrival. ``reg_clk`` climbs beside ``clk`` and serves only
@@ -869,6 +916,53 @@ multiplier lanes of the resampler and the crosspoint are enabled in 38.8%
 of cycles, while a product is in them, and the banks with load enables in
 under 3%. Like the figures of release 1.5, the estimate rests on the kit's
 typical-only memory view.
+
+10.6 Slice clock budget
+-----------------------
+
+The slice's clock budget is the mean clock arrival at its port registers,
+counted from its ``clk`` pin, and it is the figure that the top aims its
+spine registers at. A port register takes data from an input pin other
+than ``clk``, ``scan_en`` and ``scan_mode``, or drives an output pin, so
+each chain's first and last flip-flop are port registers too. Each
+register's arrival is taken midway between its early and late arrival, with
+the 5% derates, on the extracted wires of the routed slice, and the pin is
+driven by a ``BUFx4_ASAP7_75t_R`` as in the slice's constraints. The budget
+and its tolerance are listed below.
+
+.. table:: Slice clock budget
+
+   ======  ===========  ==============  ================
+   Corner  Budget (ps)  Tolerance (ps)  Release 1.5 (ps)
+   ======  ===========  ==============  ================
+   SS            305.0             5.0             249.0
+   FF            160.0             5.0             133.1
+   ======  ===========  ==============  ================
+
+The figures of release 1.5 are its port registers' mean arrivals (run
+clean-10). Three quarters of the registers of release 1.6 sit behind clock
+gates, one level deeper in the tree, and the tree builder's own skew limit
+of 100 ps let their arrivals spread over 33 ps at FF, which cost hold cells
+on every kind of path. The tree is therefore built with a skew limit of
+15 ps, which put the port registers at 297 ps at SS and 156 ps at FF with
+the fastest root buffer (trial gate-10). The budget lies one root buffer
+size above that, about 8 ps at SS and 4 ps at FF, so that the size can
+move the mean either way.
+
+The clock tree stage estimates the mean on placement wires, which read
+29.5 ps later at SS and 13.7 ps later at FF than the extracted wires of
+trial gate-10, and chooses pads between the pin and the root buffer and
+then the root buffer's size to come nearest the budget at both corners. The
+ECO stage measures the mean on the extracted wires and sets the pads and
+the size again where it lies more than 4 ps off, with the difference between
+the estimated and the extracted wires measured there. The routed slice must
+lie within the tolerance at both corners, which ``make clock-budget``
+checks. Each timing view carries the budget on its ``clk`` pin as the
+attribute ``port_clock_budget``, less the share of the pin's driver, so
+that it counts from an ideal edge as the view's arcs do. The top adds it to
+the arrival at each slice's clock pin, with what the pin's slew adds to the
+view's clock tree paths, so a change inside the slice that keeps the budget
+leaves the top's target where it was.
 
 11. Spare Cells
 ===============
