@@ -599,7 +599,7 @@ enable is a register or a few gates after registers, or a slice input
 meets the gate's setup at SS without a multicycle path. A bank with a
 synchronous reset has the reset in its enable, so that it takes the reset
 while otherwise idle, and the flags and valid bits that must see every cycle
-stay on the free clock. The gated banks of a slice and the spine are listed
+stay on the free clock. The gated banks of a slice are listed
 below, with the share of cycles in which each enable is high in the
 sign-off's workload.
 
@@ -625,9 +625,6 @@ sign-off's workload.
    ``slice_regs``     Held request, read data                       45, 32      ``cfg_valid``; request in flight,    0.003, 0.022
                                                                                 acknowledge, reset
    ``frame_control``  Cutoffs, load figures                         31, 26      ``frame_start`` or pass end, reset   0.002
-   ``bus_adder``      Mute of each transfer, shift                  32, 96      Bus 0 of a transfer; shift write,    n/a
-                                                                                reset
-   ``reg_bridge``     Mute                                          32          Mute write, reset                    n/a
    =================  ============================================  ==========  ===================================  ========
 
 Banks left on the free clock are counters that change in every cycle, banks
@@ -636,8 +633,11 @@ no load enable and are cleared by masking, the broadcast tree, whose
 registers drive the slice pins between beats, the input port's head and
 skid registers, whose enables are high whenever the port is idle, the
 reset and ``smp_full`` pipelines, and the bridge's held crossing registers.
-A slice then has 76 clock gates and 8,535 flip-flops, 391 of them on the
-free clock, and the spine 35 gates.
+Gates on the bus adder's shift and transfer mute and on the bridge's mute
+were tried and taken out again, because in the top's trial layout they cost
+151 hold cells against about 0.27 mW. A slice then has 76 clock gates and
+8,535 flip-flops, 391 of them on the free clock, and the spine keeps the 32
+gates of the peak meter.
 
 Each memory's clock gate is one of these, resized to ``ICGx4_ASAP7_75t_R``
 in the clock tree step because it drives the macro's 25 fF clock pin alone.
