@@ -199,3 +199,52 @@ a gate's delay, the test enable, and any change visible at the ports. A gate
 on each resampler multiplier lane met them, and was taken out after its
 trial layout for the hold cells that it cost at the top (Mixing Engine
 Specification, section 10.5).
+
+7. Clock Budget and Register Gates of Release 1.6
+=================================================
+
+The plan of release 1.6 (a clock budget at the slice's port registers, and
+clock gates on the register banks) was reviewed before the release layout
+by a reviewer who had no part in it, from the requirements, the Mixing
+Engine Specification, sections 3, 9, 10 and 11, and the plan. The reviewer
+measured release 1.5's routed slice at SS and FF with the flow's own
+procedures, ran the plan's chain-end rule over its 32 chains, tried each
+root buffer size on extracted wires and read the gated RTL, and found the
+six faults below. Nothing was found in the conversion of the budget to an
+ideal edge, the top's use of it, the gated banks' synchronous resets and
+first loads, or the test enable in the mode ``shift``. IR drop and the
+eight slice positions were not worked.
+
+.. table:: Review findings on the clock budget and the register gates
+
+   =====  ========  ============================================================  ============================================================  =============================
+   Item   Severity  Failing case                                                  Fix or reason for none                                        Covered by
+   =====  ========  ============================================================  ============================================================  =============================
+   C-1    High      The chain-end rule compared each leaf's late arrival with     Midpoints are compared with midpoints, the head's search      ``clocks`` (port skew) and
+                    the port registers' midpoint mean, the head's move took the   leaves out the tail's leaf, and an end with no leaf in the    the goal of 40 ps at
+                    tail's only fit leaf, and an end with no fit leaf fell back   window takes the leaf nearest the mean. The tree stage        sign-off; the tree stage's
+                    to the late end. On release 1.5's chains two ends stayed      counts the ends left outside the window (none from trial      count of ends outside the
+                    46 and 48 ps late, and the port skew 48 ps.                   gate-10 on).                                                  window
+   C-2    High      Pads only add delay and the fastest root gains under 1 ps,    The budget was set from the gated tree with its skew bound    ``make clock-budget`` on the
+                    so a tree that comes out late cannot be brought back. The     (trial gate-10), one root size above the fastest root, so     routed slice
+                    budget of 258 ps at SS left 14 ps above release 1.5, and      that the size can move the mean either way (section 10.6).
+                    the gates move the tree more than that.
+   C-3    Medium    Root sizes give three levels about 8 and 17 ps apart at SS    A tree between the levels lands within 5 ps of one of them    ``make clock-budget``
+                    and the smallest pad 32 ps, so a tree 22 to 28 ps early at    once the budget stands in the middle of the range. A tree
+                    SS lands more than 5 ps off either way.                       outside it fails the check, which stops the release.
+   C-4    Low       The difference between estimated and extracted wires moves    The ECO stage measures the difference on the routed slice     ``make clock-budget``;
+                    with the root size (24.9 to 28.3 ps at SS), so the tree       before it sets the budget again, and the tree stage's fixed   routed figures in the run
+                    stage lands up to 3.4 ps off its aim.                         figures come from the gated trial.                            record
+   C-5    Medium    Release 1.5's worst hold paths at FF ran between flip-flops   In the scan order a leaf behind another clock gate counts     ``make hold-buffers`` (limit
+                    behind different gates, with 8.5 ps of common path credit,    as 8 ps later, and the tree is built with a 15 ps skew        300); trial gate-14: 128
+                    and the plan adds about 40 gates.                             bound. The ECO stage takes out hold cells that the extracted  scan and 43 memory cells
+                                                                                  wires no longer need.
+   C-6    Low       Three gates take their enable straight from a slice input     The plan and section 9 state these three with the inputs'     ``slack`` (gating) at SS;
+                    (``smp_valid``, ``cfg_valid``, ``frame_start``), where the    300 ps budget. The tree stage reports each gate's enable      the tree stage's gate table
+                    plan said registers.                                          slack at SS.
+   =====  ========  ============================================================  ============================================================  =============================
+
+The plan was fixed as above before the release layout. The spine's gates
+on the bus adder's shift and mute and on the bridge's mute, which the
+review did not reach, were taken out after the top's trial layout for the
+hold cells that they cost (section 9 of the specification).
