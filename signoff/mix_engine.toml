@@ -115,6 +115,16 @@ name  = "pingpong_gate_off"
 patch = "tests/faults/pingpong_gate_off.patch"
 fails = "bench:run/test=output"
 
+# Goals of release 1.6: the engine's power in the sign-off workload, and
+# its port registers within 40 ps of the mean clock arrival
+[[goal]]
+figure = "power_mw"
+max    = 232.0
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.040
+
 # A register block that takes a memory's word a cycle after the read,
 # which the read data assertions catch at its first register read
 [[fault]]

@@ -57,3 +57,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location after the first global placement"
+
+# Goals of release 1.6: the slice's power in the sign-off workload, and its
+# port registers within 40 ps of the mean clock arrival
+[[goal]]
+figure = "power_mw"
+max    = 28.0
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.040
