@@ -136,4 +136,4 @@ fails = "bench:run/test=registers"
 [[extra_bench]]
 top      = "mix_engine_tb"
 files    = ["tb/mix_engine_tb.sv"]
-plusargs = ["+test=first_access", "+test=meter_reset", "+test=first_load"]
+plusargs = ["+test=first_access", "+test=meter_reset", "+test=first_load", "+test=servo_remainder"]
