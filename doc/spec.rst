@@ -921,48 +921,49 @@ typical-only memory view.
 -----------------------
 
 The slice's clock budget is the mean clock arrival at its port registers,
-counted from its ``clk`` pin, and it is the figure that the top aims its
-spine registers at. A port register takes data from an input pin other
-than ``clk``, ``scan_en`` and ``scan_mode``, or drives an output pin, so
-each chain's first and last flip-flop are port registers too. Each
+counted from an ideal edge at its ``clk`` pin, and it is the figure that the
+top aims its spine registers at. A port register takes data from an input
+pin other than ``clk``, ``scan_en`` and ``scan_mode``, or drives an output
+pin, so each chain's first and last flip-flop are port registers too. Each
 register's arrival is taken midway between its early and late arrival, with
-the 5% derates, on the extracted wires of the routed slice, and the pin is
-driven by a ``BUFx4_ASAP7_75t_R`` as in the slice's constraints. The budget
-and its tolerance are listed below.
+the 5% derates, on the extracted wires of the routed slice. The budget and
+its tolerance are listed below.
 
 .. table:: Slice clock budget
 
    ======  ===========  ==============  ================
    Corner  Budget (ps)  Tolerance (ps)  Release 1.5 (ps)
    ======  ===========  ==============  ================
-   SS            305.0             5.0             249.0
-   FF            160.0             5.0             133.1
+   SS            279.0             5.0             227.3
+   FF            150.0             5.0             124.8
    ======  ===========  ==============  ================
 
-The figures of release 1.5 are its port registers' mean arrivals (run
-clean-10). Three quarters of the registers of release 1.6 sit behind clock
-gates, one level deeper in the tree, and the tree builder's own skew limit
-of 100 ps let their arrivals spread over 33 ps at FF, which cost hold cells
-on every kind of path. The tree is therefore built with a skew limit of
-15 ps, which put the port registers at 297 ps at SS and 156 ps at FF with
-the fastest root buffer (trial gate-10). The budget lies one root buffer
-size above that, about 8 ps at SS and 4 ps at FF, so that the size can
-move the mean either way.
+The figures of release 1.5 are its port registers' mean arrivals from an
+ideal edge (run clean-10). Three quarters of the registers of release 1.6
+sit behind clock gates, one level deeper in the tree, and the tree
+builder's own skew limit of 100 ps let their arrivals spread over 33 ps at
+FF, which cost hold cells on every kind of path. The tree is therefore
+built with a skew limit of 15 ps, and the budget lies one root buffer size
+above the port registers' mean with the fastest root, about 8 ps at SS and
+4 ps at FF, so that the size can move the mean either way. The ideal edge
+keeps the budget apart from whatever drives the pin. Sign-off's driver on
+``clk`` adds 26.5 ps at SS and 9.5 ps at FF to every register of the
+release 1.6 trials alike, which the port budgets, counted from the mean
+arrival, do not see.
 
 The clock tree stage estimates the mean on placement wires, which read
-29.5 ps later at SS and 13.7 ps later at FF than the extracted wires of
-trial gate-10, and chooses pads between the pin and the root buffer and
-then the root buffer's size to come nearest the budget at both corners. The
-ECO stage measures the mean on the extracted wires and sets the pads and
-the size again where it lies more than 4 ps off, with the difference between
-the estimated and the extracted wires measured there. The routed slice must
-lie within the tolerance at both corners, which ``make clock-budget``
-checks. Each timing view carries the budget on its ``clk`` pin as the
-attribute ``port_clock_budget``, less the share of the pin's driver, so
-that it counts from an ideal edge as the view's arcs do. The top adds it to
-the arrival at each slice's clock pin, with what the pin's slew adds to the
-view's clock tree paths, so a change inside the slice that keeps the budget
-leaves the top's target where it was.
+about 29 ps later at SS and 14 ps later at FF than the extracted wires, and
+chooses pads between the pin and the root buffer and then the root
+buffer's size to come nearest the budget at both corners. The ECO stage
+measures the mean on the extracted wires and sets the pads and the size
+again where it lies more than 4 ps off, with the difference between the
+estimated and the extracted wires measured there. The routed slice must lie
+within the tolerance at both corners, which ``make clock-budget`` checks.
+Each timing view carries the budget on its ``clk`` pin as the attribute
+``port_clock_budget``. The top adds it to the arrival at each slice's clock
+pin, with what the pin's slew adds to the midpoint of the view's clock tree
+paths, so a change inside the slice that keeps the budget leaves the top's
+target where it was.
 
 11. Spare Cells
 ===============

@@ -117,7 +117,7 @@ hold-buffers-top:
 
 BUDGET_SLICE    ?= $(BUILD)/mix_slice/pnr/6_final
 BUDGET_SPEF     ?= $(BUDGET_SLICE).spef
-BUDGET_SDC      ?= constraints/mix_slice.sdc
+BUDGET_SDC      ?= $(SLICE_VIEWS_SDC)
 BUDGET_OVERRIDE ?=
 BUDGET_DIR       = $(CHECKS_DIR)/clock_budget
 
@@ -198,7 +198,7 @@ check-faults:
 	    BUDGET_SLICE=$(FAULTS_DIR)/hold_buffers_cut BUDGET_SPEF=$(FAULTS_DIR)/hold_buffers_cut.spef \
 	    BUDGET_SDC=tests/faults/hold_buffers_cut.sdc \
 	    > $(FAULTS_DIR)/clock_budget.log 2>&1 || { echo "clock_budget passed its bad input"; exit 1; }
-	@grep -q "clock_budget: FAIL  SS: the port registers' mean arrival is [0-9.]* ps against a budget of 305.0 ps" \
+	@grep -q "clock_budget: FAIL  SS: the port registers' mean arrival is [0-9.]* ps against a budget of 280.0 ps" \
 	    $(FAULTS_DIR)/clock_budget.log \
 	  && echo "clock_budget: fails on the small slice of tests/faults/hold_buffers_cut.v as it should"
 	@sed '/^ *- spare_0_low /s/ ( spare_0_nand_0 A )//' $(SLICE_PNR)/5_stitch.def > $(FAULTS_DIR)/spare_open.def

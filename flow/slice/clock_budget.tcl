@@ -2,10 +2,11 @@
 # clock_budget.tcl : slice clock budget at the port registers
 # ----------------------------------------------------------------------------
 
-# Mean clock arrival at the port registers from the clk pin, in ps, on
-# extracted wires, and the band that the routed slice must keep. The top
-# aims its spine registers at these figures, which the timing views carry.
-set slice_clock_budget    {ss 305.0 ff 160.0}
+# Mean clock arrival at the port registers from an ideal edge at the clk
+# pin, in ps, on extracted wires, and the band that the routed slice must
+# keep. The top aims its spine registers at these figures, which the
+# timing views carry.
+set slice_clock_budget    {ss 280.0 ff 156.0}
 set slice_clock_tolerance 5.0
 
 # Root pads, and sizes of the tree's root buffer, whose steps are finer

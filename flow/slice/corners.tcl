@@ -16,10 +16,15 @@ proc read_corners {corners} {
 # The stages time both modes at once: the views' constraints leave scan_en
 # and scan_mode free, so shift and capture paths get repaired together.
 # Those constraints carry no driver, which is put back here as in the
-# functional constraints.
+# functional constraints, on every input but clk. The clock pin is left
+# ideal, so that the port registers' arrival counts from an ideal edge, as
+# the timing views' arcs and the slice's clock budget do. A driver on clk
+# moves every register alike, which the port budgets, counted from the mean
+# arrival, do not see.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
+    [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 }
 
 proc set_wire_values {} {

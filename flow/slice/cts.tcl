@@ -565,11 +565,11 @@ puts [format "scan order: %d chain ends outside %.1f ps of the port registers' m
 # Clock budget at the port registers
 # ============================================================================
 
-# The estimated wires of this stage put the port registers 29.5 ps later at
-# SS and 13.7 ps later at FF than the extracted wires of the routed slice
-# did (trial gate-10), so the budget is aimed that much later here and set
+# The estimated wires of this stage put the port registers 25.3 ps later at
+# SS and 13.6 ps later at FF than the extracted wires of the routed slice
+# did (trial gate-15), so the budget is aimed that much later here and set
 # right on the extracted wires of the ECO stage.
-hold_clock_budget cts {ss 29.5 ff 13.7} -placement
+hold_clock_budget cts {ss 25.3 ff 13.6} -placement
 detailed_placement
 
 # ============================================================================

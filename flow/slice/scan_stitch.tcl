@@ -239,8 +239,16 @@ global_connect
 # ============================================================================
 
 # Every input gets a buffer of its own. The outputs already leave through
-# buffers and inverters.
+# buffers and inverters. Each input's net then stays as it is, because the
+# timing repair of a later stage moved a clock gate's enable onto the
+# smp_valid pin itself, ahead of its buffer, which sign-off refuses. The
+# clock pin is left free for the tree and its pads.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ne "clk"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 
 estimate_parasitics -placement
 repair_design

@@ -27,19 +27,14 @@ write_timing_model -library_name mix_slice_$view -cell_name mix_slice \
   $::env(VIEWS_DIR)/mix_slice_$view.lib
 
 # The clock budget at the port registers goes on the clock pin, where the
-# top reads it as the slice's insertion delay. The budget counts from a clk
-# pin driven as in the slice's own constraints, and the view's arcs from an
-# ideal edge, so the driver's share is taken off.
+# top reads it as the slice's insertion delay. Both count from an ideal
+# edge at the pin, as the view's arcs do.
 set scene [string tolower $view]
 if {[dict exists $slice_clock_budget $scene]} {
-  set registers [port_registers]
-  lassign [port_clock_arrival $registers ""] ideal
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-  lassign [port_clock_arrival $registers ""] mean earliest latest
-  set budget [expr {[dict get $slice_clock_budget $scene] - ($mean - $ideal)}]
-  puts [format "port registers at %s: mean %.1f ps, earliest %.1f ps, latest %.1f ps, budget %.1f ps, %.1f ps from an ideal edge" \
-    $view $mean $earliest $latest [dict get $slice_clock_budget $scene] $budget]
-  set budget [format %.1f $budget]
+  set budget [dict get $slice_clock_budget $scene]
+  lassign [port_clock_arrival [port_registers] ""] mean earliest latest
+  puts [format "port registers at %s: mean %.1f ps, earliest %.1f ps, latest %.1f ps, budget %.1f ps" \
+    $view $mean $earliest $latest $budget]
 
   set file [open $::env(VIEWS_DIR)/mix_slice_$view.lib]
   set text [read $file]
