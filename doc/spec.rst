@@ -934,8 +934,8 @@ its tolerance are listed below.
    ======  ===========  ==============  ================
    Corner  Budget (ps)  Tolerance (ps)  Release 1.5 (ps)
    ======  ===========  ==============  ================
-   SS            279.0             5.0             227.3
-   FF            150.0             5.0             124.8
+   SS            280.0             5.0             227.3
+   FF            156.0             5.0             124.8
    ======  ===========  ==============  ================
 
 The figures of release 1.5 are its port registers' mean arrivals from an
@@ -952,7 +952,8 @@ release 1.6 trials alike, which the port budgets, counted from the mean
 arrival, do not see.
 
 The clock tree stage estimates the mean on placement wires, which read
-about 29 ps later at SS and 14 ps later at FF than the extracted wires, and
+25.3 ps later at SS and 13.6 ps later at FF than the extracted wires of
+trial gate-15, and
 chooses pads between the pin and the root buffer and then the root
 buffer's size to come nearest the budget at both corners. The ECO stage
 measures the mean on the extracted wires and sets the pads and the size
