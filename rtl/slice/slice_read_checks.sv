@@ -21,6 +21,15 @@ module slice_read_checks
   input  logic [1:0] pong_write
 );
 
+  // Gate-level runs start every register at random, the slice's reset
+  // register too, so the checks wait for the first reset
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      armed <= 1'b1;
+  end
+
   // A macro's clock is gated by its chip enable, so its read data holds the
   // word of its last access and is valid only in the cycle after a read.
   // The load enable of each register that takes read data is reached by a
@@ -29,7 +38,7 @@ module slice_read_checks
   // a unit that a name in its logic leads into. The check is off in
   // scan_mode, which holds every chip enable low.
   property read_before(logic taken, logic read);
-    @(posedge clk) disable iff (!rst_n || scan_mode)
+    @(posedge clk) disable iff (!rst_n || scan_mode || !armed)
       taken |-> $past(read);
   endproperty
 
