@@ -156,13 +156,25 @@ proc hold_clock_budget {stage offsets estimate} {
   }
 
   # The root buffer's size sets the last 10 ps or so
-  set net [$block findNet clk]
-  while 1 {
-    set root [[lindex [$net getITerms] 0] getInst]
-    if {![string match clk_budget_pad_* [$root getName]]} {
-      break
+  # The root is the first buffer on from the clk pin that is no pad. A
+  # net's pins include its driver's output, which is passed over.
+  set net  [$block findNet clk]
+  set root {}
+  for {set hop 0} {$hop < 16 && $root eq ""} {incr hop} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        break
+      }
     }
-    set net [[$root findITerm Y] getNet]
+    if {[string match clk_budget_pad_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+    } else {
+      set root $inst
+    }
+  }
+  if {$root eq ""} {
+    error "no root buffer found behind the clk pin"
   }
   set best [list $distance [[$root getMaster] getName]]
   foreach cell $::budget_root_cells {
