@@ -270,6 +270,24 @@ the tree's delays as their clock arcs.
    ``reg_clk``  1.2      670.2       501.8       401.2       clean-5
    ===========  =======  ==========  ==========  ==========  ========
 
+The slice's clock budget is the mean clock arrival at the slice's port
+registers from an ideal edge at its ``clk`` pin (Mixing Engine
+Specification, section 10.6). From release 1.6 the slice holds it within
+5 ps at both corners, whatever its gated banks do inside, and its timing
+views carry it on the ``clk`` pin as the attribute ``port_clock_budget``.
+The engine aims its spine registers at the arrival at each slice's clock
+pin plus that budget, so a later change inside the slice that keeps the
+budget leaves the engine's clock tree as it is. The budget is given below.
+
+.. table:: Slice clock budget
+
+   ======  ===========  ==============
+   Corner  Budget (ps)  Tolerance (ps)
+   ======  ===========  ==============
+   SS            280.0             5.0
+   FF            156.0             5.0
+   ======  ===========  ==============
+
 6. Resets and Time Base
 =======================
 

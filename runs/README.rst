@@ -112,6 +112,23 @@ beside this file.
    clean-10   engine   94ffe76   clean run    +60.1   0      +7.1    n/a       0     2,482          release 1.5, PASS at both levels
    flat-8     engine   94ffe76   flat timing  +67.0   0      +7.1    n/a       n/a   n/a            eight positions, both modes
    hand-8     engine   94ffe76   hand-off     +60.3   0      +7.1    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
+   budget-1   slice    219d099*  layout       +64.1   0      +7.0    n/a       n/a   n/a            1.5 netlist, budget held, 2 ends late
+   budget-2   slice    219d099*  layout       +103.4  0      +7.1    n/a       n/a   n/a            1.5 netlist, 172 hold cells
+   snap-1     slice    dc2c9cd*  layout       +47.4   0      +7.1    n/a       n/a   n/a            gated RTL, 399 hold cells
+   gate-7     slice    d405c3e*  layout       +92.8   0      +7.1    n/a       n/a   n/a            gate branches moved, 908 hold cells
+   gate-9     slice    d405c3e*  layout       +44.5   0      +7.1    n/a       n/a   n/a            no skew bound, 491 hold cells
+   gate-10    slice    d405c3e*  layout       +54.8   0      +7.0    n/a       n/a   n/a            skew bound 15 ps, 317 hold cells
+   gate-11    slice    d405c3e*  layout       +55.9   0      +7.0    n/a       n/a   n/a            24 lead candidates, 490 hold cells
+   gate-12    slice    d405c3e*  layout       +44.0   0      +7.1    n/a       n/a   n/a            budget 305/160 held, 307 hold cells
+   gate-13    slice    d405c3e*  layout       +50.7   0      +7.1    n/a       n/a   n/a            lead ranked by need, 357 hold cells
+   gate-14    slice    d405c3e*  layout       +44.0   0      +7.1    n/a       n/a   5,318          hold cells taken out, 281
+   tt-1       top      d405c3e*  layout       met     0      miss    n/a       n/a   n/a            gate-10 slice, 409 hold cells
+   tt-2       top      d405c3e*  layout       met     0      miss    n/a       n/a   n/a            gate-12 slice, spine gates, 431
+   tt-3       top      1a14abc*  layout       met     0      met     n/a       n/a   n/a            gate-14 slice, spine free, 255
+   ci-19      engine   bc59e12   CI           n/a     n/a    n/a     n/a       n/a   n/a            failed: 25 of 30 mutants caught
+   clean-11   engine   a02f032   clean run    n/a     n/a    n/a     n/a       n/a   n/a            stopped: smp_valid without buffer
+   gate-15    slice    2ec5680*  layout       +50.1   0      +7.1    n/a       n/a   n/a            ideal edge, 243 hold cells
+   gate-16    slice    2ec5680   layout       +50.1   0      +7.1    n/a       n/a   5,317          budget 280.1 and 156.1 ps held
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-10 is the sign-off of record (release 1.5). Its row gives the
