@@ -11,6 +11,18 @@ block. It holds the spine and eight hardened slices ``mix_slice`` with their
 runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
+Release 1.6 is a second power recovery, laid out again in full at both
+levels, and it is not signed off: the engine's port registers reach
+44.6 ps from the mean arrival in the mode ``shift``, against the release's
+goal of 40 ps (the limit is 50 ps). Until it is, integration takes release
+1.5's views. In release 1.6 the slice's register banks are clocked through
+gates enabled by their loads (Mixing Engine Specification, section 9), the
+engine draws 218.05 mW in the sign-off workload against 251.25 mW, and the
+function, ports and registers are release 1.5's. Both levels keep release
+1.3's outline and pins, and the engine its keep-out. The slice now holds
+the clock budget of section 5 at its port registers, and its timing views
+carry it.
+
 Release 1.5 is a power recovery, laid out again in full at both levels.
 Each memory of a slice is clocked through a clock gate enabled by its chip
 enable, so its clock pin toggles only in the cycles that access it (Mixing
