@@ -605,27 +605,27 @@ sign-off's workload.
 
 .. table:: Register banks gated in release 1.6
 
-   =================  ============================================  ==========  ===================================  ========
-   Unit               Registers                                     Flip-flops  Enable                               Share
-   =================  ============================================  ==========  ===================================  ========
-   ``resampler``      Operands and multiplier stages of each lane   480 + 480   Product in the lane                  0.388
-   ``crosspoint``     Operands and multiplier stages                438         Product in the multiplier            0.388
-   ``crosspoint``     Mixed sample                                  28          Ping-pong read                       0.012
-   ``crosspoint``     Partial sum output                            48          Transfer, its clearing cycle, reset  0.008
-   ``resampler``      History words (two banks)                     96 + 96     History read returned                0.109
-   ``resampler``      Pass context                                  52          Context push or pop                  0.024
-   ``interpolator``   Operands                                      77          Start of an interpolation            0.012
-   ``interpolator``   Working registers                             148         Busy, or reset                       0.171
-   ``ratio_servo``    Job                                           44          Pass or arrival taken                0.018
-   ``ratio_servo``    State word                                    258         Word load states                     0.054
-   ``ratio_servo``    Arithmetic                                    215         Three cycles after a word load,      0.102
-                                                                                pass start, reset
-   ``servo_divider``  Slot, working registers, queue                56, 75, 46  Job window, busy, queue change        0.024 to 0.371
-   ``slice_intake``   Port, beat, fetch, flight, buffer, record     61 to 264   Each stage's valid or pointer change 0.006 to 0.012
-   ``slice_regs``     Held request, read data                       45, 32      ``cfg_valid``; request in flight,    0.003, 0.022
-                                                                                acknowledge, reset
-   ``frame_control``  Cutoffs, load figures                         31, 26      ``frame_start`` or pass end, reset   0.002
-   =================  ============================================  ==========  ===================================  ========
+   =================  ============================================  ==========  =====================================  ========
+   Unit               Registers                                     Flip-flops  Enable                                 Share
+   =================  ============================================  ==========  =====================================  ========
+   ``resampler``      Operands and multiplier stages of each lane   480 + 480   Product in the lane                    0.388
+   ``crosspoint``     Operands and multiplier stages                438         Product in the multiplier              0.388
+   ``crosspoint``     Mixed sample                                  28          Ping-pong read                         0.012
+   ``crosspoint``     Partial sum output                            48          Transfer, its clearing cycle, reset    0.008
+   ``resampler``      History words (two banks)                     96 + 96     History read returned                  0.109
+   ``resampler``      Pass context                                  52          Context push or pop                    0.024
+   ``interpolator``   Operands                                      77          Start of an interpolation              0.012
+   ``interpolator``   Working registers                             148         Busy, or reset                         0.171
+   ``ratio_servo``    Job                                           44          Pass or arrival taken                  0.018
+   ``ratio_servo``    State word                                    258         Word load states                       0.054
+   ``ratio_servo``    Arithmetic                                    215         Three cycles after a word load,        0.102
+                                                                                pass start, reset                    
+   ``servo_divider``  Slot, working registers, queue                56, 75, 46  Job window, busy, queue change          0.024 to 0.371
+   ``slice_intake``   Port, beat, fetch, flight, buffer, record     61 to 264   Each stage's valid or pointer change   0.006 to 0.012
+   ``slice_regs``     Held request, read data                       45, 32      ``cfg_valid``; request in flight,      0.003, 0.022
+                                                                                acknowledge, reset                   
+   ``frame_control``  Cutoffs, load figures                         31, 26      ``frame_start`` or pass end, reset     0.002
+   =================  ============================================  ==========  =====================================  ========
 
 Banks left on the free clock are counters that change in every cycle, banks
 of under 16 flip-flops, the spine's bus sums and output pipeline, which have
@@ -898,17 +898,17 @@ of its clock power.
 
 .. table:: Estimate of the new register gates of a slice
 
-   ===============  =====  ==========  ====================  ============
-   Unit             Gates  Flip-flops  Share of cycles       Saving (mW)
-   ===============  =====  ==========  ====================  ============
-   ``resampler``        7       1,429  0.012 to 0.388               1.711
-   ``ratio_servo``      6         694  0.018 to 0.371               1.063
-   ``slice_intake``     6         507  0.006 to 0.012               0.851
-   ``crosspoint``       3         514  0.008 to 0.388               0.582
-   ``slice_regs``       2          77  0.003 to 0.022               0.128
-   ``frame_control``    2          57  0.002                        0.095
-   Slice               26       3,278                               4.430
-   ===============  =====  ==========  ====================  ============
+   =================  =====  ==========  ====================  ============
+   Unit               Gates  Flip-flops  Share of cycles       Saving (mW)
+   =================  =====  ==========  ====================  ============
+   ``resampler``          7       1,429  0.012 to 0.388               1.711
+   ``ratio_servo``        6         694  0.018 to 0.371               1.063
+   ``slice_intake``       6         507  0.006 to 0.012               0.851
+   ``crosspoint``         3         514  0.008 to 0.388               0.582
+   ``slice_regs``         2          77  0.003 to 0.022               0.128
+   ``frame_control``      2          57  0.002                        0.095
+   Slice                 26       3,278                               4.430
+   =================  =====  ==========  ====================  ============
 
 The estimate is 26.17 mW a slice and 215.81 mW for the engine, against
 goals of 28.0 mW and 232 mW. The spine keeps release 1.5's banks

@@ -129,9 +129,21 @@ beside this file.
    clean-11   engine   a02f032   clean run    n/a     n/a    n/a     n/a       n/a   n/a            stopped: smp_valid without buffer
    gate-15    slice    2ec5680*  layout       +50.1   0      +7.1    n/a       n/a   n/a            ideal edge, 243 hold cells
    gate-16    slice    2ec5680   layout       +50.1   0      +7.1    n/a       n/a   5,317          budget 280.1 and 156.1 ps held
+   clean-12   engine   7a782b3   clean run    met     0      met     n/a       n/a   n/a            slice PASS, top gate sim failed
+   lanes-c    slice    e64ef20*  layout       n/a     n/a    n/a     n/a       n/a   n/a            no lane gates, budget held
+   ci-20      engine   4a031d3   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 21 min 13 s
+   clean-13   engine   4a031d3   clean run    +41.6   0      +7.4    n/a       0     2,474          slice PASS, top FAIL (port skew)
+   faults-13  engine   4a031d3   faults       n/a     n/a    n/a     n/a       n/a   n/a            5 of 5, on clean-13's build
+   flat-9     engine   4a031d3   flat timing  +22.8   0      +7.0    n/a       n/a   n/a            eight positions, both modes
+   hand-9     engine   4a031d3   hand-off     +40.5   0      +7.0    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-10 is the sign-off of record (release 1.5). Its row gives the
+Run clean-13 is the last run of release 1.6, which is not signed off: its
+slice passed and its engine failed the port skew goal and a faults check
+stopped by a full disk. Its row gives the top's figures; the slice had
++50.3 ps of setup and +7.1 ps of hold with 5,317 um2 of cells. The trials
+of release 1.6 ran with uncommitted steps after the commit named where
+marked with an asterisk, and tt-1 to tt-3 are the top's trials. Run clean-10 is the sign-off of record (release 1.5). Its row gives the
 top's figures, and its slice is clean-9's, figure for figure. Run clean-9
 passed sign-off at commit 94606f7, but its engine pins had moved from
 release 1.3's places, which hand-7 found. Its slice gives +67.2 ps of setup and +7.0 ps of hold with
