@@ -181,6 +181,13 @@ proc first_stage {inst} {
   regexp $::first_stage [string map {\\ {}} [$inst getName]]
 }
 
+# A flip-flop clocked through a clock gate, whose leaves the tree brings
+# later than the others
+proc behind_gate {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
 # No chain passes between the clocks. The reg_clk flip-flops form the chain
 # of the register port's scan ports alone, and the clk flip-flops fill the
 # other chains in bands by height.
@@ -224,6 +231,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   if {[first_stage [lindex $order end]]} {
     error "chain $chain can only end on a synchronizer's first stage"
+  }
+
+  # Both ends of a chain are port registers in the mode shift, which
+  # sign-off holds near the mean clock arrival, and a peak meter gate's
+  # leaves came 44.6 ps after it at SS (run clean-13). An end behind a gate
+  # takes the nearest flip-flop on the free clock instead.
+  for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+    set inst [lindex $order $last]
+    if {![behind_gate $inst] && ![first_stage $inst]} {
+      break
+    }
+  }
+  if {$last != [llength $order] - 1} {
+    set tail  [lindex $order $last]
+    set order [lreplace $order $last $last]
+    lappend order $tail
+  }
+  for {set first 0} {$first < [llength $order] - 1} {incr first} {
+    if {![behind_gate [lindex $order $first]]} {
+      break
+    }
+  }
+  if {$first != 0} {
+    set head  [lindex $order $first]
+    set order [linsert [lreplace $order $first $first] 0 $head]
   }
 
   set index [lindex $chain_ports $chain]
