@@ -203,6 +203,14 @@ clean-12
    assertions fired on random start states before the first reset. They now
    wait for one. The rest of the engine's checks passed.
 
+tt-4
+   After clean-13, the engine's scan order keeps both ends of every chain
+   off flip-flops behind a clock gate, taking the nearest flip-flop on the
+   free clock instead. The top laid out again on clean-13's slice had its
+   port registers within 28.2 ps of the mean arrival in both modes (sign-off's
+   clocks check on the trial), setup +35.7 ps, hold +7.4 ps and 221 hold
+   cells. No clean run has this yet.
+
 lanes-c
    Release 1.6's slice without the two lane gates, to show what a change
    inside the slice does to the top. It held the budget (281.9 and 155.7 ps
@@ -253,7 +261,8 @@ What failed or went unchecked
 =============================
 
 - The engine's port skew goal of 40 ps (44.6 ps in the mode ``shift``),
-  above, and with it the engine's sign-off verdict.
+  above, and with it the engine's sign-off verdict. The scan order rule of
+  trial tt-4 (28.2 ps) waits for a clean run.
 - The faults check of clean-13 did not finish in the run itself; it passed
   when run alone on the same build.
 - The mutant draw over the units with register gates (CI) catches 28 of 30

@@ -136,6 +136,7 @@ beside this file.
    faults-13  engine   4a031d3   faults       n/a     n/a    n/a     n/a       n/a   n/a            5 of 5, on clean-13's build
    flat-9     engine   4a031d3   flat timing  +22.8   0      +7.0    n/a       n/a   n/a            eight positions, both modes
    hand-9     engine   4a031d3   hand-off     +40.5   0      +7.0    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
+   tt-4       top      96ec5c3   layout       +35.7   0      +7.4    n/a       n/a   n/a            chain ends off gates, skew 28.2 ps
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-13 is the last run of release 1.6, which is not signed off: its
