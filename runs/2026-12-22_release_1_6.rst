@@ -245,8 +245,19 @@ release 1.5 (clean-10).
 
 The slice's setup fell from +67.2 to +50.3 ps, and its worst path is now
 the divider's remainder loop, both ends of which sit behind the divider's
-working gate; the cause of the change was not looked into further. The
-top's setup on
+working gate. Its logic is unchanged from release 1.5, and synthesis
+mapped it alike (40 full adders in both). The difference lies in the
+timing repair after the tree, which sizes every cell for slack and area
+together and moves cells of paths that meet back to a slower Vt. In
+release 1.5 the loop's registers hung on different leaves of the free
+tree, 27 ps apart after reconvergence (263.1 against 218.3 ps), so the
+repair kept the loop's full adders in SLVT and the path ended at +180 ps.
+In release 1.6 both ends hang on the divider gate's own small tree, 6 ps
+apart, the repair found the path met with its 10 ps margin and returned
+the full adders that placement had made SLVT to RVT and LVT, and the path
+ended at +50.3 ps. This was read from both runs' netlists at each stage
+and from sign-off's paths. The seven worst endpoints at SS are the loop's
+(+50.3 to +60.0 ps), and the next is ``u_regs.late_count[2]`` at +60.6 ps. The top's setup on
 the sample inputs fell from +60.1 to +41.6 ps, and flat timing reads
 +22.8 ps on the same path, because the input budget counts from the mean
 arrival of the registers, and in flat timing that mean takes in the
