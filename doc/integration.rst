@@ -12,16 +12,17 @@ runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
 Release 1.6 is a second power recovery, laid out again in full at both
-levels, and it is not signed off: the engine's port registers reach
-44.6 ps from the mean arrival in the mode ``shift``, against the release's
-goal of 40 ps (the limit is 50 ps). Until it is, integration takes release
-1.5's views. In release 1.6 the slice's register banks are clocked through
-gates enabled by their loads (Mixing Engine Specification, section 9), the
-engine draws 218.05 mW in the sign-off workload against 251.25 mW, and the
-function, ports and registers are release 1.5's. Both levels keep release
-1.3's outline and pins, and the engine its keep-out. The slice now holds
-the clock budget of section 5 at its port registers, and its timing views
-carry it.
+levels, and it is signed off (run clean-16, commit 4d0c82e, with the
+hand-off views of run hand-10). Integration takes every view of both levels
+from release 1.6. The slice's register banks are clocked through gates
+enabled by their loads (Mixing Engine Specification, section 9), and the
+engine draws 217.94 mW in the sign-off workload against 251.25 mW in
+release 1.5. The function, ports and registers are release 1.5's, and both
+levels keep release 1.3's outline and pins, the engine its keep-out. The
+slice now holds the clock budget of section 5 at its port registers, and
+its timing views carry it. The engine's port registers lie within 28.2 ps
+of the mean arrival in both modes, and their mean arrival of ``clk`` is
+about 31 ps later at SS than in release 1.5 (table below).
 
 Release 1.5 is a power recovery, laid out again in full at both levels.
 Each memory of a slice is clocked through a clock gate enabled by its chip
@@ -266,8 +267,9 @@ wires. In run clean-7 its three rounds moved the lead between 41.3 and
 Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin. The chip's clock must therefore reach the
 registers outside the engine at that mean arrival, within the port skew of
-16.2 ps in the functional mode (27 ps in release 1.2) and 42.8 ps in the
-shift mode, whose ports include the scan outputs. The mean arrivals, as
+28.2 ps in both modes in release 1.6 (16.2 ps in the functional mode and
+42.8 ps in the shift mode, whose ports include the scan outputs, in release
+1.3). The mean arrivals, as
 sign-off measured them, are given below. The engine's timing views carry
 the tree's delays as their clock arcs.
 
@@ -276,6 +278,10 @@ the tree's delays as their clock arcs.
    ===========  =======  ==========  ==========  ==========  ========
    Clock        Release  SS          TT          FF          Run
    ===========  =======  ==========  ==========  ==========  ========
+   ``clk``      1.6      708.5       516.5       405.0       clean-16
+   ``reg_clk``  1.6      697.8       514.6       406.5       clean-16
+   ``clk``      1.5      677.7       495.2       388.8       clean-10
+   ``reg_clk``  1.5      644.8       479.4       381.5       clean-10
    ``clk``      1.3      669.7       488.7       383.4       clean-7
    ``reg_clk``  1.3      632.7       476.0       382.3       clean-7
    ``clk``      1.2      663.2       487.2       384.5       clean-5

@@ -913,7 +913,7 @@ of its clock power.
 The estimate is 26.17 mW a slice and 215.81 mW for the engine, against
 goals of 28.0 mW and 232 mW. The spine keeps release 1.5's banks
 (section 9), so its share is release 1.5's. Release 1.6's sign-off
-measured 26.45 mW a slice and 218.05 mW for the engine (run clean-13). The
+measured 26.45 mW a slice and 217.94 mW for the engine (run clean-16). The
 multiplier lanes of the resampler and the crosspoint are enabled in 38.8%
 of cycles, while a product is in them, and the banks with load enables in
 under 3%. Like the figures of release 1.5, the estimate rests on the kit's

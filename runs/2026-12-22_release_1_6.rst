@@ -1,5 +1,5 @@
 ===================================
-Run record: release 1.6 (clean-13)
+Run record: release 1.6 (clean-16)
 ===================================
 
 Release 1.6 is the second power recovery. The slice's register banks are
@@ -12,43 +12,82 @@ them: release 1.5's first_access and meter_reset, and release 1.6's
 first_load and servo_remainder.
 
 One ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
-commit 4a031d3 into an empty build folder (run clean-13, 89 minutes to the
-engine's verdict) ended in SIGNOFF PASS at ``mix_slice`` (28 checks) and
-SIGNOFF FAIL at ``mix_engine`` (28 passed, two failed). The release is not
-signed off. The lock passed on release 1.5's testbench and cases at both
-levels. The engine failed these two checks::
+commit 4d0c82e into an empty build folder (run clean-16, 32 min 26 s)
+ended in SIGNOFF PASS at both levels, and ``make checks`` passed in the
+same run. The release is signed off::
 
-   FAIL  goals        3 of 4 items passed, 0 s
-           fail port_skew_ns: 0.044622 (at most 0.04)
-   ERROR faults       2 of 3 items passed, 91 s
-           error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+   SIGNOFF PASS mix_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mix_engine: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   mix_engine goals port_skew_ns | 0.028218 (at most 0.04)
+   mix_engine goals power_mw | 217.94 (at most 232)
 
-The goal of 40 ps is the release's own, beside the limit of 50 ps that
-the engine met (``clocks``, 16 of 16). The engine's port registers lie
-within 26.1 ps of the mean arrival in the mode ``func`` and within 44.6 ps
-in the mode ``shift``, whose port registers include every chain's ends:
-``u_spine.u_peak_meter.gen_bus[3].latest[2]``, behind a peak meter gate
-and at the end of a chain, arrives at 750.2 ps against a mean of 705.6 ps
-at SS. The slice's scan order puts chain ends on leaves near the mean
-arrival, and the engine's has no such rule. This is the first attempt at
-the goal, and it stays open (``signoff/pending``). The faults check stopped
-because the machine's disk had filled with the build folders of earlier
-runs; its own log says ``No space left on device``. Run again alone on the
-same build after the space was freed (faults-13), it passed::
+The project's own checks passed on clean-16's layouts: four-state
+unknowns after reset (6,479 engine cycles, no unknown sample), scan shift
+through all 272 chains, SLVT share (1.8% of the engine), seven stages at
+every slice, the floorplan, scan and spare targets, flat timing at all
+eight slice positions in both modes, 243 and 221 hold cells and the
+slice's clock budget. ``make handoff`` on the same build (run hand-10,
+4 min 12 s) built all 30 views, found both levels' abstracts equal to
+release 1.3's pin by pin (748 and 262 pins), and found the engine's views
+within +0.2 ps of flat timing. Excerpts are in
+``runs/excerpts/clean-16_signoff.txt`` and ``clean-16_checks.txt``.
 
-   PASS  faults       5 of 5 items passed, 139 s
+The release runs before it, in order:
 
-The project's own checks (``make checks``) passed on clean-13's layouts:
-four-state unknowns after reset (6,479 engine cycles, no unknown sample),
-scan shift through all 272 chains, SLVT share (1.8% of the engine), seven
-stages at every slice, the floorplan, scan and spare targets, flat timing
-at all eight slice positions in both modes, 243 and 221 hold cells and the
-slice's clock budget. The hand-off (run hand-9) built all 30 views, found both levels'
-abstracts equal to release 1.3's pin by pin (748 and 262 pins), and found
-the engine's views within +0.2 ps of flat timing.
+clean-11
+   Commit a02f032, stopped after the slice's electrical check failed (see
+   the trials below).
 
-Two release runs before it stopped on faults that they found (clean-11 and
-clean-12, below).
+clean-12
+   Commit 7a782b3, SIGNOFF PASS at the slice, gate simulation of the
+   engine failed (see below).
+
+clean-13
+   Commit 4a031d3 (89 minutes to the engine's verdict), SIGNOFF PASS at
+   ``mix_slice`` (28 checks) and SIGNOFF FAIL at ``mix_engine`` (28 passed,
+   two failed)::
+
+      FAIL  goals        3 of 4 items passed, 0 s
+              fail port_skew_ns: 0.044622 (at most 0.04)
+      ERROR faults       2 of 3 items passed, 91 s
+              error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+
+   The goal of 40 ps is the release's own, beside the limit of 50 ps that
+   the engine met. The engine's port registers lay within 26.1 ps of the
+   mean arrival in the mode ``func`` and within 44.6 ps in the mode
+   ``shift``, whose port registers include every chain's ends:
+   ``u_spine.u_peak_meter.gen_bus[3].latest[2]``, behind a peak meter gate
+   and at the end of a chain, arrived at 750.2 ps against a mean of
+   705.6 ps at SS. The faults check stopped because the machine's disk had
+   filled with earlier build folders (``No space left on device``), and it
+   passed when run again alone on the same build (faults-13, 5 of 5). The
+   engine's scan order now keeps both ends of every chain off flip-flops
+   behind a clock gate (trial tt-4 below). Its project checks and hand-off
+   (hand-9) passed.
+
+clean-14
+   Commit c95ac4b, with the scan order of tt-4. SIGNOFF PASS at the slice
+   (28) and 29 of 30 checks at the engine. The port skew goal was met
+   (28.2 ps in both modes), and the goals check failed only on the pending
+   row that still listed it::
+
+      pending/port_skew_ns: nothing fails under the pending row — remove the row
+
+   The row was removed at commit 4d0c82e. ``make checks`` did not run,
+   because make stopped at the engine's verdict.
+
+clean-15
+   Commit 4d0c82e, SIGNOFF PASS at both levels (28 and 30) and ``make
+   checks`` passed. Its machine was replaced before the hand-off, and the
+   build folder went with it, so only its recorded figures
+   (``runs/signoff.csv`` of its clone) were kept. They equal clean-16's
+   line by line, and clean-16 was run again from a fresh clone of the same
+   commit to have the hand-off, the pictures and the reports.
+
+Every figure below comes from clean-16 or hand-10 unless another run is
+named. The slice of clean-13 and clean-16 is the same design from the same
+scripts, and the slice's sign-off figures and the clock budget check of
+the two runs are equal to the last digit.
 
 Power
 =====
@@ -63,7 +102,8 @@ figures were read. They rest, like every power figure here, on the kit's
 typical-only memory view.
 
 The sign-off power of the slice in releases 1.5 and 1.6 is compared below
-(``scripts/power_breakdown.py``, runs clean-10 and clean-13, typical corner,
+(``scripts/power_breakdown.py``, runs clean-10 and clean-13, whose slice
+power equals clean-16's, typical corner,
 63,836 cycles of the workload).
 
 .. table:: Power of a slice by group, release 1.5 against 1.6 (mW)
@@ -96,7 +136,7 @@ ungated banks are the two lanes' accumulators of 53 flip-flops each
    Figure                  Estimate      Measured      Goal
    ======================  ============  ============  ===============
    Slice                   26.17 mW      26.45 mW      at most 28.0 mW
-   Engine                  215.81 mW     218.05 mW     at most 232 mW
+   Engine                  215.81 mW     217.94 mW     at most 232 mW
    ======================  ============  ============  ===============
 
 The measured slice is 0.28 mW above the estimate, which counted no
@@ -115,7 +155,7 @@ an ideal edge at its ``clk`` pin: 280.0 ps at SS and 156.0 ps at FF, within
 5 ps (Mixing Engine Specification, section 10.6). Release 1.5's port
 registers stood at 227.3 and 124.8 ps from an ideal edge, and the 15 ps
 skew bound of release 1.6's tree put them later. The routed slice of
-clean-13 is listed below against its budget (``make clock-budget``).
+clean-16 is listed below against its budget (``make clock-budget``).
 
 .. table:: Port registers of the routed slice against the budget (ps)
 
@@ -128,7 +168,10 @@ clean-13 is listed below against its budget (``make clock-budget``).
 
 Sign-off's port skew, the distance of the port registers from the mean
 arrival of all the slice's registers, is 15.0 ps at the slice (48.0 ps in
-release 1.5, goal 40 ps) and 44.6 ps at the top (29.2 ps). The top aims its
+release 1.5, goal 40 ps) and 28.2 ps at the top in both modes (29.2 ps in
+release 1.5). The engine's port registers now see ``clk`` at a mean of
+708.5, 516.5 and 405.0 ps at SS, TT and FF (677.7, 495.2 and 388.8 ps in
+release 1.5). The top aims its
 spine registers at each slice pin's arrival plus the budget and what the
 pin's slew adds to the view's clock tree paths.
 
@@ -209,7 +252,7 @@ tt-4
    free clock instead. The top laid out again on clean-13's slice had its
    port registers within 28.2 ps of the mean arrival in both modes (sign-off's
    clocks check on the trial), setup +35.7 ps, hold +7.4 ps and 221 hold
-   cells. No clean run has this yet.
+   cells, which clean-14 to clean-16 repeated.
 
 lanes-c
    Release 1.6's slice without the two lane gates, to show what a change
@@ -237,9 +280,9 @@ release 1.5 (clean-10).
    =====  ======  ========  ========  ====================================================================
    Slice  Setup   +67.2 ps  +50.3 ps  ``u_servo.u_divider.remainder[8]`` to ``remainder[9]``
    Slice  Hold    +7.0 ps   +7.1 ps   ``u_servo.u_divider.quotient[6]`` to a scan input, FF
-   Top    Setup   +60.1 ps  +41.6 ps  ``in_data[31]`` to ``u_input_port.head_onehot[0]``
-   Top    Hold    +7.1 ps   +7.4 ps   ``u_peak_meter.gen_bus[5].latest[1]`` to a scan input, FF
-   Flat   Setup   +67.0 ps  +22.8 ps  ``in_data[31]`` to ``u_input_port.head_onehot[0]``, func at SS
+   Top    Setup   +60.1 ps  +35.7 ps  ``in_data[30]`` to ``u_input_port.head_onehot[6]``
+   Top    Hold    +7.1 ps   +7.4 ps   ``u_peak_meter.gen_bus[21].peak[2]`` to a scan input, FF
+   Flat   Setup   +67.0 ps  +18.0 ps  ``in_data[30]`` to ``u_input_port.head_onehot[6]``, func at SS
    Flat   Hold    +7.1 ps   +7.0 ps   func and shift at FF
    =====  ======  ========  ========  ====================================================================
 
@@ -257,25 +300,42 @@ apart, the repair found the path met with its 10 ps margin and returned
 the full adders that placement had made SLVT to RVT and LVT, and the path
 ended at +50.3 ps. This was read from both runs' netlists at each stage
 and from sign-off's paths. The seven worst endpoints at SS are the loop's
-(+50.3 to +60.0 ps), and the next is ``u_regs.late_count[2]`` at +60.6 ps. The top's setup on
-the sample inputs fell from +60.1 to +41.6 ps, and flat timing reads
-+22.8 ps on the same path, because the input budget counts from the mean
+(+50.3 to +60.0 ps), and the next is ``u_regs.late_count[2]`` at +60.6 ps.
+
+The top's setup on the sample inputs fell from +60.1 to +35.7 ps on the
+same kind of path, an input bit to the input port's decoded head register.
+Of the 24.4 ps, the data path is 28.5 ps longer: the hold cell on the
+decoded input number net, which has seven loads, is an HB2xp67 of 88.7 ps
+where release 1.5 had an HB1xp67 of 65.0 ps, and the rest adds 4.8 ps. The
+capture register is 1.2 ps earlier relative to the mean arrival that the
+input budget counts from, which gains, and its setup time is 1.1 ps
+longer. Why hold repair chose the slower cell was not looked into.
+Flat timing reads +18.0 ps on the same path, because the input budget counts from the mean
 arrival of the registers, and in flat timing that mean takes in the
 slices' registers, which the deeper gated tree puts later. The hold cells
 are 243 in the slice (124 on input ports, 119 on scan inputs, none at the
-memories; release 1.5 198) and 221 at the top (152 and 69; release 1.5
-204). Every register gate's enable is reported by the tree stage with its
+memories; release 1.5 198) and 221 at the top (144 on the sample and
+register inputs, 77 on scan inputs; release 1.5 204). Every register gate's enable is reported by the tree stage with its
 slack at SS, its loads and its leaves' arrivals; the gates' enables met
 their setup at sign-off (``slack``, gating checks included).
 
 What failed or went unchecked
 =============================
 
-- The engine's port skew goal of 40 ps (44.6 ps in the mode ``shift``),
-  above, and with it the engine's sign-off verdict. The scan order rule of
-  trial tt-4 (28.2 ps) waits for a clean run.
+- The engine's port skew goal of 40 ps was missed in clean-13 (44.6 ps in
+  the mode ``shift``) and met from clean-14 on (28.2 ps) with the scan
+  order rule of trial tt-4.
 - The faults check of clean-13 did not finish in the run itself; it passed
-  when run alone on the same build.
+  when run alone on the same build, and in clean-16 in the run.
+- clean-15's build folder was lost with its machine, so its reports were
+  not read beyond its recorded figures and verdict lines.
+- The engine's mutants are 26 of 30 with the four runs beside the bench
+  (86.7%), and 25 of 30 by the bench's own runs alone (83.3%, under the
+  85% limit). The mutant that only an extra run catches is
+  ``servo_divider.sv`` line 58 with ``slot_remainder[19]`` stuck at 0,
+  caught by ``servo_remainder``. A sign-off with ``--release`` counts the
+  bench's own runs alone and would fail on this, and the locked bench
+  already holds its maximum of twelve runs. No ``--release`` run was made.
 - The mutant draw over the units with register gates (CI) catches 28 of 30
   and 19 of 20; the memory draw stays at 24 of 30 (pending). The main
   draw's survivors include a divider remainder bit that ``servo_remainder``
@@ -286,7 +346,13 @@ What failed or went unchecked
   no output and no run fails with it (``bench_hist_first_load``).
 - The read data assertions do not check that a read was the consumer's own
   (``read_check_ownership``).
-- CI took 21 min 13 s beside a release run, over its 20 min aim.
+- CI took 21 min 13 s beside a release run in ci-20, over its 20 min aim;
+  ci-21, alone on the machine, took 10 min 51 s. The bench's twelve runs
+  take over the 40 s of the plan (``bench_meter_time``).
 - The spine's gates on the bus adder and the bridge were taken out; the
   lanes' accumulators (53 flip-flops each) and the other small banks run
   on the free clock.
+- The memory wrappers' mutant draw stays at 24 of 30 against 26
+  (``mix_engine_memory_draw:mutants``).
+- Flat setup (+18.0 ps) is below the top's own (+35.7 ps) on the same
+  path, for the reason above; both are positive.

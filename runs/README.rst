@@ -137,14 +137,23 @@ beside this file.
    flat-9     engine   4a031d3   flat timing  +22.8   0      +7.0    n/a       n/a   n/a            eight positions, both modes
    hand-9     engine   4a031d3   hand-off     +40.5   0      +7.0    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    tt-4       top      96ec5c3   layout       +35.7   0      +7.4    n/a       n/a   n/a            chain ends off gates, skew 28.2 ps
+   clean-14   engine   c95ac4b   clean run    +35.7   0      +7.4    n/a       0     2,657          slice PASS, top FAIL (stale row)
+   clean-15   engine   4d0c82e   clean run    +35.7   0      +7.4    n/a       0     2,657          PASS at both, build folder lost
+   clean-16   engine   4d0c82e   clean run    +35.7   0      +7.4    n/a       0     2,657          PASS at both, checks pass
+   hand-10    engine   4d0c82e   hand-off     +33.7   0      +7.0    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
+   ci-21      engine   821820a   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 10 min 51 s
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-13 is the last run of release 1.6, which is not signed off: its
-slice passed and its engine failed the port skew goal and a faults check
-stopped by a full disk. Its row gives the top's figures; the slice had
-+50.3 ps of setup and +7.1 ps of hold with 5,317 um2 of cells. The trials
-of release 1.6 ran with uncommitted steps after the commit named where
-marked with an asterisk, and tt-1 to tt-3 are the top's trials. Run clean-10 is the sign-off of record (release 1.5). Its row gives the
+Run clean-16 is the sign-off of release 1.6. Its row gives the top's
+figures; the slice had +50.3 ps of setup and +7.1 ps of hold with
+5,317 um2 of cells, as in clean-13. Run clean-15 gave the same recorded
+figures at the same commit, but its build folder was lost with its
+machine before the hand-off. Run clean-14 met every target and failed
+only on the pending row of the port skew goal, which it had met. Run
+clean-13's slice passed and its engine failed the port skew goal and a
+faults check stopped by a full disk. The trials of release 1.6 ran with
+uncommitted steps after the commit named where marked with an asterisk,
+and tt-1 to tt-4 are the top's trials. Run clean-10 is the sign-off of release 1.5. Its row gives the
 top's figures, and its slice is clean-9's, figure for figure. Run clean-9
 passed sign-off at commit 94606f7, but its engine pins had moved from
 release 1.3's places, which hand-7 found. Its slice gives +67.2 ps of setup and +7.0 ps of hold with
