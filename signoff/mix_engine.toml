@@ -68,12 +68,13 @@ to     = ["u_slice_*.scan_in"]
 modes  = ["func"]
 reason = "scan inputs reach only the slices' scan flip-flops, whose scan enable is held low in the functional mode"
 
-# Register port crossings
+# Register port crossings. reg_rst_n is an input of reg_clk, like the
+# other reg_ ports, and the register port also samples it directly.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["reg_rst_n", "rst_n"]
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "reset ports, each through a two-stage synchronizer in its own domain"
+reason = "engine reset, asynchronous to clk, through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

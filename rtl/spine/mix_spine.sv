@@ -122,6 +122,7 @@ module mix_spine
 
   reg_bridge u_reg_bridge (
     .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
     .port_rst_n  (port_rst_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),

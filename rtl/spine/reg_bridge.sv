@@ -6,6 +6,7 @@ module reg_bridge
 (
   // Register port, reg_clk
   input  logic                     reg_clk,
+  input  logic                     reg_rst_n,
   input  logic                     port_rst_n,
   input  logic                     reg_req,
   input  logic                     reg_write,
@@ -60,6 +61,8 @@ module reg_bridge
 
   // Port side
   port_state_t           port_state;
+  logic                  reset_seen_n;
+  logic                  closing;
   logic                  req_level;
   logic [2:0]            settle;
   logic                  engine_ack;
@@ -117,10 +120,21 @@ module reg_bridge
     .q   (engine_busy)
   );
 
+  // port_rst_n takes hold two edges after reg_rst_n is sampled low. In
+  // between, the port raises no acknowledge and takes no request, except
+  // at the first of those edges, which still takes one raised before the
+  // assertion. reg_rst_n is an input of reg_clk, so it is sampled directly.
+  always_ff @(posedge reg_clk) begin
+    reset_seen_n <= reg_rst_n;
+  end
+
+  assign closing = ~reg_rst_n | ~reset_seen_n;
+
   // A request is taken only once the engine side is seen idle. After a
   // port reset the settle delay lets a request that was cut short reach
   // the engine side and show up on busy_level first.
-  assign take = (port_state == PORT_IDLE) & reg_req & settle[2] & ~engine_ack & ~engine_busy;
+  assign take = (port_state == PORT_IDLE) & reg_req & settle[2] & ~engine_ack & ~engine_busy
+              & reset_seen_n;
 
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
@@ -139,7 +153,7 @@ module reg_bridge
           end
         end
         PORT_WAIT: begin
-          if (engine_ack) begin
+          if (engine_ack && !closing) begin
             req_level  <= 1'b0;
             reg_ack    <= 1'b1;
             reg_rdata  <= rdata_hold;  // held crossing, stable before ack_level rose
@@ -153,6 +167,12 @@ module reg_bridge
           end
         end
       endcase
+
+      // Acknowledge withdrawn as the reset arrives
+      if (closing) begin
+        reg_ack   <= 1'b0;
+        reg_rdata <= '0;
+      end
     end
   end
 
