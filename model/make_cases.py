@@ -91,10 +91,10 @@ class Plan:
                             f"is held back to {self.free_at(seg)}")
         return self.access(kind, seg, time, deadline, addr, data)
 
-    # Write cut short by reg_rst_n, four reg_clk cycles long
-    def port_reset(self, seg, time, addr, data):
+    # Write cut short by reg_rst_n, low for length reg_clk cycles
+    def port_reset(self, seg, time, addr, data, length=4):
         self._slot(seg, time, ACCESS_CYCLES)
-        op = RegOp("write_regreset", seg, time, 0, addr, data, duration=4)
+        op = RegOp("write_regreset", seg, time, 0, addr, data, duration=length)
         self.ops.append(op)
         return op
 
@@ -1969,6 +1969,94 @@ def check_servo_remainder(plan, result):
                             f"{outcome.quotient}, wanted {wanted}")
 
 
+# ============================================================================
+# Release 1.7: reg_rst_n pulses that one reg_clk edge samples
+# ============================================================================
+
+# Rounds start PULSE_ROUND cycles apart from PULSE_FIRST on. After a pulse
+# the port takes the next request only once the engine side has finished
+# the cut write and returned to idle, so the accesses of a round are given
+# PULSE_DEADLINE cycles from its start. A pulse with no access raised after
+# it leaves the port idle for PULSE_QUIET cycles, 40 reg_clk cycles.
+PULSE_FIRST = 1000
+PULSE_ROUND = 2000
+PULSE_DEADLINE = 1200
+PULSE_QUIET = 400
+
+
+# Each pulse is sampled low by exactly one rise of reg_clk while a write is
+# in flight. The next access is raised in the first reg_clk cycle after the
+# release, or PULSE_QUIET cycles later, and every written word is read back.
+# MUTE, in the bridge, and SHIFT, in the north units, are acknowledged
+# within ten cycles of the request, a slice register after 13 or more.
+def case_port_pulse():
+    plan = Plan("port_pulse", 119)
+    rng = plan.rng
+    mute = regmap.spine(regmap.SPINE_MUTE)
+
+    def slice_word(s, offset):
+        return regmap.address(regmap.slice_region(s), offset)
+
+    gain_2 = slice_word(2, regmap.gain_offset(rng.randrange(SLICE_INPUTS), rng.randrange(NUM_BUSES)))
+    gain_6 = slice_word(6, regmap.gain_offset(rng.randrange(SLICE_INPUTS), rng.randrange(NUM_BUSES)))
+    coef_1 = slice_word(1, regmap.coef_offset(rng.randrange(64), rng.randrange(32)))
+    coef_5 = slice_word(5, regmap.coef_offset(rng.randrange(64), rng.randrange(32)))
+    enable_4 = slice_word(4, regmap.SLICE_ENABLE + 1)
+    shifts = [regmap.spine(regmap.SPINE_SHIFT + bus) for bus in rng.sample(range(NUM_BUSES), 2)]
+    masks = rng.sample(range(1, 1 << 32), 3)
+
+    clear_coefficients(plan, 0, 0, PULSE_FIRST - 100)
+    first = PULSE_FIRST
+    last = first + PULSE_DEADLINE
+
+    # Slice word, then a write
+    plan.port_reset(0, first, gain_2, rng.getrandbits(32), length=1)
+    plan.write(0, first, last, coef_5, lane_value(rng, rng.getrandbits(24)), flags=IMMEDIATE)
+    plan.read(0, first, last, gain_2)
+    plan.read(0, first, last, coef_5)
+    first += PULSE_ROUND
+    last += PULSE_ROUND
+
+    # MUTE, then a write
+    plan.port_reset(0, first, mute, masks[0], length=1)
+    plan.write(0, first, last, gain_6, rng.getrandbits(32), flags=IMMEDIATE)
+    plan.read(0, first, last, mute)
+    plan.read(0, first, last, gain_6)
+    first += PULSE_ROUND
+    last += PULSE_ROUND
+
+    # Slice ENABLE, then a read of a non-zero word
+    plan.port_reset(0, first, enable_4, rng.getrandbits(32), length=1)
+    plan.read(0, first, last, coef_5, flags=IMMEDIATE)
+    plan.read(0, first, last, enable_4)
+    first += PULSE_ROUND
+    last += PULSE_ROUND
+
+    # MUTE, then a read of a non-zero word
+    plan.port_reset(0, first, mute, masks[1], length=1)
+    plan.read(0, first, last, gain_2, flags=IMMEDIATE)
+    plan.read(0, first, last, mute)
+    first += PULSE_ROUND
+    last += PULSE_ROUND
+
+    # Slice word, then MUTE, each with a quiet port after it
+    plan.port_reset(0, first, coef_1, lane_value(rng, rng.getrandbits(24)), length=1)
+    plan.read(0, first + PULSE_QUIET, last, coef_1)
+    plan.port_reset(0, first + PULSE_ROUND // 2, mute, masks[2], length=1)
+    plan.read(0, first + PULSE_ROUND // 2 + PULSE_QUIET, last + PULSE_ROUND // 2, mute)
+    first += PULSE_ROUND
+    last += PULSE_ROUND
+
+    # SHIFT, then a write of another bus's SHIFT
+    plan.port_reset(0, first, shifts[0], rng.randrange(1, 8), length=1)
+    plan.write(0, first, last, shifts[1], rng.randrange(1, 8), flags=IMMEDIATE)
+    for addr in shifts:
+        plan.read(0, first, last, addr)
+
+    plan.end(0, last + 300)
+    return plan
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -1986,6 +2074,7 @@ CASES = {
     "meter_reset": case_meter_reset,
     "first_load": case_first_load,
     "servo_remainder": case_servo_remainder,
+    "port_pulse": case_port_pulse,
 }
 
 CHECKS = {
@@ -2002,8 +2091,9 @@ CHECKS = {
 # Runs by the release that last changed them. From release 1.4 on the meter
 # sees a muted bus as zero, which changes the mute run's METER reads.
 # Release 1.5 adds the runs of the memories and meters after each reset,
-# and release 1.6 the run of the register banks loaded first after it and
-# the run of a read-position job held in the divider's slot. A run changed
+# release 1.6 the run of the register banks loaded first after it and
+# the run of a read-position job held in the divider's slot, and release 1.7
+# the run of reg_rst_n pulses that one reg_clk edge samples. A run changed
 # after release 1.3 names its release in its header, so that the header
 # gives the command that wrote it.
 RELEASE_RUNS = {
@@ -2011,6 +2101,7 @@ RELEASE_RUNS = {
     "1.4": {"mute", "meter"},
     "1.5": {"first_access", "meter_reset"},
     "1.6": {"first_load", "servo_remainder"},
+    "1.7": {"port_pulse"},
 }
 RELEASES = sorted(RELEASE_RUNS)
 
