@@ -24,7 +24,8 @@ The ports of ``mix_engine`` are listed below by interface. All ``in_`` and
    ``out_bus``            out    5          Bus number
    ``out_data``           out    24         Bus sample, two's complement
    ``reg_clk``            in     1          Register port clock, 100 MHz, asynchronous to ``clk``
-   ``reg_rst_n``          in     1          Register port reset, active low
+   ``reg_rst_n``          in     1          Register port reset, active low. A pulse that one rising
+                                            edge of ``reg_clk`` samples low resets the register port fully
    ``reg_req``            in     1          Request, held until ``reg_ack`` is high
    ``reg_write``          in     1          1 for a write, 0 for a read
    ``reg_addr``           in     32         Word address
@@ -75,8 +76,9 @@ The register port uses a four-phase handshake on ``reg_clk``.
 4. The engine lowers ``reg_ack``. The next request may start once
    ``reg_ack`` is low.
 
-An access takes about six ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``, and longer while a slice's port is busy.
+An access takes at most six ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack``, and a CLEAR_COEF write at most 40, apart from the wait for the
+slices after ``rst_n`` and for the engine side after ``reg_rst_n``.
 
 2. Register Map
 ===============
@@ -125,7 +127,8 @@ ignores writes, and is acknowledged like any other.
    ===============================  ===========  ======  ==============================================
    0x000                            STATUS       RO      [0] ready, [1] overrun seen, [2] late seen
    0x001                            LOAD         RO      [12:0] busy cycles of the last frame,
-                                                         [28:16] largest since reset
+                                                         [28:16] largest since reset, each
+                                                         saturating at 8,191
    0x002                            OVERRUNS     RO      [15:0] overrun count, saturating
    0x003                            LATES        RO      [15:0] late arrival count, saturating
    0x004, 0x005                     LOCK         RO      Lock bit of inputs 0 to 31, 32 to 63
@@ -139,7 +142,8 @@ ignores writes, and is acknowledged like any other.
 
 The spine takes a slice as ready once its ``smp_full`` has been low after
 reset. CONTROL reads as zero, and unused bits of every register read as zero. An
-ENABLE write applies to beats taken after its acknowledge. SHIFT, METER and
+ENABLE write applies to beats taken after its acknowledge, and whether it
+applies to a beat taken before the acknowledge is free. SHIFT, METER and
 MUTE are reset by ``rst_n`` alone. A
 muted bus leaves with ``out_data`` zero in its slot (Engine Specification,
 section 7.3). In release 1.3 METER measures a muted bus as if it were not
@@ -176,9 +180,15 @@ two requests can meet on one address or resource.
                                                               Other lanes keep their values.
    Register write at a frame boundary                         The rules above apply. ``reg_ack`` is never raised before the
                                                               RAM word is written.
-   Arrival and per-frame pass of one input                    The servo orders them in one pipeline. The pass commits exactly
-                                                              the arrivals stamped before the frame's cutoff, whichever came
-                                                              first, so the result does not depend on the order.
+   Arrival and per-frame pass of one input                    The servo orders them in one pipeline. Within the rates, the pass
+                                                              commits exactly the arrivals stamped before the frame's cutoff,
+                                                              whichever came first, so the result does not depend on the
+                                                              order. Beyond the rates, an arrival that finds three pending
+                                                              commits the oldest at once (Engine Specification, section 4.2),
+                                                              and which of it and the pass comes first is free.
+   ENABLE write and the per-frame pass                        A write acknowledged before frame *k* starts applies to frame
+                                                              *k*'s pass. During a pass, the frame in which it takes effect
+                                                              is free for each input.
    Broadcast write and a slice's datapath                     Each slice applies the write under the rules above. The
                                                               acknowledge waits for the slowest slice.
    Request in flight when ``rst_n`` is asserted               If ``reg_ack`` rises within four ``reg_clk`` cycles of the
@@ -188,8 +198,11 @@ two requests can meet on one address or resource.
                                                               held and performed once all slices are ready again. A write may
                                                               be performed twice, and a read returns the value after the
                                                               reset.
-   Request in flight when ``reg_rst_n`` is asserted           The engine completes it and its acknowledge is discarded. The
-                                                              next request is taken once both sides are idle.
+   Request in flight when ``reg_rst_n`` is asserted           The engine completes it and its acknowledge is discarded.
+                                                              ``reg_ack`` is low from the first rising edge of ``reg_clk``
+                                                              that samples ``reg_rst_n`` low, and rises again only for a
+                                                              request taken after the release. The next request is taken
+                                                              once both sides are idle.
    Access in the first cycle after ``rst_n`` ends             Held until all slices are ready, then performed.
    Access in the first cycle after ``reg_rst_n`` ends         Taken once the engine side has returned to idle.
    Both resets overlapping a request                          A request cut by ``reg_rst_n`` while the engine restarts may
@@ -202,8 +215,11 @@ two requests can meet on one address or resource.
                                                               Specification, section 7.3). No transfer mixes two MUTE values.
                                                               From release 1.4 the transfer's metering follows its
                                                               ``out_data`` in every case.
-   METER clear and a muted sample of that bus in one cycle    The clear goes first, and the muted sample then leaves the
-                                                              persistent code at 15 and the flag clear (release 1.4).
+   SHIFT write and a sample of its bus                        A write acknowledged before the sample's cycle on ``out_data``
+                                                              applies to it, and one requested after that cycle does not. In
+                                                              between, either shift is free, so one transfer can mix them.
+   METER clear and a sample of that bus in one cycle          The clear goes first, and the sample is then metered, so a muted
+                                                              sample leaves the persistent code at 15 and the flag clear.
    Broadcast write (region 15) and MUTE                       MUTE is unchanged, since region 15 reaches only the slices.
    MUTE write in flight when ``rst_n`` is asserted            The reset clears MUTE. If ``reg_ack`` rises within four
                                                               ``reg_clk`` cycles of the assertion, the write was performed

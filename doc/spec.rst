@@ -272,6 +272,8 @@ written before its arrival was committed, and the window's newest sample,
 once *N* reaches two periods, about two input samples later, and is silent
 from then on instead of replaying old history. When it restarts, its first
 arrival's error exceeds *E*\ :sub:`max` and it reacquires through mode 1.
+Its history is kept, as after a disable, so the first outputs after it locks
+again also filter samples from before the stop.
 
 An input's lock bit is 1 when its last pass found mode 2 and no stall.
 
@@ -344,7 +346,9 @@ listed below, from ``frame_start`` at the slice.
    =============================================  ============================================
    Step                                           Cycles
    =============================================  ============================================
-   Frame start to the first input's start         25, and 5 for each commit, at most 40
+   Frame start to the first input's start         25, or 10 with input 0 enabled but silent
+                                                  (section 4.4), or 7 with it disabled, and 5
+                                                  for each commit, at most 40
    One input in the resampler                     32
    Start of input 63 to its ping-pong write       56
    One input in the servo's pass                  6, and 5 for each commit, at most 21
@@ -534,7 +538,8 @@ time base and ``in_epoch`` (section 2.1).
                    comes within four ``reg_clk`` cycles and the reset may undo a write.
    ``reg_rst_n``   The engine keeps mixing. A request in flight is completed by the engine,
                    its acknowledge is discarded, and both sides return to idle before the
-                   next request is taken.
+                   next request is taken. A pulse that one rising edge of ``reg_clk``
+                   samples low resets the register port fully.
    ==============  ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
