@@ -21,13 +21,23 @@ module slice_read_checks
   input  logic [1:0] pong_write
 );
 
-  // Gate-level runs start every register at random, the slice's reset
-  // register too, so the checks wait for the first reset
-  logic armed = 1'b0;
+  // Gate-level runs start every register at random, the spine's reset
+  // pipeline and the slice's reset register too, so rst_n can read low and
+  // then high again for a few cycles before the first reset arrives. The
+  // checks arm only once rst_n has stayed high for 32 cycles after a low.
+  logic       reset_seen = 1'b0;
+  logic [5:0] released   = '0;
+  logic       armed      = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      armed <= 1'b1;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      released   <= '0;
+    end else if (reset_seen && !armed) begin
+      released <= released + 6'd1;
+      if (released == 6'd31)
+        armed <= 1'b1;
+    end
   end
 
   // A macro's clock is gated by its chip enable, so its read data holds the
