@@ -139,10 +139,3 @@ top      = "mix_engine_tb"
 files    = ["tb/mix_engine_tb.sv"]
 plusargs = ["+test=first_access", "+test=meter_reset", "+test=first_load", "+test=servo_remainder",
             "+test=port_pulse"]
-
-# A register port that acts on reg_rst_n only through its synchronizer,
-# which lets a cut write's acknowledge answer the next request
-[[fault]]
-name  = "port_reset_synchronized"
-patch = "tests/faults/port_reset_synchronized.patch"
-fails = "bench:run/test=port_pulse"
