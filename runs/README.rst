@@ -142,9 +142,17 @@ beside this file.
    clean-16   engine   4d0c82e   clean run    +35.7   0      +7.4    n/a       0     2,657          PASS at both, checks pass
    hand-10    engine   4d0c82e   hand-off     +33.7   0      +7.0    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    ci-21      engine   821820a   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 10 min 51 s
+   trial-17   engine   c828421*  clean run    +36.6   0      +7.2    n/a       0     2,486          slice PASS, top gatesim on random reset
+   clean-17   engine   eadf194   clean run    +36.6   0      +7.2    n/a       0     2,486          PASS at both, checks pass
+   hand-11    engine   eadf194   hand-off     +38.2   0      +5.7    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
+   ci-22      engine   eadf194   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 20 min 11 s, beside hand-11
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-16 is the sign-off of release 1.6. Its row gives the top's
+Run clean-17 is the sign-off of release 1.7. Its row gives the top's
+figures; its slice is release 1.6's, figure for figure. Run trial-17 laid
+out the same RTL from the working tree while the commits after 033d634
+landed (marked with an asterisk), and its engine failed gate simulation on
+a random reset, as the record of release 1.7 says. Run clean-16 is the sign-off of release 1.6. Its row gives the top's
 figures; the slice had +50.3 ps of setup and +7.1 ps of hold with
 5,317 um2 of cells, as in clean-13. Run clean-15 gave the same recorded
 figures at the same commit, but its build folder was lost with its
