@@ -11,9 +11,20 @@ block. It holds the spine and eight hardened slices ``mix_slice`` with their
 runs at 1.0 GHz in ASAP7. Its function, ports and registers are given in the
 Mixing Engine Specification and the Mixing Engine Interface Specification.
 
+Release 1.7 mends the register port's reset: a ``reg_rst_n`` pulse that
+one rising edge of ``reg_clk`` samples low resets the port fully (Mixing
+Engine Specification, section 8). It is signed off (run clean-17, commit
+eadf194, with the hand-off views of run hand-11). The slice is release
+1.6's, cell for cell, and its views are unchanged. The engine was laid out
+again in full with the same outline and pins, and integration takes every
+engine view from release 1.7. Its port registers lie within 28.8 ps of the
+mean arrival in both modes. Their mean arrival of ``clk`` is 53.0 ps later
+at SS than in release 1.6, and that of ``reg_clk`` 34.8 ps earlier (table
+below).
+
 Release 1.6 is a second power recovery, laid out again in full at both
 levels, and it is signed off (run clean-16, commit 4d0c82e, with the
-hand-off views of run hand-10). Integration takes every view of both levels
+hand-off views of run hand-10). Integration took every view of both levels
 from release 1.6. The slice's register banks are clocked through gates
 enabled by their loads (Mixing Engine Specification, section 9), and the
 engine draws 217.94 mW in the sign-off workload against 251.25 mW in
@@ -267,10 +278,10 @@ wires. In run clean-7 its three rounds moved the lead between 41.3 and
 Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin. The chip's clock must therefore reach the
 registers outside the engine at that mean arrival, within the port skew of
-28.2 ps in both modes in release 1.6 (16.2 ps in the functional mode and
-42.8 ps in the shift mode, whose ports include the scan outputs, in release
-1.3). The mean arrivals, as
-sign-off measured them, are given below. The engine's timing views carry
+28.8 ps in both modes in release 1.7 (28.2 ps in release 1.6, and in
+release 1.3 16.2 ps in the functional mode and 42.8 ps in the shift mode,
+whose ports include the scan outputs). The mean arrivals, as sign-off
+measured them, are given below. The engine's timing views carry
 the tree's delays as their clock arcs.
 
 .. table:: Mean clock arrival at the engine's port registers in ps
@@ -278,6 +289,8 @@ the tree's delays as their clock arcs.
    ===========  =======  ==========  ==========  ==========  ========
    Clock        Release  SS          TT          FF          Run
    ===========  =======  ==========  ==========  ==========  ========
+   ``clk``      1.7      761.5       554.9       435.5       clean-17
+   ``reg_clk``  1.7      663.0       495.7       395.7       clean-17
    ``clk``      1.6      708.5       516.5       405.0       clean-16
    ``reg_clk``  1.6      697.8       514.6       406.5       clean-16
    ``clk``      1.5      677.7       495.2       388.8       clean-10
