@@ -198,6 +198,8 @@ What failed or went unchecked
   in its slice's, against the plan's 40 s (``bench_meter_time``).
 - CI run ci-22 on a fresh clone of commit eadf194 with an empty HOME
   passed in 20 min 11 s, beside the hand-off run, against the 20 minutes
-  that CI aims at.
+  that CI aims at. ci-23 at commit 50d4229 passed alone in 17 min 8 s,
+  where ci-21 had taken 10 min 51 s on the machine before, and its bench
+  runs took 62 s.
 - The ECO scripts and patches of releases 1.2 and 1.4 were put back in the
   tree under ``eco/``, unchanged, and were not run at their commits again.

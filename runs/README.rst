@@ -146,6 +146,7 @@ beside this file.
    clean-17   engine   eadf194   clean run    +36.6   0      +7.2    n/a       0     2,486          PASS at both, checks pass
    hand-11    engine   eadf194   hand-off     +38.2   0      +5.7    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    ci-22      engine   eadf194   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 20 min 11 s, beside hand-11
+   ci-23      engine   50d4229   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 17 min 8 s, alone
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-17 is the sign-off of release 1.7. Its row gives the top's
