@@ -66,7 +66,8 @@
       "+test=output",
       "+test=scan",
       "+test=history",
-      "+test=first_access"
+      "+test=first_access",
+      "+test=port_bounds"
     ]
   },
   "spec": "doc/spec.rst",

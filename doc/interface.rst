@@ -78,7 +78,10 @@ The register port uses a four-phase handshake on ``reg_clk``.
 
 An access takes at most six ``reg_clk`` cycles from ``reg_req`` to
 ``reg_ack``, and a CLEAR_COEF write at most 40, apart from the wait for the
-slices after ``rst_n`` and for the engine side after ``reg_rst_n``.
+slices after ``rst_n`` and for the engine side after ``reg_rst_n``. The
+cycles are counted in rising edges of ``reg_clk`` after the edge that
+launches ``reg_req``, the last of them being the edge that raises
+``reg_ack``.
 
 2. Register Map
 ===============

@@ -2057,6 +2057,101 @@ def case_port_pulse():
     return plan
 
 
+# Acknowledge bounds of the register port in rising edges of reg_clk, and
+# their deadlines. The bench raises a request at the first falling edge of
+# reg_clk in or after its start cycle and sees reg_ack one edge after the
+# edge that raises it, so an acknowledge within the bound is seen by
+# start + 10 * edges + 14, and one an edge later never is.
+ACCESS_EDGES = 6
+CLEAR_EDGES = 40
+BOUND_GUARD = 14
+BOUND_SPACING = 150
+CLEAR_SPACING = 520
+BOUND_ROUNDS = 6
+
+
+def bound_deadline(time, edges):
+    return time + REG_CLK_CYCLES * edges + BOUND_GUARD
+
+
+# Every kind of access, each to its own deadline from the bounds of
+# interface section 1.3, while all 512 inputs run and the datapath holds
+# the RAM ports. The gains stay zero, so every bus is zero whatever the
+# cycle in which a coefficient write or clear lands. Rounds follow each
+# other without a gap, so their clears fall at drifting points of the frame.
+def case_port_bounds():
+    plan = Plan("port_bounds", 121)
+    rng = plan.rng
+    end = frame_start(10) + 200
+
+    stamps_of = {}
+    for number in range(NUM_INPUTS):
+        rate = rng.choice(RATES) * (1 + rng.uniform(-300e-6, 300e-6))
+        period = period_of(rate)
+        first = rng.uniform(max(TRAFFIC_START, cutoff(2) + 200 - period), TRAFFIC_START + period)
+        stamps = periodic_stamps(first, period, end - 1100, jitter=24, rng=rng)
+        stamps_of[number] = stamps
+        add_stream(plan, 0, number, stamps, random_source(rng))
+    tracking = min(first_tracking_frame(s) for s in stamps_of.values())
+
+    clear_coefficients(plan, 0, 0, frame_start(tracking))
+    enable_all(plan, 0, 0, traffic_start(plan, 0))
+
+    time = frame_start(tracking)
+
+    def bounded(kind, addr, data=0, edges=ACCESS_EDGES):
+        nonlocal time
+        spacing = CLEAR_SPACING if edges == CLEAR_EDGES else BOUND_SPACING
+        plan.access(kind, 0, time, bound_deadline(time, edges), addr, data, cycles=spacing)
+        time += spacing
+
+    def slice_word(s, offset):
+        return regmap.address(regmap.slice_region(s), offset)
+
+    clear = regmap.CLEAR_COEF
+    for _ in range(BOUND_ROUNDS):
+        s = rng.randrange(NUM_SLICES)
+        coef = regmap.coef_offset(rng.randrange(64), rng.randrange(32))
+        gain = regmap.gain_offset(rng.randrange(SLICE_INPUTS), rng.randrange(NUM_BUSES))
+        bus = rng.randrange(NUM_BUSES)
+
+        # Clears, broadcast and to one slice
+        bounded("write", regmap.broadcast(regmap.SLICE_CONTROL), clear, CLEAR_EDGES)
+        bounded("write", slice_word(s, regmap.SLICE_CONTROL), clear, CLEAR_EDGES)
+
+        # RAM words of one slice and of all
+        bounded("write", slice_word(s, coef), lane_value(rng, rng.getrandbits(24)))
+        bounded("read", slice_word(s, coef))
+        bounded("write", regmap.broadcast(coef ^ 1), lane_value(rng, rng.getrandbits(24)))
+        bounded("read", regmap.broadcast(coef ^ 1))
+        bounded("write", slice_word(s, gain), 0)
+        bounded("read", slice_word(s, gain))
+        bounded("read", regmap.broadcast(gain))
+
+        # Slice registers
+        bounded("write", slice_word(s, regmap.SLICE_ENABLE + rng.randrange(2)), 0xFFFFFFFF)
+        for offset in (regmap.SLICE_STATUS, regmap.SLICE_OVERRUNS, regmap.SLICE_LATES,
+                       regmap.SLICE_ENABLE):
+            bounded("read", slice_word(rng.randrange(NUM_SLICES), offset))
+
+        # Spine registers and an unmapped word
+        bounded("read", regmap.spine(regmap.SPINE_ID))
+        bounded("read", regmap.spine(regmap.SPINE_STATUS))
+        bounded("write", regmap.spine(regmap.SPINE_MUTE), rng.getrandbits(32))
+        bounded("read", regmap.spine(regmap.SPINE_MUTE))
+        bounded("write", regmap.spine(regmap.SPINE_SHIFT + bus), rng.randrange(8))
+        bounded("read", regmap.spine(regmap.SPINE_SHIFT + bus))
+        bounded("read", regmap.spine(regmap.SPINE_METER + bus))
+        bounded("write", regmap.spine(regmap.SPINE_METER + bus), 0)
+        bounded("write", regmap.address(rng.randrange(9, 15), rng.randrange(0x1000)), rng.getrandbits(32))
+        bounded("read", UNMAPPED_UPPER[rng.randrange(len(UNMAPPED_UPPER))])
+
+    if time > end - 300:
+        raise CaseError(f"port_bounds: rounds run past {end - 300}")
+    plan.end(0, end)
+    return plan
+
+
 CASES = {
     "registers": case_registers,
     "resets": case_resets,
@@ -2075,6 +2170,7 @@ CASES = {
     "first_load": case_first_load,
     "servo_remainder": case_servo_remainder,
     "port_pulse": case_port_pulse,
+    "port_bounds": case_port_bounds,
 }
 
 CHECKS = {
@@ -2092,8 +2188,9 @@ CHECKS = {
 # sees a muted bus as zero, which changes the mute run's METER reads.
 # Release 1.5 adds the runs of the memories and meters after each reset,
 # release 1.6 the run of the register banks loaded first after it and
-# the run of a read-position job held in the divider's slot, and release 1.7
-# the run of reg_rst_n pulses that one reg_clk edge samples. A run changed
+# the run of a read-position job held in the divider's slot, release 1.7
+# the run of reg_rst_n pulses that one reg_clk edge samples, and release 1.8
+# the run of the register port's acknowledge bounds. A run changed
 # after release 1.3 names its release in its header, so that the header
 # gives the command that wrote it.
 RELEASE_RUNS = {
@@ -2102,6 +2199,7 @@ RELEASE_RUNS = {
     "1.5": {"first_access", "meter_reset"},
     "1.6": {"first_load", "servo_remainder"},
     "1.7": {"port_pulse"},
+    "1.8": {"port_bounds"},
 }
 RELEASES = sorted(RELEASE_RUNS)
 

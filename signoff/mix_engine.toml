@@ -133,9 +133,9 @@ name  = "register_read_late"
 patch = "tests/faults/register_read_late.patch"
 fails = "bench:run/test=registers"
 
-# Runs of releases 1.5 to 1.7, beside the twelve that the design's bench may hold
+# Runs of releases 1.5 to 1.8, beside the twelve that the design's bench may hold
 [[extra_bench]]
 top      = "mix_engine_tb"
 files    = ["tb/mix_engine_tb.sv"]
 plusargs = ["+test=first_access", "+test=meter_reset", "+test=first_load", "+test=servo_remainder",
-            "+test=port_pulse"]
+            "+test=port_pulse", "+test=port_bounds"]

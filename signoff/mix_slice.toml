@@ -58,6 +58,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location after the first global placement"
 
+# A coefficient clear that returns to idle after every word, which only
+# the acknowledge bound of CLEAR_COEF shows
+[[fault]]
+name  = "clear_coef_early_idle"
+patch = "tests/faults/clear_coef_early_idle.patch"
+fails = "bench:run/test=port_bounds"
+
 # Goals of release 1.6: the slice's power in the sign-off workload, and its
 # port registers within 40 ps of the mean clock arrival
 [[goal]]
