@@ -32,7 +32,8 @@ include tools/tools.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Function, coverage and mutants on the RTL, the slice through global
+# Function, coverage and mutants on the RTL, the slice's bench and its
+# planted fault, the slice through global
 # placement with its scan chains, equivalence of that netlist, early
 # sign-off of both levels, and the floorplan and flow checks, each seen to
 # fail on a bad input. The RTL checks and the layout steps share no file,
@@ -41,8 +42,8 @@ include tools/tools.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 SLICE_PNR   ?= $(BUILD)/mix_slice/pnr
 
-.PHONY: ci-model ci-function ci-memory-draw ci-gate-draw ci-slice ci-equivalence ci-early ci-floorplan
-ci: ci-model ci-function ci-memory-draw ci-gate-draw ci-slice ci-equivalence ci-early ci-floorplan
+.PHONY: ci-model ci-function ci-slice-function ci-memory-draw ci-gate-draw ci-slice ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-slice-function ci-memory-draw ci-gate-draw ci-slice ci-equivalence ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 ci-model:
@@ -52,6 +53,10 @@ ci-model:
 
 ci-function:
 	signoff run signoff/mix_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+# The slice's bench and its planted faults
+ci-slice-function:
+	signoff run signoff/mix_slice.toml --only lock,design,bench,faults --out $(SIGNOFF_OUT)/ci_slice_function
 
 ci-memory-draw:
 	signoff run signoff/mix_engine_memory_draw.toml --only design,mutants --out $(SIGNOFF_OUT)/memory_draw
