@@ -33,10 +33,9 @@ include tools/tools.mk
 # Continuous integration
 # ============================================================================
 # Function, coverage and mutants on the RTL, the slice's bench and its
-# planted fault, the slice through global
-# placement with its scan chains, equivalence of that netlist, early
-# sign-off of both levels, and the floorplan and flow checks, each seen to
-# fail on a bad input. The RTL checks and the layout steps share no file,
+# planted fault, the slice through global placement with its scan chains,
+# equivalence of that netlist, early sign-off of both levels, and the
+# floorplan and flow checks, each seen to fail on a bad input. The RTL checks and the layout steps share no file,
 # so .ci/run makes them side by side.
 
 SIGNOFF_OUT := $(BUILD)/signoff
