@@ -147,9 +147,16 @@ beside this file.
    hand-11    engine   eadf194   hand-off     +38.2   0      +5.7    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    ci-22      engine   eadf194   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 20 min 11 s, beside hand-11
    ci-23      engine   50d4229   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 17 min 8 s, alone
+   trial-18   slice    fc5c176   clean run    +50.3   0      +7.1    n/a       0     5,317          slice PASS as clean-17, then stopped
+   ci-24      engine   ead64f3   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 15 min 53 s, beside clean-18
+   clean-18   engine   ead64f3   clean run    +36.6   0      +7.2    n/a       0     2,486          PASS at both, checks pass
+   hand-12    engine   ead64f3   hand-off     +38.2   0      +5.7    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
-Run clean-17 is the sign-off of release 1.7. Its row gives the top's
+Run clean-18 is the sign-off of release 1.8, on a new machine. Its row
+gives the top's figures, and both levels repeat clean-17's figure for
+figure. Run trial-18 ran the same flow at commit fc5c176 and was stopped
+after the slice's sign-off, so its row gives the slice's figures. Run clean-17 is the sign-off of release 1.7. Its row gives the top's
 figures; its slice is release 1.6's, figure for figure. Run trial-17 laid
 out the same RTL from the working tree while the commits after 033d634
 landed (marked with an asterisk), and its engine failed gate simulation on
