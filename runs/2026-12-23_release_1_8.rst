@@ -110,7 +110,9 @@ CI run ci-24, a fresh clone of commit ead64f3 with an empty HOME, passed
 in 15 min 53 s beside clean-18. Its new step ran the slice's testbench and
 faults check (36 s of simulation for eleven runs), and the engine's
 mutants, with ``port_bounds`` among the runs beside the testbench, kept
-the draw of clean-17: 26 of 30 and 19 of 20 caught.
+the draw of clean-17: 26 of 30 and 19 of 20 caught. CI run ci-25 at
+commit 8d4bb95, which adds this record and the README, passed alone in
+11 min 8 s, with 33.0 s of simulation for the engine's twelve runs.
 
 What failed or went unchecked
 =============================

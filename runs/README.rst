@@ -151,6 +151,7 @@ beside this file.
    ci-24      engine   ead64f3   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 15 min 53 s, beside clean-18
    clean-18   engine   ead64f3   clean run    +36.6   0      +7.2    n/a       0     2,486          PASS at both, checks pass
    hand-12    engine   ead64f3   hand-off     +38.2   0      +5.7    n/a       n/a   n/a            30 views, abstracts equal to 1.3's
+   ci-25      engine   8d4bb95   CI           n/a     n/a    n/a     n/a       n/a   n/a            passed in 11 min 8 s, alone
    =========  =======  ========  ===========  ======  =====  ======  ========  ====  =============  ======================================
 
 Run clean-18 is the sign-off of release 1.8, on a new machine. Its row
